@@ -1,0 +1,813 @@
+Code-domain analyzer: interface
+===============================
+
+This note specifies what is seen at the ports and registers of ``cda_top`` and
+of its channel partition ``cda_channel``, and the arithmetic that the reference
+model reproduces bit for bit. Widths are in bits, addresses are word addresses
+and every register is 32 bits wide unless a width is given. Signed values are
+two's complement. ``>>>`` is an arithmetic right shift and ``wrapN(x)`` keeps
+the low N bits of ``x``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Logic
+   * - ``clk``
+     - 115 MHz (8.695 ns)
+     - front end, channels, dump store, analysis, clock-side register logic,
+       memory BIST engines
+   * - ``reg_clk``
+     - 25 MHz, asynchronous to ``clk``
+     - register port, its decoder and its own status
+   * - ``tck``
+     - 20 MHz, asynchronous to both
+     - TAP and its data registers
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own clock. In ``test_mode`` the synchronizers are bypassed
+and the raw reset drives the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n``
+     - every ``clk`` register: front end, broadcast, channels (through their
+       own synchronizers), dump store control, analysis, clock side of the
+       register crossing, BIST engines. The ``reg_clk`` side and the TAP keep
+       running.
+     - 8 ``clk`` cycles
+   * - ``reg_rst_n``
+     - the ``reg_clk`` side of the register port. Channels keep tracking,
+       because their enables and configuration are held in ``clk``.
+     - 4 ``reg_clk`` cycles
+   * - ``trst_n``
+     - the TAP (state Test-Logic-Reset, instruction IDCODE) and its data
+       registers. A running memory BIST is not stopped.
+     - 2 ``tck`` cycles (the TAP has no synchronizer on ``trst_n``; it is
+       asynchronous in both edges and needs no clock)
+
+The minimum lengths cover the release synchronizer (2 cycles), the channel's
+second synchronizer behind the top's (2 more ``clk`` cycles) and the clearing
+of a register crossing that was in flight, whose other side sees the reset
+only through its own synchronizer.
+
+While the ``clk`` logic is in reset, a register access to a ``clk`` resource
+is refused by the ``reg_clk`` side: ``reg_ack`` rises as for any access,
+``reg_rdata`` is ``0xDEAD_0000``, a write has no effect and ``PORT_STATUS.refused``
+is set. An access that was in flight when ``rst_n`` fell completes the same
+way. After ``rst_n`` is released, the clock side first waits for the crossing
+request to be low, so a request that was pending across the reset is never
+executed twice. While ``reg_rst_n`` is low the port ignores ``reg_req`` and
+holds ``reg_ack`` low. An access presented in the first ``reg_clk`` cycle
+after ``reg_rst_n`` rises is taken once the release synchronizer has passed,
+without error.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     -
+     - main clock, its reset (active low)
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - a sample is on ``smp_i``/``smp_q`` in this cycle
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 12
+     - ``clk``
+     - signed baseband sample
+   * - ``reg_clk``, ``reg_rst_n``
+     - in
+     - 1
+     -
+     - register port clock, its reset (active low)
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - request, write (1) or read (0)
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``reg_clk``
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid while ``reg_ack`` is high
+   * - ``dump_ready``
+     - out
+     - 1
+     - ``clk``
+     - a dump bank is complete and not yet released
+   * - ``irq``
+     - out
+     - 1
+     - ``clk``
+     - ``IRQ_STATUS & IRQ_MASK`` is not zero
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``
+     - in
+     - 1
+     - ``tck``
+     - IEEE 1149.1 test access port
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck``
+     - changes on the falling edge of ``tck``
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - scan test mode (reset bypass, clock gates open), shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9
+     - ``clk`` (0 to 7), ``reg_clk`` (8)
+     - scan chains; ``scan_out`` is tied low in the RTL and driven by the
+       stitched chains in the layout
+
+Register port protocol
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req``
+with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until it
+sees ``reg_ack`` high. ``reg_rdata`` is valid in every cycle in which
+``reg_ack`` is high. The host then lowers ``reg_req``, and the port lowers
+``reg_ack`` in the next cycle or later. A new request may be raised once
+``reg_ack`` has been seen low. One access is outstanding at a time.
+
+Accesses to the ``reg_clk`` registers are acknowledged two cycles after
+``reg_req`` is seen. Every other access crosses to ``clk`` in one four-phase
+request and acknowledge through two-flop synchronizers, with address and data
+held stable by the ``reg_clk`` side. A channel access then takes the
+configuration bus, so its time depends on the channel (a code or waveform
+memory access waits for a free SRAM cycle). The host must not rely on any
+access time.
+
+Register map
+~~~~~~~~~~~~
+
+Unlisted addresses read as 0 and ignore writes. RO is read-only, W1C clears the
+bits written with 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Clock
+     - Access
+     - Fields
+   * - ``0x0000``
+     - ``ID``
+     - ``reg_clk``
+     - RO
+     - ``0xCDA0_0000 | NUM_TAPS``
+   * - ``0x0001``
+     - ``PORT_STATUS``
+     - ``reg_clk``
+     - [0] W1C, [1] RO
+     - [0] ``refused``: an access was refused while ``clk`` logic was in
+       reset. [1] ``clk_in_reset``: the synchronized ``rst_n`` state
+   * - ``0x0002``
+     - ``SCRATCH``
+     - ``reg_clk``
+     - RW
+     - free for the host
+   * - ``0x0010``
+     - ``CH_ENABLE``
+     - ``clk``
+     - RW
+     - [3:0] enable of channels 0 to 3, applied at once
+   * - ``0x0011``
+     - ``CH_PARKED``
+     - ``clk``
+     - RO
+     - [3:0] ``ch_parked`` of channels 0 to 3
+   * - ``0x0012``
+     - ``CH_START_AT``
+     - ``clk``
+     - RW
+     - cycle count at which ``CH_ENABLE_NEXT`` is copied to ``CH_ENABLE``
+   * - ``0x0013``
+     - ``CH_ENABLE_NEXT``
+     - ``clk``
+     - RW
+     - [3:0] enables for a timed start, [31] ``armed`` (set by the host,
+       cleared when the copy is made)
+   * - ``0x0014``
+     - ``CYCLE``
+     - ``clk``
+     - RO
+     - free-running 32-bit cycle count. With ``rst_n`` first high at the
+       ``clk`` edge k, ``CYCLE`` is n after edge k + 1 + n
+   * - ``0x0015``
+     - ``PILOT_SEL``
+     - ``clk``
+     - RW
+     - 3 bits a channel at [3c+2:3c] for channel c: [2] the channel is a data
+       channel of a pilot, [1:0] the pilot's channel index
+   * - ``0x0016``
+     - ``FE_CTRL``
+     - ``clk``
+     - RW
+     - [0] ``dc_en``, [7:4] ``dc_shift``, [15:8] ``gain``, [19:16] ``shift``;
+       reset value ``0x0006_1080`` (``dc_en`` 0, ``dc_shift`` 8, ``gain`` 16,
+       ``shift`` 6, a gain of 1/4)
+   * - ``0x0017``
+     - ``STORE_STATUS``
+     - ``clk``
+     - [1:0] W1C
+     - [0] bank 0 complete, [1] bank 1 complete (writing 1 releases the
+       bank), [2] bank being filled, [7:4] records in that bank,
+       [31:16] records dropped since reset (saturating)
+   * - ``0x0018``
+     - ``IRQ_STATUS``
+     - ``clk``
+     - W1C
+     - [0] a bank became complete, [1] a record was dropped, [5:2] ``ch_irq``
+       of channels 0 to 3 (sticky)
+   * - ``0x0019``
+     - ``IRQ_MASK``
+     - ``clk``
+     - RW
+     - mask for ``IRQ_STATUS``, reset 0
+   * - ``0x1000 + 0x1000*c + a``
+     - channel c
+     - ``clk``
+     -
+     - configuration bus address ``a`` (0 to ``0xFFF``) of channel c (0 to 3)
+   * - ``0x8000 + 0x400*b + 2*w + h``
+     - dump store
+     - ``clk``
+     - RO
+     - bank b, word w (0 to 511), half h (0: bits 31:0, 1: bits 63:32)
+
+
+Front end
+---------
+
+A sample is taken when ``smp_valid`` is high. Per rail, with ``x`` the 12-bit
+input:
+
+* DC removal, when ``dc_en`` is 1: ``dc = acc >>> dc_shift``, ``y = x - dc``
+  (13 bits), then ``acc = acc + y`` (28-bit signed ``acc``, reset 0). With
+  ``dc_en`` 0, ``y = x`` and ``acc`` holds.
+* Gain: ``p = y * gain`` (``gain`` unsigned, 21-bit product). With
+  ``shift`` ``s`` > 0, ``r = (p + (1 << (s-1))) >>> s``, else ``r = p``.
+* Saturation of ``r`` to ``[-512, 511]`` gives the 10-bit broadcast sample.
+
+The accumulators only change on a valid sample. A sample at the top's sample
+port in cycle ``t`` reaches every channel's code generator in cycle ``t + 8``
+(``FE_LATENCY = 8``), with its ``bc_valid``. When every channel reports
+``ch_parked``, the broadcast pipeline's clock is gated, and the front end keeps
+running.
+
+Channel enable and timed start
+------------------------------
+
+``CH_ENABLE`` drives ``ch_en`` of each channel through registers. With a timed
+start, the host writes ``CH_START_AT`` and then ``CH_ENABLE_NEXT`` with
+``armed`` set. In the cycle T in which ``CYCLE`` equals ``CH_START_AT`` the
+enables are copied. A channel whose ``ch_en`` rises is unparked, and its code
+generator starts at ``CODE_START`` with the first valid sample that was at the
+sample port in cycle ``T + START_LATENCY`` or later, ``START_LATENCY = 4``.
+The samples before it are not used. A write to ``CH_ENABLE`` starts a channel
+in the same way, from the cycle in which the crossing delivers the write, which
+the host cannot predict.
+
+When ``ch_en`` falls, the channel parks: if a record is being sent, it waits
+for that record's ``dmp_last``. It never waits for a record that has not
+started. It then stops binning samples into the waveform memories, lets every
+pending bin write finish (at most 8 cycles), closes its gates and raises
+``ch_parked``. A parked channel keeps its configuration registers, code and
+waveform memories and memory BIST working. Its correlator sums and partial
+integration are lost.
+
+Partition ports
+---------------
+
+Every pin is on the south edge, registered on both sides of the boundary and
+timed on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock; reset from the top's synchronizer, released again through the
+       channel's own
+   * - ``bc_valid``, ``bc_i``, ``bc_q``
+     - in
+     - 1, 10, 10
+     - broadcast sample
+   * - ``ep_out``
+     - out
+     - 1
+     - dump strobe of this channel's own code generator
+   * - ``ep_in``
+     - in
+     - 1
+     - dump strobe returned by the top
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 12, 32
+     - configuration bus request
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - configuration bus acknowledge and read data
+   * - ``ch_en``
+     - in
+     - 1
+     - channel enable
+   * - ``ch_parked``
+     - out
+     - 1
+     - the channel is parked (registered)
+   * - ``dmp_ready``
+     - in
+     - 1
+     - grant of the dump stream
+   * - ``dmp_valid``, ``dmp_last``, ``dmp_data``
+     - out
+     - 1, 1, 64
+     - dump stream
+   * - ``ph_in``, ``ph_in_valid``
+     - in
+     - 32, 1
+     - pilot phase word from the top
+   * - ``ph_out``, ``ph_out_valid``
+     - out
+     - 32, 1
+     - this channel's phase word
+   * - ``ch_irq``
+     - out
+     - 1
+     - ``CH_STATUS & CH_IRQ_MASK`` is not zero
+   * - ``mbist_start``
+     - in
+     - 1
+     - level; a rising edge starts the memory BIST
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1
+     - BIST finished, a memory failed
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - static test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - scan chains, ``scan_out`` tied low in the RTL
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+The top raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
+stable and holds them until it sees ``cfg_ack``, which the channel raises for
+exactly one cycle with ``cfg_rdata`` valid. The top lowers ``cfg_req`` in the
+cycle after it sees ``cfg_ack`` and keeps it low for at least two cycles,
+so the channel, which sees the request two register stages late, never takes
+one access twice. The channel serves a request whether it is parked or not.
+While the channel's own reset is active it ignores ``cfg_req``; a held request
+is served after the reset ends.
+
+Dump stream
+~~~~~~~~~~~
+
+``dmp_ready`` is a grant. A channel with a record waits for ``dmp_ready`` high,
+then sends every word of the record on consecutive cycles with ``dmp_valid``
+high and ``dmp_last`` on the last one. It then waits for ``dmp_ready`` to be low
+before it may send another record. The collector grants one channel at a time,
+in channel order from the channel after the last one served, holds
+``dmp_ready`` high until it has received ``dmp_last`` and then lowers it.
+
+Dump strobe and pilot phase routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each channel c the top returns on ``ep_in`` either its own ``ep_out`` or,
+when ``PILOT_SEL`` names c a data channel of pilot p and ``ch_parked`` of p is
+low, the ``ep_out`` of p. Both routes take exactly ``EP_ROUTE = 3`` cycles:
+``ep_in`` of c is high in cycle ``t + 3`` when the selected ``ep_out`` is high in
+cycle ``t``. The pilot phase words take the same route and latency: ``ph_in`` of
+a data channel is the ``ph_out`` of its pilot, three cycles later. A pilot
+channel's ``ph_in_valid`` is always low.
+
+Channel
+-------
+
+A channel correlates the broadcast samples against its own code, at one sample
+a cycle, with ``NUM_TAPS + 1`` correlators (``NUM_TAPS`` = 24 unless the
+outline decision in the plan says otherwise).
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Addresses are on the configuration bus. Registers marked *at dump* are copied
+into the working state at the channel's next dump, so the host can change
+them while the channel runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - ``0x000``
+     - ``CTRL``
+     - RW
+     - [0] ``mem_code`` (0 Gold, 1 memory), [1] ``wave_en``, [2] ``loop_en``,
+       [3] ``data`` (0 pilot, 1 QPSK data), [4] ``sec_en``,
+       [10:8] ``bank_en`` (side-tap banks, bit k for bank k; at dump)
+   * - ``0x001``
+     - ``CODE_LEN``
+     - RW
+     - [13:0] primary code length in chips, minus 1
+   * - ``0x002``
+     - ``SEC_LEN``
+     - RW
+     - [9:0] secondary code length in chips, minus 1
+   * - ``0x003``
+     - ``SEC_BASE``
+     - RW
+     - [8:0] code memory word of the secondary code's chip 0
+   * - ``0x004``
+     - ``INT_CHIPS``
+     - RW
+     - [13:0] chips in one integration, minus 1
+   * - ``0x005``
+     - ``CODE_START``
+     - RW
+     - [13:0] chip, [16:14] eighth of a chip at which the generator starts
+   * - ``0x006``
+     - ``G1_TAPS``
+     - RW
+     - [9:0] feedback taps of the first Gold register
+   * - ``0x007``
+     - ``G2_TAPS``
+     - RW
+     - [9:0] the same for the second
+   * - ``0x008``
+     - ``G1_INIT``
+     - RW
+     - [9:0] state of the first register at chip 0
+   * - ``0x009``
+     - ``G2_INIT``
+     - RW
+     - [9:0] the same for the second
+   * - ``0x00A``
+     - ``CODE_RATE``
+     - RW
+     - unsigned code NCO step per sample, in 2^-32 of an eighth chip
+       (at dump)
+   * - ``0x00B``
+     - ``CARR_RATE``
+     - RW
+     - signed carrier NCO step per sample, in 2^-32 turn (at dump)
+   * - ``0x00C``
+     - ``LOOP_SHIFT``
+     - RW
+     - [4:0] ``carr_kp``, [12:8] ``carr_ki``, [20:16] ``code_kp``,
+       [28:24] ``code_ki`` (right shifts, see the engine)
+   * - ``0x00D``
+     - ``AVG_SHIFT``
+     - RW
+     - [2:0] averaging shift ``k`` of the fourth-power estimate
+   * - ``0x00E``
+     - ``PILOT_OFFSET``
+     - RW
+     - [15:0] data-to-pilot carrier offset in 2^-16 turn
+   * - ``0x00F``
+     - ``CH_STATUS``
+     - W1C
+     - sticky: [0] pilot word missed, [1] integration over 262,143 samples,
+       [2] record lost, [3] skipped waveform sample, [4] engine overrun
+   * - ``0x010``
+     - ``CH_IRQ_MASK``
+     - RW
+     - mask for ``CH_STATUS``
+   * - ``0x011``
+     - ``DUMP_COUNT``
+     - RO
+     - dumps since the channel was last enabled
+   * - ``0x012``
+     - ``CARR_INT``
+     - RO
+     - carrier loop integrator
+   * - ``0x013``
+     - ``CODE_INT``
+     - RO
+     - code loop integrator
+   * - ``0x200`` to ``0x3FF``
+     - code memory
+     - RW
+     - word w of the 512x32 code SRAM; chip 32w+b is bit b
+   * - ``0x400`` to ``0x4FF``
+     - waveform I
+     - RW
+     - bin b of the I waveform SRAM
+   * - ``0x500`` to ``0x5FF``
+     - waveform Q
+     - RW
+     - bin b of the Q waveform SRAM
+
+Reset values are 0, except ``CODE_LEN`` 1022, ``INT_CHIPS`` 16383,
+``G1_TAPS`` ``0x204`` (stages 3 and 10), ``G2_TAPS`` ``0x3A6``
+(stages 2, 3, 6, 8, 9 and 10), ``G1_INIT`` and ``G2_INIT`` ``0x3FF`` and
+``CTRL`` ``0x700`` (all banks on).
+
+Code NCO and generator
+~~~~~~~~~~~~~~~~~~~~~~
+
+The generator runs on every valid broadcast sample of an unparked channel.
+With ``phase`` the 32-bit code NCO (0 at start), each valid sample first
+uses the current code state and then does ``{carry, phase} = phase + rate``.
+A carry is a tick: an eighth of a chip. The state is the chip index ``c``
+(0 to ``CODE_LEN``) and the eighth ``e`` (0 to 7), which start at
+``CODE_START``. A tick advances ``e``, and on ``e`` wrapping from 7 to 0 it
+advances ``c``; past ``CODE_LEN`` it wraps to 0 and that is a code epoch.
+
+Primary chip ``p(c)``: for a memory code, bit ``c & 31`` of code memory word
+``c >> 5``. For a Gold code, two 10-bit registers ``g1``, ``g2`` hold
+``G1_INIT`` and ``G2_INIT`` at chip 0; chip ``c`` is ``g1[9] ^ g2[9]`` and each
+register steps as ``g = {g[8:0], ^(g & TAPS)}`` to the next chip.
+
+Secondary chip ``s``: with ``sec_en``, bit ``n & 31`` of word
+``SEC_BASE + (n >> 5)``, where ``n`` is the secondary index (0 at start,
+advanced at each code epoch, wrapping after ``SEC_LEN``). Without ``sec_en``,
+``s = 0``. The code value is ``p(c) ^ s``; 0 stands for +1, 1 for -1.
+
+The delay line has ``NUM_TAPS + 1`` cells. On each tick the value at the current
+state enters cell 0 and every cell moves one on. Cell ``j`` is the replica
+``(NUM_TAPS/2 - j)/8`` chip early: cell 0 is the earliest tap, cell
+``NUM_TAPS/2`` is prompt, the last cell the latest tap. Cells start at 0.
+
+Order within a sample: the correlators and the waveform accumulator use the
+cells as they are before the sample's own tick; then the NCO steps and, on a
+carry, the value of the current state enters cell 0 and the state advances.
+
+Dump marker: an integration chip counter ``n`` is 0 at start and at every code
+epoch, and counts chips modulo ``INT_CHIPS + 1``. The value entering cell 0 is
+marked when the state's eighth is 0 and ``n`` is 0. The mark moves down the line with it; the
+valid sample at which the marked value reaches the prompt cell is the first
+sample of a new integration. The generator raises ``ep_out`` for that sample.
+Dumps therefore fall on every code epoch and every ``INT_CHIPS + 1`` chips
+within a code period, and the secondary code steps only at code epochs.
+
+Alignment: the carrier mixer, correlators and waveform accumulator run on the
+samples and cell values delayed by a fixed number of cycles that equals the
+route of ``ep_out`` to ``ep_in`` (the output register in the channel,
+``EP_ROUTE`` in the top, the input register in the channel). A dump happens in
+the cycle in which the registered ``ep_in`` is high, and the sample entering the
+carrier mixer in that cycle is the first of the new integration; the dump
+travels with that sample to the correlators. So a channel dumps on its own mark, and a data channel on its
+pilot's mark, at the same sample, whatever the gaps in ``bc_valid``.
+
+Integration starts at the first dump after the channel is unparked; there is
+no record for the samples before it.
+
+Carrier NCO and mixer
+~~~~~~~~~~~~~~~~~~~~~
+
+The carrier NCO ``theta`` (32 bits, 0 at start) gives each valid sample the
+phase ``theta`` and then steps ``theta = theta + carr_rate``. With
+``k = theta[31:24]``, ``C = COS[k]``, ``S = SIN[k]`` where
+``COS[k] = floor(127*cos(2*pi*k/256) + 0.5)`` and
+``SIN[k] = floor(127*sin(2*pi*k/256) + 0.5)``, the mixer computes
+
+* ``mi = sat10((i*C + q*S + 64) >>> 7)``
+* ``mq = sat10((q*C - i*S + 64) >>> 7)``
+
+where ``sat10`` saturates to ``[-512, 511]``.
+
+Correlators
+~~~~~~~~~~~
+
+For each valid sample, correlator ``j`` adds ``+mi`` and ``+mq`` into its 28-bit
+I and Q sums when cell ``j`` holds 0, and ``-mi``, ``-mq`` when it holds 1. At a
+dump, every sum moves to its shadow register and restarts with the dump
+sample's own term. The side taps are banks of eight: bank 0 the eight nearest to
+prompt (four each side), bank 1 the next eight, and so on outwards. A bank's
+enable takes effect at a dump; a bank that is off for an integration reports 0.
+The prompt correlator has no enable.
+
+Records
+~~~~~~~
+
+After each dump the channel sends a record of ``NUM_TAPS + 5`` words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 63:32
+     - Bits 31:0
+   * - 0 to ``NUM_TAPS``
+     - I sum of correlator j, sign-extended
+     - Q sum of correlator j, sign-extended
+   * - ``NUM_TAPS + 1``
+     - dump number (1 for the first record after start)
+     - valid samples in the integration (saturates at 2^32 - 1)
+   * - ``NUM_TAPS + 2``
+     - carrier NCO ``theta`` at the dump sample
+     - code NCO ``phase`` (before its step) at the sample of this channel's
+       last mark
+   * - ``NUM_TAPS + 3``
+     - carrier rate taken at this dump
+     - code rate taken at this channel's last mark
+   * - ``NUM_TAPS + 4``
+     - [63:48] flags, [47:32] carrier error ``ec``
+     - [31:16] code error ``ed``, [15:0] phase estimate ``r``
+
+The engine values in the last word are those of the previous dump's engine run
+(0 in the first record). Flags: [48] pilot word missed, [49] integration over
+262,143 samples, [50] data channel, [51] engine overrun, [52] at least one
+waveform sample skipped in the integration.
+
+If a dump comes while the previous record is still waiting or being sent, the
+new record is lost (``CH_STATUS`` bit 2), the sums restart as usual and the
+dump number still counts.
+
+Phase word
+~~~~~~~~~~
+
+After each dump the engine sends ``ph_out = {dump number[15:0],
+phi[15:0]}`` with ``ph_out_valid`` high for one cycle, where ``phi`` is the
+carrier phase at the dump: ``theta[31:16]`` latched at the dump plus the
+prompt's phase from the CORDIC (for a pilot), or plus ``r`` (for a data
+channel).
+
+Discriminator engine
+~~~~~~~~~~~~~~~~~~~~
+
+The engine starts at each dump with that dump's prompt ``P``, early ``E``
+(cell ``NUM_TAPS/2 - 4``) and late ``L`` (cell ``NUM_TAPS/2 + 4``) sums, and
+finishes within 256 cycles except while it waits for a pilot word.
+
+CORDIC (shared definition with the analysis unit): vectoring of a 28-bit
+``(x, y)``, extended to 32 bits. If ``x < 0``: ``x = -x``, ``y = -y``,
+``z = 0x8000``, else ``z = 0``. Then for ``i`` = 0 to 15: if ``y >= 0``,
+``(x, y, z) = (x + (y >>> i), y - (x >>> i), z + A[i])``, else
+``(x - (y >>> i), y + (x >>> i), z - A[i])``, all 32-bit and ``z`` in 16
+bits, with ``A[i] = floor(atan(2^-i) / (2*pi) * 65536 + 0.5)``. The magnitude
+is ``x`` (with the CORDIC gain, about 1.6468) and the phase ``z`` in 2^-16 turn.
+
+Steps, all integer:
+
+1. ``(mP, zP)`` = CORDIC(P); ``mE`` = CORDIC(E) magnitude; ``mL`` = CORDIC(L)
+   magnitude.
+2. Code error ``ed = ((mE - mL) << 15) / (mE + mL)`` as a signed 16-bit
+   quotient truncated toward zero (0 when ``mE + mL`` is 0).
+3. Pilot: ``ec = zP`` as signed 16 bits, ``r = zP``.
+4. Data: ``w = wrap16(zP << 2)``; ``sc = sc - (sc >>> k) + COS[w[15:8]]`` and
+   ``ss = ss - (ss >>> k) + SIN[w[15:8]]`` (20-bit signed, reset at start);
+   ``(_, z4)`` = CORDIC(sc, ss); ``est = z4 >>> 2`` (signed 16 bits).
+   The engine then waits for a pilot word that arrived after this dump, up to
+   256 cycles after the dump. With the word's phase ``pp``, it picks ``m``
+   (0 to 3) that makes ``|wrap16(th + est + m*0x4000 - pp - PILOT_OFFSET)|``
+   least (the lowest ``m`` on a tie), where ``th`` is ``theta[31:16]`` at the
+   dump, and sets ``r = wrap16(est + m*0x4000)``. With no word, ``m = 0`` and the
+   pilot-missed flag is set. ``ec = r``.
+5. With ``loop_en``: ``carr_int = carr_int + ((ec <<< 16) >>> carr_ki)``,
+   ``code_int = code_int + ((ed <<< 16) >>> code_ki)`` (32-bit, wrapping), and
+   the rates for the integration after the next dump are
+   ``carr_rate = CARR_RATE + carr_int + ((ec <<< 16) >>> carr_kp)`` and
+   ``code_rate = CODE_RATE - code_int - ((ed <<< 16) >>> code_kp)``.
+   Without ``loop_en`` the integrators hold and the rates are the registers.
+
+Rates computed from dump n are used from dump n+1 on. The carrier NCO takes the
+new rate at the dump: the dump sample is mixed with ``theta`` as it is, and the
+step that follows it uses the new rate. The code NCO takes it at this channel's
+next mark: the step that sets the mark is the last with the old rate. The
+integrators restart at 0 when the channel is enabled.
+
+Waveform accumulator
+~~~~~~~~~~~~~~~~~~~~
+
+With ``wave_en``, each valid sample is binned by the prompt's position in its
+chip. With ``e`` the eighth of the state held in the prompt cell and
+``f = phase[31:27]`` the top five bits of the code NCO before the sample's
+step, the sub-chip phase is ``u = {e, f}`` (8 bits) and the bin is
+``b = wrap8(u + 128)``. If ``u < 128`` the boundary is the start of the prompt's
+chip, else the start of the next chip; the sample is binned only if the code
+changes at that boundary, and is then added, negated when the chip after the
+boundary holds 1, as ``mi`` into I bin ``b`` and ``mq`` into Q bin ``b`` (32-bit,
+wrapping). The chips before and after the prompt's own are cells
+``NUM_TAPS/2 + 8`` and ``NUM_TAPS/2 - 8``.
+
+Each update reads the bin on port B of the two-port SRAM and writes it on port
+A at most 6 cycles after the sample; an update of a bin whose write is still in
+flight uses the forwarded sum. A host access to the waveform memory takes one
+cycle of both ports: the sample of that cycle is not binned, and
+``CH_STATUS`` bit 3 is set. A host write and the updates of the same bin may
+take effect in either order; a host read returns the bin at some point during
+the access. Neither port ever reads and writes one address in one cycle.
+
+Host access and the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host write to ``CODE_RATE`` or ``CARR_RATE`` takes effect at the next dump, so
+it never meets the engine's own update in one cycle; with ``loop_en`` the engine
+adds its integrators to the new value. A host read of ``CARR_INT`` or
+``CODE_INT`` returns the value before or after an engine update in the same
+cycle; the order is free.
+
+A host write to code memory and the generator's read of the same word: the
+generator has priority, so the host access waits for a cycle that the generator
+does not use (at least one in every 16 cycles). A word written in cycle ``t``
+is used by generator reads from cycle ``t + 1``. The generator reads a word
+ahead, so a write to the word in use or the next one takes effect at a time
+the host cannot predict; write code memory with the channel parked.
+
+Dump collector and store
+------------------------
+
+The collector writes each record into a slot of 64 words of the bank being
+filled, so a 512-word bank holds 8 records. Slot layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 63:32
+     - Bits 31:0
+   * - 0
+     - [57:56] channel, [39:32] ``NUM_TAPS``
+     - ``CYCLE`` at the channel's ``ep_in``
+   * - 1 to ``NUM_TAPS + 5``
+     - the channel's record
+     -
+   * - ``NUM_TAPS + 6``
+     - code power ``PI*PI + PQ*PQ`` (unsigned)
+     -
+   * - ``NUM_TAPS + 7``
+     - prompt magnitude (CORDIC)
+     - largest magnitude over all correlators
+   * - ``NUM_TAPS + 8``
+     - [7:0] index of the largest (lowest index on a tie)
+     - distortion ``D``: the sum over k of ``m(prompt - k) - m(prompt + k)``
+       for k = 1 to ``NUM_TAPS/2``, 32-bit wrapping, over all taps
+
+Magnitudes are the CORDIC's ``x``. Words past ``NUM_TAPS + 8`` in a slot are
+not written. When the eighth slot is written the bank is complete,
+``dump_ready`` rises and filling moves to the other bank if it is released;
+if it is not, the collector takes the records it is granted and drops them,
+counting each one. Four records arriving together are collected in channel order
+without loss.
+
+A host read of the bank being filled returns the word as it is when the read is
+served; the order against the collector's write of that word is free.
+
+Test access and memory BIST
+---------------------------
+
+The TAP has a 4-bit instruction register: ``IDCODE`` (``0x1``, the reset
+instruction, 32-bit ``0x1CDA_0001``), ``MBIST_CTRL`` (``0x8``, one bit: a 1
+updated into it starts every BIST engine), ``MBIST_STATUS`` (``0x9``,
+10 bits: [4:0] done and [9:5] fail of the top engine and channels 0 to 3) and
+``BYPASS`` (``0xF`` and every other code). The start bit crosses into ``clk``
+through a synchronizer and drives ``mbist_start``; the status crosses back
+through synchronizers. Each engine runs a March C- test over every word and
+every port of its SRAMs through their BIST ports, at the ``clk`` rate, and
+holds the memory enables low in the cycle before and after it changes
+``BIST_EN``. A second start after ``done`` runs the test again.
