@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each looking for one kind of fault and showing each
+with a failing case. A second reading of the plan added cases R2-1 to R2-6. The
+table keeps each finding, the fix and the test or run that covers it. Runs are
+the testbench's ``+test=`` names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Dumps on a fixed cycle grid straddle symbol and secondary-code changes:
+       a 10.23 Mcps QPSK channel with 5 kHz Doppler drifts 43.5 chips/s against
+       a 115,000-cycle grid and a dump holds half of two symbols.
+     - high
+     - Dumps fall on the prompt code epoch (and on programmed chip counts within
+       the period). A data channel dumps on its pilot's strobe. Records carry
+       dump number and cycle stamp.
+     - ``integration``: Doppler with data changing at code epochs; every record
+       matches the model's sums.
+   * - 2
+     - Quarter-turn resolution compared a residual phase with the pilot phase,
+       so a data loop locked 90 degrees off stays off.
+     - high
+     - Both channels latch their NCO phase on the same dump sample; the phase
+       word carries the full carrier phase; resolution uses own NCO phase plus
+       estimate against the pilot's phase plus a programmed offset.
+     - ``pilot_data``: data NCO started 90, 180 and 270 degrees off.
+   * - 3
+     - A parked channel had no clock for its SRAMs, BIST engine, enable
+       register or streamer: code loads were lost, BIST never finished, a park
+       during a record hung the collector.
+     - high
+     - These parts stay on the ungated branch behind their own gates; BIST opens
+       every gate on the way to an SRAM; parking waits for a started record's
+       ``dmp_last``.
+     - ``regs`` (code load and waveform read while parked), ``park``, ``mbist``
+   * - 4
+     - A fourth power of the raw prompt needs 112-bit words and weights dumps by
+       amplitude to the fourth.
+     - medium
+     - CORDIC phase, unit vector at four times the phase, averaged, a quarter of
+       the angle.
+     - ``pilot_data``: dumps of unequal amplitude, engine estimate against the
+       model.
+   * - 5
+     - 24 taps at 1/8 chip spanned -1.5 to +1.375 chips.
+     - medium
+     - Prompt plus ``NUM_TAPS`` side taps, half each side.
+     - ``workload``: all 25 correlators against the model.
+   * - 6
+     - No secondary code, so a pilot's prompt flips at primary code wraps.
+     - high
+     - Secondary code of up to 1,024 chips in the code SRAM, stepped at code
+       epochs, XORed ahead of the delay line.
+     - ``pilot_data``: 20-chip and 100-chip secondary codes.
+   * - 7
+     - A channel started mid-run, or a tap bank enabled mid-dump, broke the
+       dump schedule.
+     - medium
+     - A channel starts at its next mark; a bank enable takes effect at a dump;
+       a data channel matches pilot words by strobe.
+     - ``park``: enable, park and bank change in mid-integration.
+   * - 8
+     - The partition outline could not stay at 52%.
+     - high
+     - Outline about 1,160 x 1,250 um at 24 side taps, set from the trial
+       synthesis.
+     - Floorplan check script on the placed partition.
+   * - 9
+     - The SRAM hold budget used the zero-slew table entry and left out the fast
+       corner.
+     - medium
+     - 1.1 ns (1.2 ns on two-port data and masks) at slow and 0.45 ns at fast;
+       unused masks and read-only write inputs tied; about 1,000 delay cells.
+     - Sign-off hold at slow and fast on the routed partition (not run yet).
+   * - R2-1
+     - A data channel started five dumps after its pilot rejected every pilot
+       word, because dump numbers were compared.
+     - high
+     - The pilot word that arrives after the channel's own dump is used; dump
+       numbers are carried for the record only.
+     - ``pilot_data``: data channel enabled five dumps after its pilot.
+   * - R2-2
+     - Dumps only at code epochs made 1 ms integration impossible for a
+       4,092-chip code at 1.023 Mcps.
+     - high
+     - Dumps at every ``INT_CHIPS + 1`` chips within a code period and at every
+       epoch; the secondary code steps only at epochs.
+     - ``integration``: 4,092-chip memory code with 1,023-chip integrations.
+   * - R2-3
+     - Parking a pilot stopped every dump of its data channel.
+     - high
+     - The top returns a data channel's own strobe while its pilot is parked;
+       parking never waits for a record that has not started.
+     - ``pilot_data``: pilot parked while its data channel runs.
+   * - R2-4
+     - The broadcast clock stopped while channels were still accumulating, so a
+       frozen sample entered the bins many times.
+     - high
+     - ``ch_parked`` output; the broadcast pipeline is gated only when every
+       channel is parked.
+     - ``park``: all channels parked while accumulating, bins against the model.
+   * - R2-5
+     - Waveform updates frozen by parking overwrote bins that the host had
+       cleared.
+     - medium
+     - Parking stops binning and drains the pending writes before the gates
+       close.
+     - ``park``: bins cleared while parked stay cleared after the next enable.
+   * - R2-6
+     - A gap in the samples during the strobe's lead made the dump early.
+     - medium
+     - The lead is replaced by an alignment delay equal to the strobe's route, so
+       the dump sample is exact whatever the gaps.
+     - ``integration``: gaps in ``smp_valid`` around dumps.

@@ -1,0 +1,243 @@
+Code-domain analyzer: plan
+==========================
+
+The analyzer correlates one stream of complex baseband samples against four
+locally generated spreading codes and reports, every integration period, the
+correlation of each code at ``NUM_TAPS + 1`` code offsets, the chip waveform and
+the state of its tracking loops. It is built in IHP SG13G2 for 115 MHz as one
+hardened channel partition, ``cda_channel``, placed four times (``u_chan0`` to
+``u_chan3``) in a top, ``cda_top``. What is seen at the ports and registers, and
+the arithmetic, are in the interface specification. This note covers the
+structure, the floorplan, clocking, reset, test and the budgets behind them.
+
+Data flow
+---------
+
+* The top takes 12-bit I and Q samples on a valid-qualified bus at the west
+  edge, removes DC, scales and saturates them to 10 bits and broadcasts them
+  along the spine to the four partitions with equal latency.
+* Each channel runs a code NCO and generator (Gold codes or memory codes of up
+  to 16,384 chips, with a secondary code), a delay line of ``NUM_TAPS + 1`` cells
+  at an eighth of a chip, a carrier NCO and mixer, the correlator bank, the
+  waveform accumulator and the discriminator engine, all at one sample a cycle.
+* At each dump the channel sends a record to the top's collector, which writes it
+  with the analysis results into a ping-pong pair of 512x64 SRAMs that the host
+  reads over the register port.
+* The top routes each channel's dump strobe back to itself, or to its data
+  channels, and the pilot phase words to the data channels.
+
+Main sizes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - dump interval at 1 ms
+     - 115,000 cycles
+     - 10,230 chips at 10.23 Mcps with one sample a cycle at 115 MHz
+   * - correlator sum
+     - 28 bits
+     - a 10-bit sample times 2^18 - 1 samples needs 9 + 18 + 1 bits
+   * - longest integration
+     - 262,143 samples (2.28 ms)
+     - longer integrations are flagged in the record, since the sums may wrap
+   * - highest chip rate
+     - 14.375 Mcps
+     - the delay line moves at most one cell (an eighth of a chip) a cycle
+   * - code memory
+     - 16,384 chips
+     - 512 words of 32 chips; the secondary code (up to 1,024 chips) shares it
+   * - waveform bins
+     - 256 per rail, 1/256 chip
+     - bins span half a chip either side of the nearest code transition
+   * - record
+     - ``NUM_TAPS + 5`` words
+     - one word per correlator and four status words
+   * - store slot
+     - 64 words
+     - header, record and three analysis words (38 at 24 taps, 46 at 32)
+   * - dump bank
+     - 8 slots
+     - 512 words; at four channels and 1 ms a bank fills in 2 ms
+   * - side-tap banks
+     - ``NUM_TAPS/8``
+     - banks of eight taps, four either side, each behind its own clock gate
+
+Flip-flops per channel at 24 taps: 1,400 accumulator and 1,400 shadow bits, the
+alignment delay (five stages of sample, cell and waveform bits, about 250), the
+two NCOs and generator (about 200), engine, waveform pipeline, configuration
+and streamer (about 1,000), so about 4,300.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition holds 272,253 um2 of SRAM: the 512x32 code SRAM
+(416.64 x 191.34 um) and two 256x32 two-port waveform SRAMs
+(702.83 x 136.97 um each). Its cells at 24 side taps come to about 480,000 um2:
+about 4,300 scan flops at 63.5 um2 and 13,000 other cells at about 10 um2 make
+403,000 um2, and 20% is added for the clock tree and repair, the SRAM hold
+padding and the spare groups. At 52% utilization the core is
+
+    (272,253 + 480,000) / 0.52 = 1,447,000 um2, about 1,160 x 1,250 um.
+
+The width is set by the I waveform SRAM and the code SRAM side by side along the
+north edge (1,120 um with their halos). The trial synthesis at the chosen
+``NUM_TAPS`` sets the final height.
+
+* The SRAMs sit at the edges, unrotated, because their supply pins run upright on
+  Metal4 and must be crossed by Metal5 straps. Their pin edges face the logic.
+* The I waveform SRAM and the code SRAM are placed side by side along the north
+  edge, pins facing south. The Q waveform SRAM sits in the south-west corner,
+  mirrored, pins facing north.
+* All partition pins are on the south edge east of the Q waveform SRAM, with the
+  clock pin in their middle.
+* The waveform accumulator lies between the two waveform SRAMs, the code
+  generator under the code SRAM, the correlator bank in the middle, and the
+  mixer, streamer and engine near the pins.
+* Nothing routes over an SRAM, since only Metal5 is left there and it carries the
+  grid. Signals route on Metal1 to Metal5, the grid is on Metal5 and TopMetal1
+  and the supply pins on TopMetal1.
+
+Top
+~~~
+
+The four partitions stand in a row along the north, 40 um apart, with their pin
+edges facing a spine along the south edge. The spine, about 350 um high, holds
+the front end at its west end, the broadcast pipeline along its length, and the
+collector, analysis unit, register port, TAP and the two 512x64 dump SRAMs
+(784.48 x 191.34 um, mirrored at the south edge, pins facing north) near its
+middle. Four partitions of 1,160 um and three channels of 40 um make 4,760 um,
+so the die is about 4,800 x 1,650 um. The top routes signals up to TopMetal1,
+only in the spine and the channels, and puts its grid on Metal5, TopMetal1 and
+TopMetal2, fed through six TopMetal2 taps per rail along the die.
+
+Clocking and gating
+-------------------
+
+``clk`` enters at the middle of the south edge. Its trunk feeds the spine and
+the four partition clock pins with equal delay. Inside each partition:
+
+* The channel clock gate sits at the root of the tree, enabled while the
+  channel runs or memory BIST is active. The tap bank, waveform and engine
+  gates follow it, also near the root.
+* The ungated branch keeps what a parked channel needs, each part behind its own
+  gate: the pin registers and ``ch_en`` register, the configuration registers
+  and bus interface, the reset synchronizer, the three SRAMs' clock pins with
+  their host access path and output registers, the memory BIST engine and the
+  streamer's output stage.
+* Every gate between the root and an SRAM or the BIST engine is also enabled
+  while memory BIST is active, from before the SRAMs' BIST enable rises until
+  after it falls.
+* All gates are ``sg13g2_slgcp_1`` behind one wrapper, with the test enable on
+  ``scan_en``.
+
+At the top the broadcast pipeline is gated when every channel reports
+``ch_parked``. It is not gated on the enables alone, because a channel that is
+parking may still be sending its record and binning samples.
+
+``reg_clk`` and ``tck`` are asynchronous to ``clk``. Every crossing is a
+two-flop synchronizer or data held stable under a synchronized handshake.
+
+Idle power
+~~~~~~~~~~
+
+With every channel parked, the channel gates stop the trackers, the broadcast
+gate stops the spine pipeline, and only the clock trunk, the front end and the
+ungated branches switch. The limit of 15% of full load is measured by a project
+script from the idle and workload runs on the final netlist.
+
+Reset
+-----
+
+Each domain's reset is asserted asynchronously and released through its own
+synchronizer, bypassed in ``test_mode``. What a reset of one domain alone does,
+and its minimum length, are in the interface specification. The partition's
+``rst_n`` pin comes from the top's synchronizer and is released again through
+the channel's own, so a channel leaves reset two cycles after the top.
+
+Scan and test
+-------------
+
+* Every flop in ``clk`` and ``reg_clk`` is a scan flop. Each partition has
+  eight chains. At the top, chain k (0 to 7) runs from ``scan_in[k]`` through
+  chain k of ``u_chan0`` to ``u_chan3`` and a top segment to ``scan_out[k]``.
+  Chain 8 holds the ``reg_clk`` flops.
+* A lockup latch follows each partition's ``scan_out``. No chain ends on a
+  synchronizer's first stage.
+* The TAP flops hold the test state and are not scanned.
+* In ``shift``, ``clk`` and ``reg_clk`` run at 25 MHz and ``tck`` is idle. In
+  ``mbist``, ``clk`` runs at 115 MHz and the engines drive the SRAMs' BIST
+  ports. ``test_mode`` and ``scan_en`` are static in each mode and set by case
+  analysis.
+
+Memory BIST
+~~~~~~~~~~~
+
+The TAP starts every engine through a synchronizer into ``clk`` and reads their
+status back through synchronizers. Each engine runs March C- on its SRAMs at
+115 MHz. The SRAM datasheet forbids any access in the cycle before and after its
+BIST enable changes, so the engines hold the memory enables low around that
+edge.
+
+Budgets
+-------
+
+SRAM read
+~~~~~~~~~
+
+The 512-word SRAMs take 6.45 ns from clock to data at the slow corner. Of the
+8.695 ns period, 0.26 ns of uncertainty, 5% derate (0.43 ns) and the capture
+flop's setup (about 0.2 ns) leave about 1.3 ns for the wire to a register beside
+the macro. So every SRAM output goes straight into a register, and the macro's
+clock must not arrive after that register's.
+
+SRAM hold
+~~~~~~~~~
+
+At the tree's real clock slew (about 0.19 ns) the SRAM inputs need about 1.1 ns
+of hold at the slow corner (1.2 ns on the two-port data and mask pins) and
+0.45 ns at the fast corner. Their drivers get delay cells near the macro, sized
+at both corners. Unused masks and the write inputs of the read-only port are
+tied in the wrappers. About 1,000 delay cells per partition are allowed for in
+the outline.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Every partition pin is registered on both sides, so a boundary path is a flop,
+the wire to the pin and a flop. The channel's port budget gives each side half
+of the period less the uncertainty. The spine's flop-to-flop routes of up to
+2.4 mm take 0.7 to 1.1 ns of wire at 0.3 to 0.45 ns/mm, so they get a register
+stage at the middle of the spine.
+
+IR drop
+~~~~~~~
+
+2% at 1.25 times the peak power is 1.6% at the workload's power, which sign-off
+measures. It is split as 0.8% in the top's grid and 0.8% in each partition's.
+
+Decisions from the second review of the plan
+--------------------------------------------
+
+* Dumps align by delay, not by lead. The carrier mixer, correlators and waveform
+  accumulator run on samples delayed by exactly the strobe's route, so the
+  sample entering the mixer when ``ep_in`` arrives is the marked one, whatever
+  the gaps in the sample stream.
+* A channel dumps on every code epoch and every programmed number of chips
+  within a code period, so a 4,092-chip code can be integrated over 1,023
+  chips. The secondary code steps only at code epochs.
+* A data channel uses the pilot word that arrives after its own dump, within 256
+  cycles, and flags a miss if none arrives. Dump numbers are carried for the
+  record only.
+* A data channel whose pilot is parked gets its own strobe back, with the miss
+  flagged in each record.
+* The partition reports ``ch_parked``, and the broadcast pipeline is gated only
+  when every channel is parked.
+* A parking channel stops binning samples and lets every pending bin write finish
+  before its gates close.
