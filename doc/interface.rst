@@ -458,7 +458,7 @@ them while the channel runs.
      - RW
      - [0] ``mem_code`` (0 Gold, 1 memory), [1] ``wave_en``, [2] ``loop_en``,
        [3] ``data`` (0 pilot, 1 QPSK data), [4] ``sec_en``,
-       [10:8] ``bank_en`` (side-tap banks, bit k for bank k; at dump)
+       [11:8] ``bank_en`` (side-tap banks, bit k for bank k, bits past ``NUM_TAPS/8 - 1`` unused; at dump)
    * - ``0x001``
      - ``CODE_LEN``
      - RW
@@ -554,7 +554,7 @@ them while the channel runs.
 Reset values are 0, except ``CODE_LEN`` 1022, ``INT_CHIPS`` 16383,
 ``G1_TAPS`` ``0x204`` (stages 3 and 10), ``G2_TAPS`` ``0x3A6``
 (stages 2, 3, 6, 8, 9 and 10), ``G1_INIT`` and ``G2_INIT`` ``0x3FF`` and
-``CTRL`` ``0x700`` (all banks on).
+``CTRL`` ``0xF00`` (all banks on).
 
 Code NCO and generator
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -697,13 +697,15 @@ Steps, all integer:
 1. ``(mP, zP)`` = CORDIC(P); ``mE`` = CORDIC(E) magnitude; ``mL`` = CORDIC(L)
    magnitude.
 2. Code error ``ed = ((mE - mL) << 15) / (mE + mL)`` as a signed 16-bit
-   quotient truncated toward zero (0 when ``mE + mL`` is 0).
+   quotient truncated toward zero and saturated to 32,767 (0 when ``mE + mL``
+   is 0).
 3. Pilot: ``ec = zP`` as signed 16 bits, ``r = zP``.
 4. Data: ``w = wrap16(zP << 2)``; ``sc = sc - (sc >>> k) + COS[w[15:8]]`` and
    ``ss = ss - (ss >>> k) + SIN[w[15:8]]`` (20-bit signed, reset at start);
    ``(_, z4)`` = CORDIC(sc, ss); ``est = z4 >>> 2`` (signed 16 bits).
    The engine then waits for a pilot word that arrived after this dump, up to
-   256 cycles after the dump. With the word's phase ``pp``, it picks ``m``
+   256 cycles after the dump. The word's dump number is not compared, because a
+   data channel started after its pilot counts its dumps from its own start. With the word's phase ``pp``, it picks ``m``
    (0 to 3) that makes ``|wrap16(th + est + m*0x4000 - pp - PILOT_OFFSET)|``
    least (the lowest ``m`` on a tie), where ``th`` is ``theta[31:16]`` at the
    dump, and sets ``r = wrap16(est + m*0x4000)``. With no word, ``m = 0`` and the
@@ -712,7 +714,8 @@ Steps, all integer:
    ``code_int = code_int + ((ed <<< 16) >>> code_ki)`` (32-bit, wrapping), and
    the rates for the integration after the next dump are
    ``carr_rate = CARR_RATE + carr_int + ((ec <<< 16) >>> carr_kp)`` and
-   ``code_rate = CODE_RATE - code_int - ((ed <<< 16) >>> code_kp)``.
+   ``code_rate = CODE_RATE + code_int + ((ed <<< 16) >>> code_kp)``.
+   A positive ``ed`` means the signal leads the prompt, so the code NCO speeds up.
    Without ``loop_en`` the integrators hold and the rates are the registers.
 
 Rates computed from dump n are used from dump n+1 on. The carrier NCO takes the
