@@ -251,8 +251,8 @@ bits written with 1.
      - ``clk``
      - [1:0] W1C
      - [0] bank 0 complete, [1] bank 1 complete (writing 1 releases the
-       bank), [2] bank being filled, [7:4] records in that bank,
-       [31:16] records dropped since reset (saturating)
+       bank), [2] bank that takes the next record, [7:4] records already
+       in it (0 to 7), [31:16] records dropped since reset (saturating)
    * - ``0x0018``
      - ``IRQ_STATUS``
      - ``clk``
@@ -275,6 +275,12 @@ bits written with 1.
      - RO
      - bank b, word w (0 to 511), half h (0: bits 31:0, 1: bits 63:32)
 
+Writing 1 to the complete bit of a bank that is not complete has no effect.
+A W1C bit of ``IRQ_STATUS`` whose event comes in the cycle of the clearing
+write stays set, and bits [5:2] are set again in every cycle in which the
+channel's ``ch_irq`` is still high. ``CYCLE``, ``CH_PARKED`` and
+``STORE_STATUS`` are read in the cycle in which the clock side takes the
+access.
 
 Front end
 ---------
@@ -282,18 +288,27 @@ Front end
 A sample is taken when ``smp_valid`` is high. Per rail, with ``x`` the 12-bit
 input:
 
-* DC removal, when ``dc_en`` is 1: ``dc = acc >>> dc_shift``, ``y = x - dc``
-  (13 bits), then ``acc = acc + y`` (28-bit signed ``acc``, reset 0). With
-  ``dc_en`` 0, ``y = x`` and ``acc`` holds.
+* DC removal, when ``dc_en`` is 1: ``dc = acc >>> dc_shift``,
+  ``y = wrap13(x - dc)`` as a signed 13-bit value, then ``acc = acc + y``
+  (28-bit signed ``acc``, wrapping, reset 0). With ``dc_en`` 0, ``y = x``
+  and ``acc`` holds.
 * Gain: ``p = y * gain`` (``gain`` unsigned, 21-bit product). With
   ``shift`` ``s`` > 0, ``r = (p + (1 << (s-1))) >>> s``, else ``r = p``.
+  The sum is formed in 22 bits, so the rounding never wraps.
 * Saturation of ``r`` to ``[-512, 511]`` gives the 10-bit broadcast sample.
 
 The accumulators only change on a valid sample. A sample at the top's sample
-port in cycle ``t`` reaches every channel's code generator in cycle ``t + 8``
-(``FE_LATENCY = 8``), with its ``bc_valid``. When every channel reports
-``ch_parked``, the broadcast pipeline's clock is gated, and the front end keeps
-running.
+port in cycle ``t`` is on every partition's ``bc_*`` pins in cycle ``t + 7``
+and reaches every channel's code generator, after the channel's own pin
+register, in cycle ``t + 8`` (``FE_LATENCY = 8``), with its ``bc_valid``.
+The ``FE_CTRL`` fields are meant to be static while samples arrive. A change
+applies to the samples that reach the affected stage after the write.
+
+The broadcast pipeline's clock is gated while every ``ch_parked`` is high (as
+the top's pin registers hold it) and every ``CH_ENABLE`` bit is 0. The front
+end keeps running, and the ``bc_*`` pins hold their last values, which no
+parked channel uses. A set ``CH_ENABLE`` bit opens the gate in the next cycle,
+well before the first sample that a starting channel uses.
 
 Channel enable and timed start
 ------------------------------
@@ -307,6 +322,16 @@ sample port in cycle ``T + START_LATENCY`` or later, ``START_LATENCY = 4``.
 The samples before it are not used. A write to ``CH_ENABLE`` starts a channel
 in the same way, from the cycle in which the crossing delivers the write, which
 the host cannot predict.
+
+``CH_ENABLE`` holds the copied value from cycle ``T + 1`` and drives each
+partition's ``ch_en`` pin through one register at the pins, so ``ch_en``
+changes at the pin in cycle ``T + 2``. The first sample that the channel may
+use (port cycle ``T + 4``) is on its ``bc_*`` pins in cycle ``T + 11``, so a
+channel starts with the first valid sample that is on its broadcast pins 9 or
+more cycles after ``ch_en`` rose there. A host write to ``CH_ENABLE`` taken in
+the copy cycle ``T`` is lost, because the copy wins. A write to
+``CH_ENABLE_NEXT`` taken in cycle ``T`` is applied after the copy, which uses
+the old value.
 
 When ``ch_en`` falls, the channel parks: if a record is being sent, it waits
 for that record's ``dmp_last``. It never waits for a record that has not
@@ -431,6 +456,13 @@ low, the ``ep_out`` of p. Both routes take exactly ``EP_ROUTE = 3`` cycles:
 cycle ``t``. The pilot phase words take the same route and latency: ``ph_in`` of
 a data channel is the ``ph_out`` of its pilot, three cycles later. A pilot
 channel's ``ph_in_valid`` is always low.
+
+The choice is made in cycle ``t + 1`` with ``PILOT_SEL`` as it is then and
+``ch_parked`` of p as the top's pin register holds it (the pin's value in
+cycle ``t``). A data channel whose pilot is parked gets its own strobe, and
+its ``ph_in`` still follows the pilot's ``ph_out``, which a parked channel
+never marks valid. A channel that names itself as its pilot gets its own
+strobe and its own phase word.
 
 Channel
 -------
@@ -791,15 +823,52 @@ filled, so a 512-word bank holds 8 records. Slot layout:
      - distortion ``D``: the sum over k of ``m(prompt - k) - m(prompt + k)``
        for k = 1 to ``NUM_TAPS/2``, 32-bit wrapping, over all taps
 
-Magnitudes are the CORDIC's ``x``. Words past ``NUM_TAPS + 8`` in a slot are
-not written. When the eighth slot is written the bank is complete,
-``dump_ready`` rises and filling moves to the other bank if it is released;
-if it is not, the collector takes the records it is granted and drops them,
-counting each one. Four records arriving together are collected in channel order
-without loss.
+Magnitudes are the CORDIC's ``x`` and are compared as unsigned numbers. Bits
+not named in the table are 0, and words past ``NUM_TAPS + 8`` in a slot are
+not written. The header's stamp is ``CYCLE`` in the latest cycle in which the
+channel's ``ep_in`` pin was high, up to the cycle in which the record's first
+word is on its ``dmp_valid`` pin.
+
+Grants. The collector grants a channel only when that channel has had an
+``ep_in`` while unparked since its previous grant, since only a dump makes a
+record. The first dump after a channel starts has no record, so a grant that
+sees no ``dmp_valid`` at the top's pin register within 48 cycles is withdrawn
+(``dmp_ready`` falls), and a record whose first word arrives within 8 cycles
+after that is still taken. A withdrawn grant counts as serving that channel
+for the channel order. A channel must therefore put the first word of a record
+on its ``dmp_valid`` pin within 40 cycles of the later of its ``ep_in`` and
+the rise of ``dmp_ready`` at its pins, and within 4 cycles of a cycle in which
+``dmp_ready`` was high there.
+
+Banks. Records take the slots in order, bank 0 slots 0 to 7, then bank 1, then
+bank 0 again. The slot is chosen when the record's first word arrives and the
+analysis reads the record back after its header is written. A bank is complete
+when the analysis results of its eighth slot are written. Its complete bit
+and ``IRQ_STATUS`` bit 0 are then set, and ``dump_ready`` rises in the next
+cycle. A record that would
+start a bank is stored only if that bank is not complete and its analysis has
+finished, else it is dropped and counted, and ``IRQ_STATUS`` bit 1 is set. The
+next record then tries the same bank again, so after a release filling
+resumes at slot 0 of the released bank. Four records arriving together are
+collected in channel order, starting after the last channel served, without
+loss.
+
+Analysis. The analysis unit takes one slot at a time in the order written,
+with one CORDIC run per correlator and a 28-cycle shift-and-add squarer for
+the code power. A record takes about 600 cycles. Four records arriving
+together are collected and analysed 2,406 cycles after their common
+``ep_in``, and at most 2,462 if a withdrawn grant was running, far below the
+115,000 cycles between dumps.
 
 A host read of the bank being filled returns the word as it is when the read is
-served; the order against the collector's write of that word is free.
+served; the order against the collector's write of that word is free. On each
+bank the collector's writes come first, then host reads, then the analysis,
+so a host read waits at most for the rest of a record.
+
+While the memory BIST runs (``bist_active``), no functional access reaches
+either bank. Records collected then are not stored although their slots are
+counted, host reads wait for the end of the test, and the contents of both
+banks are undefined afterwards. Run the test with every channel parked.
 
 Test access and memory BIST
 ---------------------------
