@@ -1,0 +1,98 @@
+THREADS ?= 4
+BUILD ?= build
+FLOW_DIR := flow
+
+include tools/tools.mk
+
+PNR_RUN = $(PNR) -no_splash -threads $(THREADS) -exit
+OPENROAD ?= openroad -no_splash -threads $(THREADS) -exit
+
+export FLOW_DIR THREADS
+
+# STAGES
+# One checkpoint a stage, as a database and a DEF: the DEF is what the open
+# tools read, since they cannot read the router's database.
+STAGES := 2_1_floorplan 2_2_scan_swap 2_3_pdn 3_1_global_place 3_2_scan_stitch 3_3_place
+
+SDC_cda_channel ?= sdc/cda_channel.sdc
+SDC_cda_top ?= sdc/cda_top.sdc
+
+define stage_env
+DESIGN=$(1) RESULTS=$(BUILD)/$(1) REPORTS=$(BUILD)/$(1)/reports \
+NETLIST=$(BUILD)/$(1)/1_synth.v SDC=$(SDC_$(1))
+endef
+
+define run_stage
+@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+$(call stage_env,$(1)) $(PNR_RUN) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log; \
+  test $${PIPESTATUS[0]} -eq 0
+endef
+SHELL := /bin/bash
+
+.SECONDEXPANSION:
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/1_synth.v $$(SDC_$$*) $(FLOW_DIR)/%/floorplan.tcl $(FLOW_DIR)/%/settings.tcl \
+    $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/common.tcl
+	$(call run_stage,$*,2_1_floorplan,$(FLOW_DIR)/$*/floorplan.tcl)
+
+$(BUILD)/%/2_2_scan_swap.odb: $(BUILD)/%/2_1_floorplan.odb $(FLOW_DIR)/scan_swap.tcl
+	$(call run_stage,$*,2_2_scan_swap,$(FLOW_DIR)/scan_swap.tcl)
+
+$(BUILD)/%/2_3_pdn.odb: $(BUILD)/%/2_2_scan_swap.odb $(FLOW_DIR)/%/pdn.tcl
+	$(call run_stage,$*,2_3_pdn,$(FLOW_DIR)/$*/pdn.tcl)
+
+$(BUILD)/%/3_1_global_place.odb: $(BUILD)/%/2_3_pdn.odb $(FLOW_DIR)/global_place.tcl
+	$(call run_stage,$*,3_1_global_place,$(FLOW_DIR)/global_place.tcl)
+
+$(BUILD)/%/3_2_scan_stitch.odb: $(BUILD)/%/3_1_global_place.odb $(FLOW_DIR)/scan_stitch.tcl
+	$(call run_stage,$*,3_2_scan_stitch,$(FLOW_DIR)/scan_stitch.tcl)
+
+$(BUILD)/%/3_3_place.odb: $(BUILD)/%/3_2_scan_stitch.odb $(FLOW_DIR)/place.tcl
+	$(call run_stage,$*,3_3_place,$(FLOW_DIR)/place.tcl)
+
+.PRECIOUS: $(BUILD)/%.odb
+
+# PER-STAGE TARGETS
+define level_targets
+$(1)-floorplan: $(BUILD)/$(1)/2_1_floorplan.odb
+$(1)-scan_swap: $(BUILD)/$(1)/2_2_scan_swap.odb
+$(1)-pdn: $(BUILD)/$(1)/2_3_pdn.odb
+$(1)-global_place: $(BUILD)/$(1)/3_1_global_place.odb
+$(1)-scan_stitch: $(BUILD)/$(1)/3_2_scan_stitch.odb
+$(1)-place: $(BUILD)/$(1)/3_3_place.odb
+.PHONY: $(1)-floorplan $(1)-scan_swap $(1)-pdn $(1)-global_place $(1)-scan_stitch $(1)-place
+endef
+$(eval $(call level_targets,cda_channel))
+$(eval $(call level_targets,cda_top))
+
+# FLOORPLAN CHECK
+CHECK_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) DEF=$(2)
+
+check-floorplan-%: $(BUILD)/%/3_3_place.odb
+	$(call CHECK_ENV,$*,$(BUILD)/$*/3_3_place.def) $(OPENROAD) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(BUILD)/$*/reports/check_floorplan.rpt; test $${PIPESTATUS[0]} -eq 0
+
+# The check must reject a layout with one fault of each kind.
+check-floorplan-bad: $(BUILD)/cda_channel/3_3_place.odb
+	$(call CHECK_ENV,cda_channel,$(BUILD)/cda_channel/3_3_place.def) BAD_DEF=$(BUILD)/cda_channel/bad.def \
+	  $(OPENROAD) tests/cases/floorplan_bad.tcl
+	! $(call CHECK_ENV,cda_channel,$(BUILD)/cda_channel/bad.def) $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD)/cda_channel/reports/check_floorplan_bad.rpt 2>&1
+	cat $(BUILD)/cda_channel/reports/check_floorplan_bad.rpt | grep -E '^(pass|FAIL)'
+	for item in keep-outs macros pin-sides scan-chains; do \
+	  grep -q "^FAIL  $$item:" $(BUILD)/cda_channel/reports/check_floorplan_bad.rpt || exit 1; \
+	done
+
+.PHONY: check-floorplan-bad
+
+# PICTURES
+runs/%_placed.png: $(BUILD)/%/3_3_place.odb $(FLOW_DIR)/image.tcl
+	FLOW_DIR=$(FLOW_DIR) DESIGN=$* DEF=$(BUILD)/$*/3_3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) $(FLOW_DIR)/image.tcl
+
+images: runs/cda_channel_placed.png runs/cda_top_placed.png
+.PHONY: images
+
+# CI
+# The channel through placement, with the floorplan and scan targets checked.
+ci-flow: check-floorplan-cda_channel
+.PHONY: ci-flow

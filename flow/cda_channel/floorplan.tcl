@@ -1,0 +1,133 @@
+source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/common.tcl
+
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints $::env(SDC)
+check_constrained $::env(REPORTS)/2_1_unconstrained.rpt
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# CELL AREA
+# Flops are counted at their scan size, since the swap follows the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[dict exists $scan_map [$master getName]]} {
+    set scan_master [$db findMaster [dict get $scan_map [$master getName]]]
+    set area [expr {[$scan_master getWidth] * [$scan_master getHeight] / 1.0e6}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+set core_area [expr {($macro_area + $cell_area * (1.0 + $cell_growth)) / $target_utilization}]
+
+# OUTLINE
+foreach lib [$db getLibs] {
+  set site [$lib findSite $row_site]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {[$site getWidth] / 1000.0}]
+set row_height [expr {[$site getHeight] / 1000.0}]
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set sites [expr {int(floor(($die_width - 2 * $margin_x) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set core_ux [expr {$margin_x + $core_width}]
+set core_uy [expr {$margin_y + $core_height}]
+
+initialize_floorplan -site $row_site \
+  -die_area [list 0 0 [expr {$core_ux + $margin_x}] [expr {$core_uy + $margin_y}]] \
+  -core_area [list $margin_x $margin_y $core_ux $core_uy]
+source $platform_dir/make_tracks.tcl
+
+puts [format "cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+# SRAMS
+set code_srams {}
+set wave_i_srams {}
+set wave_q_srams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match $code_sram_cells $master]} {
+    lappend code_srams $inst
+  } elseif {[string match $wave_sram_cells $master]} {
+    if {[regexp $wave_q_regexp [$inst getName]]} {
+      lappend wave_q_srams $inst
+    } else {
+      lappend wave_i_srams $inst
+    }
+  }
+}
+foreach role {code wave_i wave_q} {
+  set found [set ${role}_srams]
+  if {[llength $found] != 1} {
+    error "expected one $role SRAM, found [llength $found]: [lmap inst $found {$inst getName}]"
+  }
+}
+
+set core [$block getCoreArea]
+dict for {role site} $macro_sites {
+  lassign $site vertical horizontal orient
+  set inst [lindex [set ${role}_srams] 0]
+  set master [$inst getMaster]
+  $inst setOrient $orient
+  if {$horizontal eq "west"} {
+    set x [$core xMin]
+  } else {
+    set x [expr {[$core xMax] - [$master getWidth]}]
+  }
+  if {$vertical eq "south"} {
+    set y [$core yMin]
+  } else {
+    set y [expr {[$core yMax] - [$master getHeight]}]
+  }
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  $inst setLocation [expr {$x / $grid * $grid}] [expr {$y / $grid * $grid}]
+  $inst setPlacementStatus FIRM
+  puts "[$inst getName] ($role) at [expr {$x / 1000.0}] [expr {$y / 1000.0}] $orient"
+}
+check_macros
+
+# KEEP-OUTS
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The slot between the two north SRAMs is too narrow for useful logic and
+# would crowd the routes into it, so it stays empty.
+set west_box [[lindex $wave_i_srams 0] getBBox]
+set east_box [[lindex $code_srams 0] getBBox]
+if {[$west_box xMax] > [$east_box xMin]} {
+  set west_box [[lindex $code_srams 0] getBBox]
+  set east_box [[lindex $wave_i_srams 0] getBBox]
+}
+odb::dbBlockage_create $block [$west_box xMax] \
+  [expr {min([$west_box yMin], [$east_box yMin]) - [um $macro_halo]}] \
+  [$east_box xMin] [$core yMax]
+
+# PINS
+set q_box [[lindex $wave_q_srams 0] getBBox]
+set die [$block getDieArea]
+set pin_start [expr {[$q_box xMax] / 1000.0 + $macro_halo}]
+set pin_end [expr {[$die xMax] / 1000.0 - $pin_corner_keepout}]
+set die_width_um [expr {[$die xMax] / 1000.0}]
+set die_height_um [expr {[$die yMax] / 1000.0}]
+
+place_pin -pin_name $clock_port -layer [lindex $pin_layers_vertical 0] \
+  -location [list [expr {($pin_start + $pin_end) / 2.0}] 0] -force_to_die_boundary
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+  -exclude top:* -exclude left:* -exclude right:* \
+  -exclude bottom:0-$pin_start -exclude bottom:$pin_end-$die_width_um
+
+write_checkpoint 2_1_floorplan

@@ -1,0 +1,58 @@
+set design cda_channel
+
+# LIBRARIES
+set macro_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set partition_lefs {}
+set partition_libs {}
+
+# FLOORPLAN
+set target_utilization 0.52
+set cell_growth 0.20                  ;# clock tree, repair, SRAM hold cells, spares
+set die_width 1160.0
+set core_margin 2.0
+set row_site CoreSite
+
+# The code SRAM is the only 512x32 macro. The waveform SRAMs share a master,
+# so the Q one is told apart by its hierarchy (u_..._q or u_..._wq).
+set code_sram_cells {RM_IHPSG13_1P_512x32_*}
+set wave_sram_cells {RM_IHPSG13_2P_256x32_*}
+set wave_q_regexp {(^|[./])[a-z0-9_]*_w?q([./]|$)}
+
+set macro_sites {
+  wave_i {north west R0}
+  code   {north east R0}
+  wave_q {south west MX}
+}
+set macro_halo 10.0                   ;# rows are cut this far from every SRAM
+
+# PINS
+set pin_edge bottom
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+set clock_port clk
+set pin_corner_keepout 20.0
+
+# ROUTING
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+
+# POWER GRID
+set supply_pins_layer TopMetal1
+set rail_width 0.44
+set strap_tm1_width 4.0
+set strap_tm1_pitch 75.6
+set sram_strap_width 2.0
+set sram_strap_pitch 25.2             ;# puts VDD straps across both the periphery and the array pins
+
+# SCAN
+set scan_chain_count {clk 8}
+set scan_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set sync_first_stage_regexp {\.stage1(\[[0-9]+\])?(\$|$)}
+
+# PLACEMENT
+set place_density 0.60

@@ -1,0 +1,97 @@
+# Read the constraints and stop on any command that matched no object, since
+# such a line silently leaves its paths untimed or unbounded.
+proc read_constraints {sdc} {
+  sta::redirect_string_begin
+  read_sdc $sdc
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  set unmatched [regexp -all -inline -line {^.*(not found|does nothing).*$} $messages]
+  if {[llength $unmatched] > 0} {
+    error "[llength $unmatched] constraint(s) in $sdc match nothing"
+  }
+}
+
+proc check_constrained {report} {
+  check_setup -verbose -unconstrained_endpoints -no_clock > $report
+  if {[file size $report] > 0} {
+    puts [read [open $report]]
+    error "unconstrained endpoints or unclocked registers, see $report"
+  }
+}
+
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "[llength $open] supply pins unconnected, first: [lrange $open 0 4]"
+  }
+}
+
+# Macros must sit inside the core on the manufacturing grid, fixed and apart.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$tech getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      if {$other eq $inst || [$other getName] < $name} {
+        continue
+      }
+      set obox [$other getBBox]
+      if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+          [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "illegal macro placement: [join $faults {; }]"
+  }
+  return [llength $macros]
+}
+
+proc write_checkpoint {name} {
+  set path $::env(RESULTS)/$name
+  write_db $path.odb
+  write_def $path.def
+}
+
+proc load_design {checkpoint} {
+  read_db $::env(RESULTS)/$checkpoint.odb
+  read_constraints $::env(SDC)
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

@@ -1,0 +1,15 @@
+source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach master $macro_masters {
+  read_lef $sram_dir/lef/$master.lef
+}
+foreach view $partition_lefs {
+  read_lef $view
+}
+read_def $::env(DEF)
+
+save_image -width 1200 $::env(IMAGE)
