@@ -1,0 +1,98 @@
+include = "signoff/cda_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/cda_top/1_synth.v"
+def = "build/cda_top/6_final.def"
+gds = "build/cda_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/cda_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/cda_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/cda_top.sdc"]
+
+[[macro]]
+name = "cda_channel"
+lef = "build/cda_channel/views/cda_channel.lef"
+gds = "build/cda_channel/6_final.gds"
+lib = { slow = "build/cda_channel/views/cda_channel_slow_1p08V_125C.lib", typical = "build/cda_channel/views/cda_channel_typ_1p20V_25C.lib", fast = "build/cda_channel/views/cda_channel_fast_1p32V_m40C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# RESETS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously and released by a synchronizer in its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so that scan controls the reset of every flop"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP reset is asynchronous in both edges as IEEE 1149.1 defines it, and the TAP flops are not scanned"
+
+# REGISTER PORT
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.cross_req*"]
+reason = "request of the four-phase handshake from reg_clk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.cross_ack*"]
+reason = "acknowledge of the four-phase handshake from clk to reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_sync.stage2*"]
+reason = "the synchronized clk reset, read by the register port as PORT_STATUS.clk_in_reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.cross_we*", "u_reg_port.cross_addr*", "u_reg_port.cross_wdata*"]
+reason = "held by reg_clk while the request is high, and read in clk only after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.cross_rdata*"]
+reason = "held by clk until the next access, and read in reg_clk only after the acknowledge synchronizer"
+
+# TEST ACCESS AND MEMORY BIST
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_start_tck*"]
+reason = "BIST start level from the TAP into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_done_q*", "mbist_fail_q*", "u_mbist.mbist_done*", "u_mbist.mbist_fail*"]
+reason = "BIST status levels from clk into the TAP"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and lockup latches are added after the floorplan and stitched after global placement"
