@@ -754,7 +754,23 @@ Rates computed from dump n are used from dump n+1 on. The carrier NCO takes the
 new rate at the dump: the dump sample is mixed with ``theta`` as it is, and the
 step that follows it uses the new rate. The code NCO takes it at this channel's
 next mark: the step that sets the mark is the last with the old rate. The
-integrators restart at 0 when the channel is enabled.
+integrators restart at 0 when the channel is enabled. Until the first engine
+run after that, the rates are the registers. After a run they keep that run's
+values until the next run, with or without ``loop_en``.
+
+A pilot run takes 84 cycles and sends its phase word 20 cycles after it
+starts. A data run takes 92 cycles when its pilot word has come, and at most
+270 when it waits out the window. The window opens in the cycle after the
+engine starts on the dump and lasts 256 cycles. The first word with
+``ph_in_valid`` high in it is used, and a word in the start cycle itself is
+not.
+
+If a dump comes while the engine is still running, the run is abandoned and
+the engine starts again on the new dump, because the shadows already hold the
+new sums. A run that is already updating the integrators and rates finishes
+first, which takes at most 7 cycles, and the new run follows it. In both cases
+the record of the new dump carries the overrun flag, and its engine values are
+those held at the dump, which come from an earlier run.
 
 Waveform accumulator
 ~~~~~~~~~~~~~~~~~~~~
@@ -771,12 +787,20 @@ wrapping). The chips before and after the prompt's own are cells
 ``NUM_TAPS/2 + 8`` and ``NUM_TAPS/2 - 8``.
 
 Each update reads the bin on port B of the two-port SRAM and writes it on port
-A at most 6 cycles after the sample; an update of a bin whose write is still in
-flight uses the forwarded sum. A host access to the waveform memory takes one
-cycle of both ports: the sample of that cycle is not binned, and
-``CH_STATUS`` bit 3 is set. A host write and the updates of the same bin may
-take effect in either order; a host read returns the bin at some point during
-the access. Neither port ever reads and writes one address in one cycle.
+A. A sample that reaches the accumulator in cycle ``t`` is written at the end
+of cycle ``t + 4``, within the limit of 6 cycles. An update of a bin that one
+of the three updates before it is still writing takes the forwarded sum and
+does not read the SRAM, so neither port ever reads and writes one address in
+one cycle.
+
+A host access to the waveform memory takes the place of one sample in this
+pipeline, so it uses one cycle of both ports. The sample of that cycle is not
+binned, and ``CH_STATUS`` bit 3 is set. The access is ordered among the
+samples: a host read returns the bin with every earlier sample added, a host
+write replaces that value, and every later sample is added to the written
+value. The host path runs on the SRAM clock and serves a parked channel in the
+same way. During memory BIST an access is still acknowledged, but a read
+returns undefined data and a write is lost.
 
 Host access and the engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
