@@ -8,6 +8,7 @@ PNR_RUN = $(PNR) -no_splash -threads $(THREADS) -exit
 OPENROAD ?= openroad -no_splash -threads $(THREADS) -exit
 
 export FLOW_DIR THREADS
+export CHANNEL_VIEWS ?= $(BUILD)/cda_channel/views
 
 # STAGES
 # One checkpoint a stage, as a database and a DEF: the DEF is what the open

@@ -12,6 +12,7 @@ repair_design
 
 # LEGALIZE
 detailed_placement
+global_connect
 check_placement -verbose
 check_macros
 check_supplies

@@ -6,40 +6,6 @@ load_design 3_1_global_place
 
 set block [ord::get_db_block]
 
-# Follows a clock pin back through buffers, inverters and clock gates to the
-# port that drives it.
-proc clock_root {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set iterm ""
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
-        set iterm $input
-      }
-    }
-    if {$iterm eq ""} {
-      return ""
-    }
-  }
-  return ""
-}
-
 # Removes the cells that drove a net which now has no loads, such as the
 # ties that held scan_out low in the netlist.
 proc remove_dead_logic {net} {
@@ -130,38 +96,115 @@ dict for {clock members} $flops {
   }
 }
 
-# STITCH
-# Columns go to the scan ports in the order in which these lie along the edge.
-set ports {}
-for {set index 0} {$index < [llength $chains] / 2} {incr index} {
-  lassign [[$block findBTerm scan_in\[$index\]] getFirstPinLocation] valid x y
-  lappend ports [list $index $x]
+# LOCKUP LATCHES
+# At the top every partition's scan_out passes a latch that opens while clk
+# is low, so the next segment takes it half a cycle later whatever the skew
+# between the partitions' trees.
+proc pin_location {object} {
+  if {[string match *dbBTerm* $object]} {
+    lassign [$object getFirstPinLocation] valid x y
+    return [list $x $y]
+  }
+  return [lrange [$object getAvgXY] 1 2]
 }
-set ports [lmap port [lsort -integer -index 1 $ports] {lindex $port 0}]
 
+set chain_starts {}
+set clock_net [port_net $clock_port]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    lappend partitions [list [$inst getName] $inst]
+  }
+}
+set partitions [lmap pair [lsort -dictionary -index 0 $partitions] {lindex $pair 1}]
+if {[llength $partitions] > 0} {
+  set db [ord::get_db]
+  set latch_master [$db findMaster $lockup_latch]
+  set tie_master [$db findMaster sg13g2_tiehi]
+  foreach partition $partitions {
+    for {set k 0} {$k < [dict get $scan_chain_count $clock_port]} {incr k} {
+      set driver [$partition findITerm scan_out\[$k\]]
+      set net [$driver getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      set name lockup_[$partition getName]_$k
+      set latch [odb::dbInst_create $block $latch_master $name]
+      set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+      set high [odb::dbNet_create $block ${name}_high]
+      set out [odb::dbNet_create $block $name]
+      [$tie findITerm L_HI] connect $high
+      [$latch findITerm RESET_B] connect $high
+      [$latch findITerm GATE_N] connect $clock_net
+      [$latch findITerm D] connect $net
+      [$latch findITerm Q] connect $out
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      lassign [pin_location $driver] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      dict set chain_starts $k $out
+    }
+  }
+}
+
+# CHAIN ENDS
+# Chains take the scan ports in the order of the clocks in the settings. A
+# chain starts at its scan_in, or at the top after the last partition.
+set index 0
+set ends {}
+dict for {clock count} $scan_chain_count {
+  for {set k 0} {$k < $count} {incr k} {
+    if {![dict exists $chain_starts $index]} {
+      dict set chain_starts $index [port_net scan_in\[$index\]]
+    }
+    lassign [pin_location [$block findBTerm scan_out\[$index\]]] x y
+    dict lappend ends $clock [list $index $x]
+    incr index
+  }
+}
+
+# STITCH
+# Columns go to the chains in the order in which their scan_out pins lie
+# along the edge.
 set report [open $::env(RESULTS)/scan_chains.txt w]
-foreach {clock chain} $chains port $ports {
-  set index $port
-  set previous [port_net scan_in\[$index\]]
-  foreach inst $chain {
-    set scan_data [$inst findITerm SCD]
-    $scan_data disconnect
-    $scan_data connect $previous
-    set previous [[$inst findITerm Q] getNet]
+set columns [dict create]
+foreach {clock chain} $chains {
+  dict lappend columns $clock $chain
+}
+dict for {clock column_list} $columns {
+  set ports [lmap end [lsort -integer -index 1 [dict get $ends $clock]] {lindex $end 0}]
+  foreach chain $column_list index $ports {
+    set previous [dict get $chain_starts $index]
+    foreach inst $chain {
+      set scan_data [$inst findITerm SCD]
+      $scan_data disconnect
+      $scan_data connect $previous
+      set previous [[$inst findITerm Q] getNet]
+    }
+    set out [$block findBTerm scan_out\[$index\]]
+    set old [$out getNet]
+    $out disconnect
+    $out connect $previous
+    if {$old ne "NULL"} {
+      remove_dead_logic $old
+    }
+    puts $report "chain $index $clock [llength $chain]"
+    foreach inst $chain {
+      puts $report "  [$inst getName]"
+    }
+    puts "scan chain $index: [llength $chain] flops on $clock"
   }
-  set out [$block findBTerm scan_out\[$index\]]
-  set old [$out getNet]
-  $out disconnect
-  $out connect $previous
-  if {$old ne "NULL"} {
-    remove_dead_logic $old
-  }
-  puts $report "chain $index $clock [llength $chain]"
-  foreach inst $chain {
-    puts $report "  [$inst getName]"
-  }
-  puts "scan chain $index: [llength $chain] flops on $clock"
 }
 close $report
+global_connect
+check_supplies
 
 write_checkpoint 3_2_scan_stitch

@@ -14,10 +14,19 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # takes the flop's own Q until the chains are stitched after global
 # placement, so the pin is timed and pulls on no other cell meanwhile.
 set swapped 0
+set exempt 0
 foreach inst [$block getInsts] {
   set plain [[$inst getMaster] getName]
   if {![dict exists $scan_map $plain]} {
     continue
+  }
+  set clock [clock_root [$inst findITerm CLK]]
+  if {$clock in $scan_exempt_clocks} {
+    incr exempt
+    continue
+  }
+  if {![dict exists $scan_chain_count $clock]} {
+    error "flop [$inst getName] is clocked from '$clock', which has no scan chain"
   }
   set name [$inst getName]
   set connections {}
@@ -40,6 +49,6 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SCD] connect [$q getNet]
   incr swapped
 }
-puts "scan flops: $swapped"
+puts "scan flops: $swapped, left as they are on [join $scan_exempt_clocks {, }]: $exempt"
 
 write_checkpoint 2_2_scan_swap

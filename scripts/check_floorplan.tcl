@@ -6,6 +6,7 @@ set targets {
     utilization 0.52
     pin_edges {* bottom}
     clock_port clk
+    clock_reference pins
     max_signal_layer Metal5
     supply_pin_layer TopMetal1
     scan_chains {clk 8}
@@ -14,6 +15,7 @@ set targets {
     utilization 0.52
     pin_edges {smp_* left * bottom}
     clock_port clk
+    clock_reference die
     max_signal_layer TopMetal1
     supply_pin_layer TopMetal2
     scan_chains {clk 8 reg_clk 1}
@@ -63,12 +65,16 @@ result outline [expr {[llength [$block getDieAreaPolygon]] == 0 || [[$block getD
 
 set cell_area 0.0
 set macro_area 0.0
+set partition_area 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
+  if {[$master getName] eq $partition_master} {
+    set partition_area [expr {$partition_area + $area}]
+    lappend macros $inst
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
   } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
@@ -76,7 +82,15 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+# At the top the partitions and the channels between them are no room for
+# cells, so the spine alone is measured.
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $partition_area}]
+if {$partition_area > 0} {
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set core_area [expr {$core_area - double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+  }
+}
 set placed [expr {($macro_area + $cell_area) / $core_area}]
 set planned [expr {($macro_area + $cell_area * (1.0 + $cell_growth)) / $core_area}]
 set goal [dict get $target utilization]
@@ -179,10 +193,15 @@ foreach bterm [$block getBTerms] {
 }
 result pin-sides [expr {[llength $misplaced] == 0}] \
   "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
-set middle [expr {($span_min + $span_max) / 2.0}]
+if {[dict get $target clock_reference] eq "die"} {
+  set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+} else {
+  set middle [expr {($span_min + $span_max) / 2.0}]
+}
 set clock_ok [expr {$clock_x ne "" && abs($clock_x - $middle) <= 0.05 * ($span_max - $span_min)}]
-result clock-pin $clock_ok [format "%s at %.1f um, middle of the south pins %.1f um" \
-  [dict get $target clock_port] [expr {$clock_x eq "" ? -1 : $clock_x / double($dbu)}] [expr {$middle / $dbu}]]
+result clock-pin $clock_ok [format "%s at %.1f um, middle of the %s %.1f um" \
+  [dict get $target clock_port] [expr {$clock_x eq "" ? -1 : $clock_x / double($dbu)}] \
+  [expr {[dict get $target clock_reference] eq "die" ? "die" : "south pins"}] [expr {$middle / $dbu}]]
 
 # ROUTING LAYERS
 set supply_layers {}
@@ -228,8 +247,15 @@ proc next_on_chain {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
         return [list flop $inst]
+      }
+      if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> bit]} {
+        return [list partition $inst $bit]
+      }
+      if {[info exists ::lockup_latch] && [[$inst getMaster] getName] eq $::lockup_latch && $pin eq "D"} {
+        return [list latch $inst]
       }
       if {[[$inst getMaster] getName] in $::buffer_masters} {
         foreach output [$inst getITerms] {
@@ -250,20 +276,29 @@ foreach inst $cells {
   }
 }
 set lengths {}
+set crossings {}
 set chain_faults {}
 set index 0
 while {[set scan_in [$block findBTerm scan_in\[$index\]]] ne "NULL"} {
   set net [$scan_in getNet]
   set length 0
+  set passed 0
+  set latched 0
   set last ""
   set end ""
   set visited 0
-  while {$net ne "NULL" && $visited <= $scan_flops} {
+  while {$net ne "NULL" && $visited <= $scan_flops + 100} {
     incr visited
-    lassign [next_on_chain $net] kind object
+    lassign [next_on_chain $net] kind object bit
     if {$kind eq "flop"} {
       incr length
       set last $object
+      set net [[$object findITerm Q] getNet]
+    } elseif {$kind eq "partition"} {
+      incr passed
+      set net [[$object findITerm scan_out\[$bit\]] getNet]
+    } elseif {$kind eq "latch"} {
+      incr latched
       set net [[$object findITerm Q] getNet]
     } else {
       set end $object
@@ -275,19 +310,28 @@ while {[set scan_in [$block findBTerm scan_in\[$index\]]] ne "NULL"} {
   } elseif {$last ne "" && [regexp $sync_first_stage_regexp [$last getName]]} {
     lappend chain_faults "chain $index ends on [$last getName]"
   }
+  if {$passed != $latched} {
+    lappend chain_faults "chain $index passes $passed partitions and $latched lockup latches"
+  }
   lappend lengths $length
+  lappend crossings $passed
   incr index
 }
 set expected [tcl::mathop::+ {*}[dict values [dict get $target scan_chains]]]
 set stitched [tcl::mathop::+ 0 {*}$lengths]
-set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
 result scan-chains [expr {[llength $lengths] == $expected && [llength $chain_faults] == 0
                          && $stitched == $scan_flops && $scan_chain_count eq [dict get $target scan_chains]}] \
   "[llength $lengths] chains of $lengths flops, $stitched of $scan_flops scan flops stitched [lrange $chain_faults 0 2]"
 
-# The columns of one clock are cut to equal counts.
-result chain-balance [expr {$spread <= 1 || [llength [dict keys [dict get $target scan_chains]]] > 1}] \
-  "longest minus shortest $spread"
+# The chains of the first clock are cut to equal counts and, at the top,
+# each passes every partition.
+set first_count [lindex [dict get $target scan_chains] 1]
+set first [lrange $lengths 0 [expr {$first_count - 1}]]
+set spread [expr {[llength $first] ? [tcl::mathfunc::max {*}$first] - [tcl::mathfunc::min {*}$first] : 0}]
+set partition_count [llength [lsearch -all -inline [lmap inst $macros {[$inst getMaster] getName}] $partition_master]]
+set crossed [lsort -unique [lrange $crossings 0 [expr {$first_count - 1}]]]
+result chain-balance [expr {$spread <= 1 && $crossed eq [list $partition_count]}] \
+  "longest minus shortest $spread, partitions passed $crossed of $partition_count"
 
 if {$faults > 0} {
   puts "floorplan check: $faults failed"

@@ -46,6 +46,8 @@ set sram_strap_pitch 25.2             ;# puts VDD straps across both the periphe
 
 # SCAN
 set scan_chain_count {clk 8}
+set scan_exempt_clocks {}
+set partition_master {}
 set scan_map {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2

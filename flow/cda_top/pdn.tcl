@@ -1,0 +1,84 @@
+source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/common.tcl
+
+load_design 2_2_scan_swap
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+check_supplies
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# TopMetal2 runs east to west over the whole die and takes the partitions'
+# TopMetal1 pins where it crosses them. TopMetal1 straps serve the spine.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pins_layer
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
+  -offset [expr {$strap_tm1_pitch / 4}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_tm2_width -pitch $strap_tm2_pitch \
+  -offset [expr {$strap_tm2_pitch / 4}] -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# PARTITION GRID
+define_pdn_grid -name partition -macro -cells [list $partition_master] -grid_over_boundary
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# SRAM GRID
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
+  -offset [expr {$sram_strap_pitch / 4}]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# SUPPLY TAPS
+# The chip grid feeds each rail at six points on TopMetal2, spread along the
+# die on the straps nearest the spine, where the current is drawn.
+set taps [open $::env(RESULTS)/supply_taps.txt w]
+set die [$block getDieArea]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set best ""
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $supply_pins_layer} {
+        continue
+      }
+      if {[$wire getDX] < [$die dx] / 2} {
+        continue
+      }
+      if {$best eq "" || [$wire yMin] < [$best yMin]} {
+        set best $wire
+      }
+    }
+  }
+  set y [expr {([$best yMin] + [$best yMax]) / 2000.0}]
+  for {set tap 0} {$tap < $supply_taps} {incr tap} {
+    set x [expr {[$die dx] * (2 * $tap + 1) / (2.0 * $supply_taps) / 1000.0}]
+    puts $taps [format "%s %s %.2f %.2f" $net_name $supply_pins_layer $x $y]
+  }
+}
+close $taps
+
+write_checkpoint 2_3_pdn
