@@ -62,13 +62,23 @@ only through its own synchronizer.
 While the ``clk`` logic is in reset, a register access to a ``clk`` resource
 is refused by the ``reg_clk`` side: ``reg_ack`` rises as for any access,
 ``reg_rdata`` is ``0xDEAD_0000``, a write has no effect and ``PORT_STATUS.refused``
-is set. An access that was in flight when ``rst_n`` fell completes the same
-way. After ``rst_n`` is released, the clock side first waits for the crossing
-request to be low, so a request that was pending across the reset is never
-executed twice. While ``reg_rst_n`` is low the port ignores ``reg_req`` and
-holds ``reg_ack`` low. An access presented in the first ``reg_clk`` cycle
-after ``reg_rst_n`` rises is taken once the release synchronizer has passed,
-without error.
+is set. The ``reg_clk`` side sees ``rst_n`` through a two-flop synchronizer,
+so refusals begin up to 3 ``reg_clk`` cycles after ``rst_n`` falls and end up
+to 3 cycles after it is released. An access in the first cycle after the
+release may therefore be refused or served. An access that was in flight when
+``rst_n`` fell completes the same way, whether or not the clock side had
+already executed it. A write among them may have reached an SRAM word, while
+the ``clk`` registers are reset in any case. After ``rst_n`` is released, the
+clock side first waits for the crossing request to be low, so a request that
+was pending across the reset is never executed twice.
+
+While ``reg_rst_n`` is low the port ignores ``reg_req`` and holds ``reg_ack``
+low. An access presented in the first ``reg_clk`` cycle after ``reg_rst_n``
+rises is taken once the release synchronizer has passed and the clock side's
+acknowledge has been seen low (at most 4 cycles), and is served without error.
+An access cut by ``reg_rst_n`` is not acknowledged. If the clock side had
+already taken it, it completes there once and its acknowledge is dropped, so
+it is never executed twice.
 
 Top ports
 ---------
@@ -168,13 +178,16 @@ sees ``reg_ack`` high. ``reg_rdata`` is valid in every cycle in which
 ``reg_ack`` in the next cycle or later. A new request may be raised once
 ``reg_ack`` has been seen low. One access is outstanding at a time.
 
-Accesses to the ``reg_clk`` registers are acknowledged two cycles after
-``reg_req`` is seen. Every other access crosses to ``clk`` in one four-phase
-request and acknowledge through two-flop synchronizers, with address and data
-held stable by the ``reg_clk`` side. A channel access then takes the
+Addresses ``0x0000`` to ``0x000F`` are served on ``reg_clk`` (``ID``,
+``PORT_STATUS``, ``SCRATCH``, the others read as 0) and are never refused.
+For them ``reg_ack`` rises at the second ``reg_clk`` edge after the edge that
+first samples ``reg_req`` high. Every other access crosses to ``clk`` in one
+four-phase request and acknowledge through two-flop synchronizers, with
+address and data held stable by the ``reg_clk`` side and copied once by the
+clock side when it takes the request. A channel access then takes the
 configuration bus, so its time depends on the channel (a code or waveform
 memory access waits for a free SRAM cycle). The host must not rely on any
-access time.
+access time. For a write, ``reg_rdata`` is 0.
 
 Register map
 ~~~~~~~~~~~~
@@ -333,6 +346,11 @@ the copy cycle ``T`` is lost, because the copy wins. A write to
 ``CH_ENABLE_NEXT`` taken in cycle ``T`` is applied after the copy, which uses
 the old value.
 
+At the partition, a rise of ``ch_en`` in pin cycle x starts the channel in
+cycle x + 9. ``ch_parked`` falls at the pin in that cycle, and the first valid
+sample on the ``bc_*`` pins in cycle x + 9 or later is the generator's first.
+A ``ch_en`` pulse that falls again before cycle x + 8 starts nothing.
+
 When ``ch_en`` falls, the channel parks: if a record is being sent, it waits
 for that record's ``dmp_last``. It never waits for a record that has not
 started. It then stops binning samples into the waveform memories, lets every
@@ -340,6 +358,25 @@ pending bin write finish (at most 8 cycles), closes its gates and raises
 ``ch_parked``. A parked channel keeps its configuration registers, code and
 waveform memories and memory BIST working. Its correlator sums and partial
 integration are lost.
+
+With ``ch_en`` falling at the pin in cycle x, the cycles at the partition pins
+are these:
+
+* A record is being sent if ``dmp_valid`` is high at the pins in cycle x + 2.
+* Binning stops in cycle w, which is x + 2, or the cycle in which that
+  record's ``dmp_last`` is on the pin. The waveform accumulator bins no sample
+  that reaches it from cycle w on.
+* ``ch_parked`` rises 2 to 9 cycles after w, once the accumulator reports no
+  update in flight. Without a record and with no update pending it rises in
+  cycle x + 4.
+
+A record that had not started stays in the streamer, which runs on the
+ungated clock. It is sent when the collector grants it, also while the
+channel is parked. ``ep_out`` and ``ph_out_valid`` are low while the channel
+is parked, and a strobe or phase word from the last parking cycle is dropped.
+A rise of ``ch_en`` during parking takes effect when parking ends. ``ch_parked``
+is then high for 8 cycles, and the channel starts as from a rise of ``ch_en``
+in the first of them.
 
 Partition ports
 ---------------
@@ -435,6 +472,12 @@ so the channel, which sees the request two register stages late, never takes
 one access twice. The channel serves a request whether it is parked or not.
 While the channel's own reset is active it ignores ``cfg_req``; a held request
 is served after the reset ends.
+
+For a register, ``cfg_ack`` is high at the partition pins 3 cycles after
+``cfg_req`` rises there. A code or waveform memory access is acknowledged once
+the memory has served it. The channel takes one access for each rise of the
+request, and after taking one it ignores ``cfg_req`` until it has seen it low.
+``cfg_rdata`` is 0 for a write and for an unlisted address.
 
 Dump stream
 ~~~~~~~~~~~
@@ -594,15 +637,20 @@ Code NCO and generator
 The generator runs on every valid broadcast sample of an unparked channel.
 With ``phase`` the 32-bit code NCO (0 at start), each valid sample first
 uses the current code state and then does ``{carry, phase} = phase + rate``.
+From start to the first mark ``rate`` is ``CODE_RATE``.
 A carry is a tick: an eighth of a chip. The state is the chip index ``c``
 (0 to ``CODE_LEN``) and the eighth ``e`` (0 to 7), which start at
 ``CODE_START``. A tick advances ``e``, and on ``e`` wrapping from 7 to 0 it
 advances ``c``; past ``CODE_LEN`` it wraps to 0 and that is a code epoch.
 
 Primary chip ``p(c)``: for a memory code, bit ``c & 31`` of code memory word
-``c >> 5``. For a Gold code, two 10-bit registers ``g1``, ``g2`` hold
-``G1_INIT`` and ``G2_INIT`` at chip 0; chip ``c`` is ``g1[9] ^ g2[9]`` and each
-register steps as ``g = {g[8:0], ^(g & TAPS)}`` to the next chip.
+``c >> 5``. For a Gold code, two 10-bit registers ``g1``, ``g2`` take
+``G1_INIT`` and ``G2_INIT`` at start and at every code epoch; chip ``c`` is
+``g1[9] ^ g2[9]`` and each register steps as ``g = {g[8:0], ^(g & TAPS)}`` to
+the next chip. The registers are not stepped ahead to the start chip, because
+that does not fit between start and the first sample. With a start chip other
+than 0, the first code period therefore begins with the chip of the initial
+states, and the code is the regular one from the first epoch on.
 
 Secondary chip ``s``: with ``sec_en``, bit ``n & 31`` of word
 ``SEC_BASE + (n >> 5)``, where ``n`` is the secondary index (0 at start,
@@ -612,7 +660,8 @@ advanced at each code epoch, wrapping after ``SEC_LEN``). Without ``sec_en``,
 The delay line has ``NUM_TAPS + 1`` cells. On each tick the value at the current
 state enters cell 0 and every cell moves one on. Cell ``j`` is the replica
 ``(NUM_TAPS/2 - j)/8`` chip early: cell 0 is the earliest tap, cell
-``NUM_TAPS/2`` is prompt, the last cell the latest tap. Cells start at 0.
+``NUM_TAPS/2`` is prompt, the last cell the latest tap. Each cell also keeps
+the eighth of the state it was taken from. Cells start at value 0 and eighth 0.
 
 Order within a sample: the correlators and the waveform accumulator use the
 cells as they are before the sample's own tick; then the NCO steps and, on a
@@ -658,8 +707,10 @@ Correlators
 For each valid sample, correlator ``j`` adds ``+mi`` and ``+mq`` into its 28-bit
 I and Q sums when cell ``j`` holds 0, and ``-mi``, ``-mq`` when it holds 1. At a
 dump, every sum moves to its shadow register and restarts with the dump
-sample's own term. The side taps are banks of eight: bank 0 the eight nearest to
-prompt (four each side), bank 1 the next eight, and so on outwards. A bank's
+sample's own term. At a dump whose record is lost (see Records) the sums
+restart but the shadows keep the sums of the record that is still to be sent.
+The side taps are banks of eight: bank 0 the eight nearest to prompt (four
+each side), bank 1 the next eight, and so on outwards. A bank's
 enable takes effect at a dump; a bank that is off for an integration reports 0.
 The prompt correlator has no enable.
 
@@ -691,14 +742,28 @@ After each dump the channel sends a record of ``NUM_TAPS + 5`` words:
      - [63:48] flags, [47:32] carrier error ``ec``
      - [31:16] code error ``ed``, [15:0] phase estimate ``r``
 
-The engine values in the last word are those of the previous dump's engine run
-(0 in the first record). Flags: [48] pilot word missed, [49] integration over
-262,143 samples, [50] data channel, [51] engine overrun, [52] at least one
-waveform sample skipped in the integration.
+The dump that opens the first integration after start has no record, does
+not run the engine and is not counted. Every later dump closes an integration
+and counts, so dump k after that first one carries dump number k.
+
+The last mark in words ``NUM_TAPS + 2`` and ``NUM_TAPS + 3`` is the latest mark
+set by the step of a sample before the dump sample. The dump sample's own step
+does not count, and for a data channel the dump sample is the one of its
+pilot's mark. Before the first mark after start the phase is 0 and the rate
+``CODE_RATE``.
+
+Flags: [48] pilot word missed, [49] integration over 262,143 samples, [50] data
+channel (``CTRL.data``), [51] engine overrun, [52] at least one waveform sample
+skipped in the integration. Flags 49, 50 and 52 describe the record's own
+integration. The engine values ``ec``, ``ed`` and ``r`` and flags 48 and 51 are
+those of the previous dump's engine run (0 in the first record).
 
 If a dump comes while the previous record is still waiting or being sent, the
-new record is lost (``CH_STATUS`` bit 2), the sums restart as usual and the
-dump number still counts.
+new record is lost. At the partition pins the record of a dump is lost when
+``ep_in`` is high three or more cycles before the previous record's
+``dmp_last``, which covers a record that has not started. For a lost dump the
+sums restart as usual, the shadows hold, the engine does not run (no phase
+word is sent), ``CH_STATUS`` bit 2 is set and the dump number still counts.
 
 Phase word
 ~~~~~~~~~~
@@ -907,3 +972,34 @@ through synchronizers. Each engine runs a March C- test over every word and
 every port of its SRAMs through their BIST ports, at the ``clk`` rate, and
 holds the memory enables low in the cycle before and after it changes
 ``BIST_EN``. A second start after ``done`` runs the test again.
+
+Capture-IR loads ``0001``, and ``tdo`` is driven low outside Shift-IR and
+Shift-DR. Capture-DR of ``MBIST_CTRL`` loads the start bit into the register
+and clears it, and Update-DR then sets it to the shifted value, so every scan
+of a 1 makes a new rising edge. Test-Logic-Reset clears the bit, which does
+not stop a running test. The engines start on a rising edge of the
+synchronized bit. The synchronizer and the pin registers on its way reset to
+1, so a bit left at 1 across ``rst_n`` does not start the test again. A start
+edge while a test runs is ignored.
+
+An engine tests its SRAM ports one after another, port A before port B of a
+two-port SRAM. Each port gets March C- with solid backgrounds, 10 operations a
+word. ``bist_active`` rises first, ``BIST_EN`` 2 cycles later, and the first
+access follows 3 cycles after that. After the last access the engine waits for
+the last compare, lowers ``BIST_EN`` and, 3 cycles later, lowers
+``bist_active`` and raises ``done``. The owners of the functional ports hold
+their memory enables low while ``bist_active`` is high. ``fail`` is set before
+``done``, and both hold until the next start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Ports, in test order
+     - Cycles from the start edge to ``done``
+   * - channel
+     - code SRAM, I waveform A and B, Q waveform A and B
+     - 15,371 (134 us)
+   * - top
+     - dump SRAM 0, dump SRAM 1
+     - 10,251 (89 us)
