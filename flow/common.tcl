@@ -5,7 +5,7 @@ proc read_constraints {sdc} {
   read_sdc $sdc
   set messages [sta::redirect_string_end]
   puts -nonewline $messages
-  set unmatched [regexp -all -inline -line {^.*(not found|does nothing).*$} $messages]
+  set unmatched [lsearch -all -inline -regexp [split $messages \n] {not found|does nothing}]
   if {[llength $unmatched] > 0} {
     error "[llength $unmatched] constraint(s) in $sdc match nothing"
   }

@@ -12,4 +12,4 @@ foreach view $partition_lefs {
 }
 read_def $::env(DEF)
 
-save_image -width 1200 $::env(IMAGE)
+save_image -width 900 $::env(IMAGE)

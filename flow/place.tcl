@@ -16,6 +16,8 @@ global_connect
 check_placement -verbose
 check_macros
 check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # REPORTS
 estimate_parasitics -placement
