@@ -54,7 +54,7 @@ check_power_grid -net VSS -floorplanning
 
 # SUPPLY TAPS
 # The chip grid feeds each rail at six points on TopMetal2, spread along the
-# die on the straps nearest the spine, where the current is drawn.
+# die on its strap nearest the middle of the die height.
 set taps [open $::env(RESULTS)/supply_taps.txt w]
 set die [$block getDieArea]
 foreach net_name {VDD VSS} {
@@ -68,8 +68,10 @@ foreach net_name {VDD VSS} {
       if {[$wire getDX] < [$die dx] / 2} {
         continue
       }
-      if {$best eq "" || [$wire yMin] < [$best yMin]} {
+      set distance [expr {abs([$wire yMin] + [$wire yMax] - [$die dy])}]
+      if {$best eq "" || $distance < $best_distance} {
         set best $wire
+        set best_distance $distance
       }
     }
   }
