@@ -989,7 +989,8 @@ access follows 3 cycles after that. After the last access the engine waits for
 the last compare, lowers ``BIST_EN`` and, 3 cycles later, lowers
 ``bist_active`` and raises ``done``. The owners of the functional ports hold
 their memory enables low while ``bist_active`` is high. ``fail`` is set before
-``done``, and both hold until the next start.
+``done``, and both hold until the next start. A test leaves every word of the
+SRAMs it tested at 0, so code memory must be loaded again after it.
 
 .. list-table::
    :header-rows: 1
