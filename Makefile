@@ -13,8 +13,6 @@ export CHANNEL_VIEWS ?= $(BUILD)/cda_channel/views
 # STAGES
 # One checkpoint a stage, as a database and a DEF: the DEF is what the open
 # tools read, since they cannot read the router's database.
-STAGES := 2_1_floorplan 2_2_scan_swap 2_3_pdn 3_1_global_place 3_2_scan_stitch 3_3_place
-
 SDC_cda_channel ?= sdc/cda_channel.sdc
 SDC_cda_top ?= sdc/cda_top.sdc
 
