@@ -301,10 +301,12 @@ Front end
 A sample is taken when ``smp_valid`` is high. Per rail, with ``x`` the 12-bit
 input:
 
-* DC removal, when ``dc_en`` is 1: ``dc = acc >>> dc_shift``,
-  ``y = wrap13(x - dc)`` as a signed 13-bit value, then ``acc = acc + y``
-  (28-bit signed ``acc``, wrapping, reset 0). With ``dc_en`` 0, ``y = x``
-  and ``acc`` holds.
+* DC removal, when ``dc_en`` is 1: ``y = wrap13(x - d)`` as a signed 13-bit
+  value, then ``d = wrap13(acc >>> dc_shift)`` from ``acc`` before this
+  sample's update, then ``acc = acc + y`` (28-bit signed ``acc``, wrapping,
+  ``acc`` and ``d`` reset 0). Each sample is so corrected by the estimate of
+  the sample before, which keeps the shifter out of the accumulator's loop.
+  With ``dc_en`` 0, ``y = x`` and ``acc`` and ``d`` hold.
 * Gain: ``p = y * gain`` (``gain`` unsigned, 21-bit product). With
   ``shift`` ``s`` > 0, ``r = (p + (1 << (s-1))) >>> s``, else ``r = p``.
   The sum is formed in 22 bits, so the rounding never wraps.
