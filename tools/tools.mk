@@ -92,3 +92,11 @@ cda_channel-$(1): $(BUILD)/cda_channel/$(1)/verdict.txt
 endef
 $(eval $(call equiv_rules,equiv_synth,$(BUILD)/cda_channel/1_synth.v))
 $(eval $(call equiv_rules,equiv_flow,$(EQUIV_NETLIST)))
+
+# TOOL CHECK
+# A tool that is missing fails the build at once, not in the middle of a step.
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(EQUIV); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+.PHONY: tools-check
