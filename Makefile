@@ -95,3 +95,41 @@ images: runs/cda_channel_placed.png runs/cda_top_placed.png
 # The channel through placement, with the floorplan and scan targets checked.
 ci-flow: check-floorplan-cda_channel
 .PHONY: ci-flow
+
+# CONTINUOUS INTEGRATION
+# Function of the RTL, the channel's layout through placement with its floorplan
+# and scan targets, equivalence of the placed netlist with the RTL, and the
+# early constraint checks of both levels. Any failing step fails the target.
+ci-function:
+	signoff run signoff/cda_top.toml --only lock,design,bench,mutants
+
+ci-early-cda_channel: $(BUILD)/cda_channel/3_3_place.odb
+	signoff run signoff/cda_channel.toml --early $(BUILD)/cda_channel/3_3_place.def
+
+ci-early-cda_top: $(BUILD)/cda_top/1_synth.v
+	signoff run signoff/cda_top.toml --early $(BUILD)/cda_top/1_synth.v
+
+ci: tools-check ci-function ci-flow check-floorplan-bad cda_channel-equiv_flow ci-early-cda_channel ci-early-cda_top
+.PHONY: ci ci-function ci-early-cda_channel ci-early-cda_top
+
+# PARTITION VIEWS
+# Each corner's timing view is written in a session of its own, since with both
+# corners loaded the fast view would take the slow clock-to-output times.
+VIEW_STAGE ?= 3_3_place
+
+$(BUILD)/cda_channel/views/cda_channel.lef $(BUILD)/cda_channel/views/cda_channel_slow_1p08V_125C.lib &: \
+    $(BUILD)/cda_channel/$(VIEW_STAGE).odb $(FLOW_DIR)/views.tcl
+	@mkdir -p $(BUILD)/cda_channel/views
+	$(call stage_env,cda_channel) VIEW_STAGE=$(VIEW_STAGE) CORNER=slow $(PNR_RUN) $(FLOW_DIR)/views.tcl \
+	  > $(BUILD)/cda_channel/logs/views_slow.log 2>&1 || (tail -20 $(BUILD)/cda_channel/logs/views_slow.log; false)
+
+$(BUILD)/cda_channel/views/cda_channel_fast_1p32V_m40C.lib: $(BUILD)/cda_channel/$(VIEW_STAGE).odb $(FLOW_DIR)/views.tcl
+	@mkdir -p $(BUILD)/cda_channel/views
+	$(call stage_env,cda_channel) VIEW_STAGE=$(VIEW_STAGE) CORNER=fast $(PNR_RUN) $(FLOW_DIR)/views.tcl \
+	  > $(BUILD)/cda_channel/logs/views_fast.log 2>&1 || (tail -20 $(BUILD)/cda_channel/logs/views_fast.log; false)
+
+cda_channel-views: $(BUILD)/cda_channel/views/cda_channel.lef $(BUILD)/cda_channel/views/cda_channel_fast_1p32V_m40C.lib
+.PHONY: cda_channel-views
+
+$(BUILD)/cda_top/1_synth.v $(BUILD)/cda_top/2_1_floorplan.odb: \
+    $(BUILD)/cda_channel/views/cda_channel.lef $(BUILD)/cda_channel/views/cda_channel_slow_1p08V_125C.lib
