@@ -47,6 +47,8 @@ synth: cda_channel-synth cda_top-synth
 # The checker refuses paths through a link and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down. The flow netlist
 # carries scan: scan_en is held at 0 and scan_out is taken off both sides.
+# An x of the RTL, such as a read past the end of an array, may take any value
+# in the netlist, so the job lets it pass wherever the reference reports one.
 EQUIV_NETLIST ?= $(BUILD)/cda_channel/3_3_place.v
 comma := ,
 space := $(subst ,, )
@@ -84,6 +86,8 @@ $(BUILD)/cda_channel/$(1)/verdict.txt: $(2) $(BUILD)/cda_channel/1_synth.v tools
 	python3 tools/strip_ports.py scan_out < $(2) > $$(@D)/in/net.v
 	cp -r $(BUILD)/cda_channel/stages $$(@D)/in/stages
 	printf '%s\n' "$$$$equiv_job" > $$(@D)/job.yaml
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$(@D)/in/ref.findings; then \
+	  sed -i 's/^golden_x: free/golden_x: dont_care/' $$(@D)/job.yaml; fi
 	cd $$$$(realpath $$(@D)) && $(EQUIV) --config job.yaml > run.log 2>&1 || (grep Verdict run.log; false)
 	grep Verdict $$(@D)/run.log | tail -1 | tee $$@
 
