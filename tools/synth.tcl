@@ -9,7 +9,11 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 
 # The partition is a black box at the top. Once its layout has written a
 # timing view, the top is built against that view instead of guessed times.
-set channel_lib build/cda_channel/views/cda_channel_$corner.lib
+set channel_views build/cda_channel/views
+if {[info exists ::env(CHANNEL_VIEWS)]} {
+    set channel_views $::env(CHANNEL_VIEWS)
+}
+set channel_lib $channel_views/cda_channel_$corner.lib
 if {$design eq "cda_top" && [file exists $channel_lib]} {
     read_liberty $channel_lib
 }

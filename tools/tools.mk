@@ -38,7 +38,9 @@ $(eval $(call synth_rules,cda_channel))
 $(eval $(call synth_rules,cda_top))
 
 # The top's netlist is built against the partition's timing view once it exists.
-$(BUILD)/cda_top/1_synth.v: $(wildcard $(BUILD)/cda_channel/views/cda_channel_$(SYNTH_CORNER).lib)
+CHANNEL_VIEWS ?= $(BUILD)/cda_channel/views
+export CHANNEL_VIEWS
+$(BUILD)/cda_top/1_synth.v: $(wildcard $(CHANNEL_VIEWS)/cda_channel_$(SYNTH_CORNER).lib)
 
 synth: cda_channel-synth cda_top-synth
 .PHONY: synth
