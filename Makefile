@@ -106,7 +106,7 @@ ci-function:
 ci-early-cda_channel: $(BUILD)/cda_channel/3_3_place.odb
 	signoff run signoff/cda_channel.toml --early $(BUILD)/cda_channel/3_3_place.def
 
-ci-early-cda_top: $(BUILD)/cda_top/1_synth.v
+ci-early-cda_top: $(BUILD)/cda_top/1_synth.v cda_channel-views
 	signoff run signoff/cda_top.toml --early $(BUILD)/cda_top/1_synth.v
 
 ci: tools-check ci-function ci-flow check-floorplan-bad cda_channel-equiv_flow ci-early-cda_channel ci-early-cda_top
@@ -128,7 +128,13 @@ $(BUILD)/cda_channel/views/cda_channel_fast_1p32V_m40C.lib: $(BUILD)/cda_channel
 	$(call stage_env,cda_channel) VIEW_STAGE=$(VIEW_STAGE) CORNER=fast $(PNR_RUN) $(FLOW_DIR)/views.tcl \
 	  > $(BUILD)/cda_channel/logs/views_fast.log 2>&1 || (tail -20 $(BUILD)/cda_channel/logs/views_fast.log; false)
 
-cda_channel-views: $(BUILD)/cda_channel/views/cda_channel.lef $(BUILD)/cda_channel/views/cda_channel_fast_1p32V_m40C.lib
+$(BUILD)/cda_channel/views/cda_channel_typ_1p20V_25C.lib: $(BUILD)/cda_channel/$(VIEW_STAGE).odb $(FLOW_DIR)/views.tcl
+	@mkdir -p $(BUILD)/cda_channel/views
+	$(call stage_env,cda_channel) VIEW_STAGE=$(VIEW_STAGE) CORNER=typ $(PNR_RUN) $(FLOW_DIR)/views.tcl \
+	  > $(BUILD)/cda_channel/logs/views_typ.log 2>&1 || (tail -20 $(BUILD)/cda_channel/logs/views_typ.log; false)
+
+cda_channel-views: $(BUILD)/cda_channel/views/cda_channel.lef $(BUILD)/cda_channel/views/cda_channel_typ_1p20V_25C.lib \
+    $(BUILD)/cda_channel/views/cda_channel_fast_1p32V_m40C.lib
 .PHONY: cda_channel-views
 
 $(BUILD)/cda_top/1_synth.v $(BUILD)/cda_top/2_1_floorplan.odb: \
