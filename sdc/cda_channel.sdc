@@ -1,5 +1,6 @@
-# Sign-off names the mode. The flow runs without one and leaves test_mode and
-# scan_en free, so that placement and repair also see the shift paths.
+# Sign-off names the mode. The flow runs without one. It holds test_mode at 0,
+# since test_mode is static in every mode and its reset bypass is no timed path,
+# and leaves scan_en free, so that placement and repair also see the shift paths.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -29,6 +30,9 @@ if {$mode eq "shift"} {
     # Functional and memory BIST: synchronizers in use, functional data path
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Layout flow: synchronizers in use, shift and functional paths both timed
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # DRIVERS AND LOADS
