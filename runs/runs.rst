@@ -28,7 +28,7 @@ and routing, which no run has reached yet.
      - not run
      - not run
      - not run
-     - 1,972,528 (1,159.7 x 1,701.0 outline)
+     - 1,972,650 (1,159.7 x 1,701.0 outline)
    * - ``placement_16taps``
      - ``cda_channel``
      - 339557e
@@ -48,17 +48,17 @@ and routing, which no run has reached yet.
      - not run
      - not run
      - not run
-     - 8,498,960 (4,763.5 x 1,784.2 outline)
+     - 8,498,882 (4,763.5 x 1,784.2 outline)
    * - ``placement_16taps`` before the test_mode hold
      - ``cda_top``
-     - 7f7f938^^
+     - 5317913
      - placement
      - -1.15
      - -3.35
      - not run
      - not run
      - not run
-     - 8,498,960
+     - 8,498,882
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``.
