@@ -334,51 +334,64 @@ start, the host writes ``CH_START_AT`` and then ``CH_ENABLE_NEXT`` with
 enables are copied. A channel whose ``ch_en`` rises is unparked, and its code
 generator starts at ``CODE_START`` with the first valid sample that was at the
 sample port in cycle ``T + START_LATENCY`` or later, ``START_LATENCY = 4``.
-The samples before it are not used. A write to ``CH_ENABLE`` starts a channel
-in the same way, from the cycle in which the crossing delivers the write, which
-the host cannot predict.
+The samples before it are not used. A channel whose ``ch_en`` falls parks, and
+it uses no sample that was at the sample port in cycle ``T + START_LATENCY``
+or later. Unless a record is being sent when it parks, it uses every valid
+sample up to cycle ``T + 3``, so each of them is correlated, can mark a dump
+and is binned into the waveform memories. A write to ``CH_ENABLE`` starts or
+parks a channel in the same way, from the cycle in which the crossing delivers
+the write, which the host cannot predict.
 
 ``CH_ENABLE`` holds the copied value from cycle ``T + 1`` and drives each
 partition's ``ch_en`` pin through one register at the pins, so ``ch_en``
-changes at the pin in cycle ``T + 2``. The first sample that the channel may
-use (port cycle ``T + 4``) is on its ``bc_*`` pins in cycle ``T + 11``, so a
-channel starts with the first valid sample that is on its broadcast pins 9 or
-more cycles after ``ch_en`` rose there. A host write to ``CH_ENABLE`` taken in
-the copy cycle ``T`` is lost, because the copy wins. A write to
+changes at the pin in cycle ``T + 2``. The sample of port cycle ``T + 4`` is
+on the ``bc_*`` pins in cycle ``T + 11``. A starting channel therefore begins
+with the first valid sample that is on its broadcast pins 9 or more cycles
+after ``ch_en`` rose there, and a parking channel takes none that is on them 9
+or more cycles after ``ch_en`` fell there. A host write to ``CH_ENABLE`` taken
+in the copy cycle ``T`` is lost, because the copy wins. A write to
 ``CH_ENABLE_NEXT`` taken in cycle ``T`` is applied after the copy, which uses
 the old value.
 
 At the partition, a rise of ``ch_en`` in pin cycle x starts the channel in
-cycle x + 9. ``ch_parked`` falls at the pin in that cycle, and the first valid
+cycle x + 5. ``ch_parked`` falls at the pin in that cycle, and the first valid
 sample on the ``bc_*`` pins in cycle x + 9 or later is the generator's first.
-A ``ch_en`` pulse that falls again before cycle x + 8 starts nothing.
+A ``ch_en`` pulse that falls again before cycle x + 4 starts nothing.
 
-When ``ch_en`` falls, the channel parks: if a record is being sent, it waits
+When ``ch_en`` falls, the channel parks. If a record is being sent, it waits
 for that record's ``dmp_last``. It never waits for a record that has not
-started. It then stops binning samples into the waveform memories, lets every
-pending bin write finish (at most 8 cycles), closes its gates and raises
-``ch_parked``. A parked channel keeps its configuration registers, code and
-waveform memories and memory BIST working. Its correlator sums and partial
-integration are lost.
+started. It then stops taking samples, lets the samples already taken run
+through the alignment delay, the correlators and the waveform accumulator,
+closes its gates and raises ``ch_parked``. A parked channel keeps its
+configuration registers, code and waveform memories and memory BIST working.
+Its correlator sums and partial integration are lost, and an engine run that
+has not finished is abandoned.
 
 With ``ch_en`` falling at the pin in cycle x, the cycles at the partition pins
 are these:
 
 * A record is being sent if ``dmp_valid`` is high at the pins in cycle x + 2.
-* Binning stops in cycle w, which is x + 2, or the cycle in which that
-  record's ``dmp_last`` is on the pin. The waveform accumulator bins no sample
-  that reaches it from cycle w on.
-* ``ch_parked`` rises 2 to 9 cycles after w, once the accumulator reports no
-  update in flight. Without a record and with no update pending it rises in
-  cycle x + 4.
+* The channel takes no sample that is on the ``bc_*`` pins in cycle s or
+  later. Without a record being sent, s is x + 9. With one, s is the cycle in
+  which its ``dmp_last`` is on the pin, or x + 9 if that is later.
+* ``ch_parked`` rises in cycle s + 11, or 16 cycles after the last binned
+  sample was on the ``bc_*`` pins if that is later, which is at most s + 15.
+  Without a record it rises in cycle x + 20 to x + 24. A host access to the
+  waveform memory in that time can delay it.
 
-A record that had not started stays in the streamer, which runs on the
-ungated clock. It is sent when the collector grants it, also while the
-channel is parked. ``ep_out`` and ``ph_out_valid`` are low while the channel
-is parked, and a strobe or phase word from the last parking cycle is dropped.
-A rise of ``ch_en`` during parking takes effect when parking ends. ``ch_parked``
-is then high for 8 cycles, and the channel starts as from a rise of ``ch_en``
-in the first of them.
+The time of ``dmp_last`` depends on the collector, so the last sample used by
+a channel that parks during a record cannot be predicted. Waveform bins and
+records can therefore be compared with the reference model only after a park
+that finds no record being sent, for example half way between two dumps.
+
+A dump marked by one of the last samples taken makes its record as usual. A
+record that had not started stays in the streamer, which runs on the ungated
+clock. It is sent when the collector grants it, also while the channel is
+parked. ``ep_out`` and ``ph_out_valid`` are low while the channel is parked,
+and a phase word from the cycle in which ``ch_parked`` rises is dropped. A
+rise of ``ch_en`` during parking takes effect when parking ends. ``ch_parked``
+is then high for 4 cycles, and the channel starts as from a rise of ``ch_en``
+at the pin in the cycle before the first of them.
 
 Partition ports
 ---------------
