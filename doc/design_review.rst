@@ -55,7 +55,7 @@ the testbench's ``+test=`` names.
      - 24 taps at 1/8 chip spanned -1.5 to +1.375 chips.
      - medium
      - Prompt plus ``NUM_TAPS`` side taps, half each side.
-     - ``workload``: all 25 correlators against the model.
+     - ``workload``: all ``NUM_TAPS + 1`` correlators (17 at 16 taps) against the model.
    * - 6
      - No secondary code, so a pilot's prompt flips at primary code wraps.
      - high
