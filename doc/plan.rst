@@ -66,10 +66,14 @@ Main sizes
      - ``NUM_TAPS/8``
      - banks of eight taps, four either side, each behind its own clock gate
 
-Flip-flops per channel at 24 taps: 1,400 accumulator and 1,400 shadow bits, the
-alignment delay (five stages of sample, cell and waveform bits, about 250), the
-two NCOs and generator (about 200), engine, waveform pipeline, configuration
-and streamer (about 1,000), so about 4,300.
+``NUM_TAPS`` is 16, chosen from the trial synthesis as the accepted size nearest
+the planned 17,000 cells (the trial synthesis record in ``runs/`` has the
+figures). A correlator takes about 555 cells with its 112 flip-flops, and the
+rest of the channel about 17,700 cells, so the channel comes to 26,700 cells
+with 4,990 flip-flops at 16 taps and 31,500 with 5,930 at 24. The plan's first
+estimate of 4,000 flip-flops and 13,000 other cells did not count the shadow
+registers, the engine's operand registers or the streamer's record
+multiplexer.
 
 Floorplan
 ---------
@@ -79,16 +83,16 @@ Partition
 
 The partition holds 272,253 um2 of SRAM: the 512x32 code SRAM
 (416.64 x 191.34 um) and two 256x32 two-port waveform SRAMs
-(702.83 x 136.97 um each). Its cells at 24 side taps come to about 480,000 um2:
-about 4,300 scan flops at 63.5 um2 and 13,000 other cells at about 10 um2 make
-403,000 um2, and 20% is added for the clock tree and repair, the SRAM hold
-padding and the spare groups. At 52% utilization the core is
+(702.83 x 136.97 um each). Its cells at 16 side taps come to about
+520,000 um2 once every flip-flop is a scan flop (63.5 um2), and 20% is added
+for the clock tree and repair, the SRAM hold padding and the spare groups. At
+52% utilization the floorplan script sizes the core from the netlist:
 
-    (272,253 + 480,000) / 0.52 = 1,447,000 um2, about 1,160 x 1,250 um.
+    (272,253 + 1.2 x cell area) / 0.52, which gives 1,159.7 x 1,504.4 um.
 
 The width is set by the I waveform SRAM and the code SRAM side by side along the
-north edge (1,120 um with their halos). The trial synthesis at the chosen
-``NUM_TAPS`` sets the final height.
+north edge (1,120 um with their halos), so the cell count sets the height. The
+first estimate, 1,160 x 1,250 um at 24 taps, assumed 17,000 cells.
 
 * The SRAMs sit at the edges, unrotated, because their supply pins run upright on
   Metal4 and must be crossed by Metal5 straps. Their pin edges face the logic.
@@ -101,8 +105,15 @@ north edge (1,120 um with their halos). The trial synthesis at the chosen
   generator under the code SRAM, the correlator bank in the middle, and the
   mixer, streamer and engine near the pins.
 * Nothing routes over an SRAM, since only Metal5 is left there and it carries the
-  grid. Signals route on Metal1 to Metal5, the grid is on Metal5 and TopMetal1
-  and the supply pins on TopMetal1.
+  grid. Signals route on Metal2 to Metal5 (Metal1 holds the cell pins and
+  rails), and the supply pins are on TopMetal1.
+* The grid is the Metal1 rails with vertical TopMetal1 straps over the whole
+  core, joined by via stacks, and horizontal Metal5 straps over each SRAM that
+  cross its upright Metal4 supply pins and join the TopMetal1 straps. Metal5
+  straps across the logic area were left out in the first layout, because
+  Metal5 runs parallel to the rails and the grid builder found no crossing to
+  join them at; whether the logic needs them is decided by the IR drop
+  figures.
 
 Top
 ~~~
@@ -112,8 +123,9 @@ edges facing a spine along the south edge. The spine, about 350 um high, holds
 the front end at its west end, the broadcast pipeline along its length, and the
 collector, analysis unit, register port, TAP and the two 512x64 dump SRAMs
 (784.48 x 191.34 um, mirrored at the south edge, pins facing north) near its
-middle. Four partitions of 1,160 um and three channels of 40 um make 4,760 um,
-so the die is about 4,800 x 1,650 um. The top routes signals up to TopMetal1,
+middle. Four partitions of 1,160 um and three channels of 40 um make 4,760 um.
+With the partitions at 1,504 um and the spine sized from its own cells at 52%,
+the die is 4,763.5 x 1,784.2 um. The top routes signals up to TopMetal1,
 only in the spine and the channels, and puts its grid on Metal5, TopMetal1 and
 TopMetal2, fed through six TopMetal2 taps per rail along the die.
 
