@@ -51,8 +51,8 @@ and the raw reset drives the registers.
    * - ``trst_n``
      - the TAP (state Test-Logic-Reset, instruction IDCODE) and its data
        registers. A running memory BIST is not stopped.
-     - 2 ``tck`` cycles (the TAP has no synchronizer on ``trst_n``; it is
-       asynchronous in both edges and needs no clock)
+     - 2 ``tck`` cycles (the TAP has no synchronizer on ``trst_n``, which
+       acts asynchronously on both edges and needs no clock)
 
 The minimum lengths cover the release synchronizer (2 cycles), the channel's
 second synchronizer behind the top's (2 more ``clk`` cycles) and the clearing
@@ -165,8 +165,8 @@ Top ports
      - in, out
      - 9
      - ``clk`` (0 to 7), ``reg_clk`` (8)
-     - scan chains; ``scan_out`` is tied low in the RTL and driven by the
-       stitched chains in the layout
+     - scan chains (``scan_out`` is tied low in the RTL and driven by the
+       stitched chains in the layout)
 
 Register port protocol
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -256,7 +256,7 @@ bits written with 1.
      - ``FE_CTRL``
      - ``clk``
      - RW
-     - [0] ``dc_en``, [7:4] ``dc_shift``, [15:8] ``gain``, [19:16] ``shift``;
+     - [0] ``dc_en``, [7:4] ``dc_shift``, [15:8] ``gain``, [19:16] ``shift``,
        reset value ``0x0006_1080`` (``dc_en`` 0, ``dc_shift`` 8, ``gain`` 16,
        ``shift`` 6, a gain of 1/4)
    * - ``0x0017``
@@ -264,8 +264,8 @@ bits written with 1.
      - ``clk``
      - [1:0] W1C
      - [0] bank 0 complete, [1] bank 1 complete (writing 1 releases the
-       bank), [2] bank that takes the next record, [7:4] records already
-       in it (0 to 7), [31:16] records dropped since reset (saturating)
+       bank), [2] bank that takes the next record, [6:4] records already
+       in it, [31:16] records dropped since reset (saturating)
    * - ``0x0018``
      - ``IRQ_STATUS``
      - ``clk``
@@ -345,10 +345,7 @@ the write, which the host cannot predict.
 ``CH_ENABLE`` holds the copied value from cycle ``T + 1`` and drives each
 partition's ``ch_en`` pin through one register at the pins, so ``ch_en``
 changes at the pin in cycle ``T + 2``. The sample of port cycle ``T + 4`` is
-on the ``bc_*`` pins in cycle ``T + 11``. A starting channel therefore begins
-with the first valid sample that is on its broadcast pins 9 or more cycles
-after ``ch_en`` rose there, and a parking channel takes none that is on them 9
-or more cycles after ``ch_en`` fell there. A host write to ``CH_ENABLE`` taken
+on the ``bc_*`` pins in cycle ``T + 11``. A host write to ``CH_ENABLE`` taken
 in the copy cycle ``T`` is lost, because the copy wins. A write to
 ``CH_ENABLE_NEXT`` taken in cycle ``T`` is applied after the copy, which uses
 the old value.
@@ -358,11 +355,9 @@ cycle x + 5. ``ch_parked`` falls at the pin in that cycle, and the first valid
 sample on the ``bc_*`` pins in cycle x + 9 or later is the generator's first.
 A ``ch_en`` pulse that falls again before cycle x + 4 starts nothing.
 
-When ``ch_en`` falls, the channel parks. If a record is being sent, it waits
-for that record's ``dmp_last``. It never waits for a record that has not
-started. It then stops taking samples, lets the samples already taken run
-through the alignment delay, the correlators and the waveform accumulator,
-closes its gates and raises ``ch_parked``. A parked channel keeps its
+When ``ch_en`` falls, the channel parks. It stops taking samples, lets the
+samples already taken run through the alignment delay, the correlators and
+the waveform accumulator, closes its gates and raises ``ch_parked``. A parked channel keeps its
 configuration registers, code and waveform memories and memory BIST working.
 Its correlator sums and partial integration are lost, and an engine run that
 has not finished is abandoned.
@@ -373,7 +368,8 @@ are these:
 * A record is being sent if ``dmp_valid`` is high at the pins in cycle x + 2.
 * The channel takes no sample that is on the ``bc_*`` pins in cycle s or
   later. Without a record being sent, s is x + 9. With one, s is the cycle in
-  which its ``dmp_last`` is on the pin, or x + 9 if that is later.
+  which its ``dmp_last`` is on the pin, or x + 9 if that is later. A record
+  that has not started is never waited for.
 * ``ch_parked`` rises in cycle s + 11, or 16 cycles after the last binned
   sample was on the ``bc_*`` pins if that is later, which is at most s + 15.
   Without a record it rises in cycle x + 20 to x + 24. A host access to the
@@ -409,8 +405,8 @@ timed on ``clk``.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - clock; reset from the top's synchronizer, released again through the
-       channel's own
+     - clock, and the reset from the top's synchronizer, released again
+       through the channel's own
    * - ``bc_valid``, ``bc_i``, ``bc_q``
      - in
      - 1, 10, 10
@@ -462,7 +458,7 @@ timed on ``clk``.
    * - ``mbist_start``
      - in
      - 1
-     - level; a rising edge starts the memory BIST
+     - level, a rising edge starts the memory BIST
    * - ``mbist_done``, ``mbist_fail``
      - out
      - 1
@@ -485,8 +481,8 @@ exactly one cycle with ``cfg_rdata`` valid. The top lowers ``cfg_req`` in the
 cycle after it sees ``cfg_ack`` and keeps it low for at least two cycles,
 so the channel, which sees the request two register stages late, never takes
 one access twice. The channel serves a request whether it is parked or not.
-While the channel's own reset is active it ignores ``cfg_req``; a held request
-is served after the reset ends.
+While the channel's own reset is active it ignores ``cfg_req``, and a held
+request is served after the reset ends.
 
 For a register, ``cfg_ack`` is high at the partition pins 3 cycles after
 ``cfg_req`` rises there. A code or waveform memory access is acknowledged once
@@ -526,15 +522,15 @@ Channel
 -------
 
 A channel correlates the broadcast samples against its own code, at one sample
-a cycle, with ``NUM_TAPS + 1`` correlators (``NUM_TAPS`` = 24 unless the
-outline decision in the plan says otherwise).
+a cycle, with ``NUM_TAPS + 1`` correlators. ``NUM_TAPS`` is 16, and ``ID``
+reports it.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Addresses are on the configuration bus. Registers marked *at dump* are copied
 into the working state at the channel's next dump, so the host can change
-them while the channel runs.
+them while the channel runs. Bits that a register does not hold read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +544,8 @@ them while the channel runs.
      - RW
      - [0] ``mem_code`` (0 Gold, 1 memory), [1] ``wave_en``, [2] ``loop_en``,
        [3] ``data`` (0 pilot, 1 QPSK data), [4] ``sec_en``,
-       [11:8] ``bank_en`` (side-tap banks, bit k for bank k, bits past ``NUM_TAPS/8 - 1`` unused; at dump)
+       [``8 + NUM_TAPS/8 - 1``:8] ``bank_en``, bit k for side-tap bank k
+       ([9:8] at 16 taps, at dump)
    * - ``0x001``
      - ``CODE_LEN``
      - RW
@@ -631,7 +628,7 @@ them while the channel runs.
    * - ``0x200`` to ``0x3FF``
      - code memory
      - RW
-     - word w of the 512x32 code SRAM; chip 32w+b is bit b
+     - word w of the 512x32 code SRAM, whose bit b holds chip 32w+b
    * - ``0x400`` to ``0x4FF``
      - waveform I
      - RW
@@ -644,7 +641,7 @@ them while the channel runs.
 Reset values are 0, except ``CODE_LEN`` 1022, ``INT_CHIPS`` 16383,
 ``G1_TAPS`` ``0x204`` (stages 3 and 10), ``G2_TAPS`` ``0x3A6``
 (stages 2, 3, 6, 8, 9 and 10), ``G1_INIT`` and ``G2_INIT`` ``0x3FF`` and
-``CTRL`` ``0xF00`` (all banks on).
+``CTRL`` with every ``bank_en`` bit set (``0x300`` at 16 taps).
 
 Code NCO and generator
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -652,15 +649,14 @@ Code NCO and generator
 The generator runs on every valid broadcast sample of an unparked channel.
 With ``phase`` the 32-bit code NCO (0 at start), each valid sample first
 uses the current code state and then does ``{carry, phase} = phase + rate``.
-From start to the first mark ``rate`` is ``CODE_RATE``.
 A carry is a tick: an eighth of a chip. The state is the chip index ``c``
 (0 to ``CODE_LEN``) and the eighth ``e`` (0 to 7), which start at
 ``CODE_START``. A tick advances ``e``, and on ``e`` wrapping from 7 to 0 it
-advances ``c``; past ``CODE_LEN`` it wraps to 0 and that is a code epoch.
+advances ``c``. Past ``CODE_LEN`` it wraps to 0, which is a code epoch.
 
 Primary chip ``p(c)``: for a memory code, bit ``c & 31`` of code memory word
 ``c >> 5``. For a Gold code, two 10-bit registers ``g1``, ``g2`` take
-``G1_INIT`` and ``G2_INIT`` at start and at every code epoch; chip ``c`` is
+``G1_INIT`` and ``G2_INIT`` at start and at every code epoch. Chip ``c`` is
 ``g1[9] ^ g2[9]`` and each register steps as ``g = {g[8:0], ^(g & TAPS)}`` to
 the next chip. The registers are not stepped ahead to the start chip, because
 that does not fit between start and the first sample. With a start chip other
@@ -670,23 +666,23 @@ states, and the code is the regular one from the first epoch on.
 Secondary chip ``s``: with ``sec_en``, bit ``n & 31`` of word
 ``SEC_BASE + (n >> 5)``, where ``n`` is the secondary index (0 at start,
 advanced at each code epoch, wrapping after ``SEC_LEN``). Without ``sec_en``,
-``s = 0``. The code value is ``p(c) ^ s``; 0 stands for +1, 1 for -1.
+``s = 0``. The code value is ``p(c) ^ s``, where 0 stands for +1 and 1 for -1.
 
 The delay line has ``NUM_TAPS + 1`` cells. On each tick the value at the current
 state enters cell 0 and every cell moves one on. Cell ``j`` is the replica
-``(NUM_TAPS/2 - j)/8`` chip early: cell 0 is the earliest tap, cell
-``NUM_TAPS/2`` is prompt, the last cell the latest tap. Each cell also keeps
-the eighth of the state it was taken from. Cells start at value 0 and eighth 0.
+``(NUM_TAPS/2 - j)/8`` chip early, so cell 0 is the earliest tap, cell
+``NUM_TAPS/2`` is prompt and the last cell is the latest tap. Each cell also
+keeps the eighth of the state it was taken from. Cells start at value 0 and eighth 0.
 
-Order within a sample: the correlators and the waveform accumulator use the
-cells as they are before the sample's own tick; then the NCO steps and, on a
-carry, the value of the current state enters cell 0 and the state advances.
+Within a sample, the correlators and the waveform accumulator use the cells
+as they are before the sample's own tick. The NCO then steps and, on a carry,
+the value of the current state enters cell 0 and the state advances.
 
 Dump marker: an integration chip counter ``n`` is 0 at start and at every code
 epoch, and counts chips modulo ``INT_CHIPS + 1``. The value entering cell 0 is
-marked when the state's eighth is 0 and ``n`` is 0. The mark moves down the line with it; the
-valid sample at which the marked value reaches the prompt cell is the first
-sample of a new integration. The generator raises ``ep_out`` for that sample.
+marked when the state's eighth is 0 and ``n`` is 0. The mark moves down the
+line with it, and the valid sample at which the marked value reaches the
+prompt cell is the first sample of a new integration. The generator raises ``ep_out`` for that sample.
 Dumps therefore fall on every code epoch and every ``INT_CHIPS + 1`` chips
 within a code period, and the secondary code steps only at code epochs.
 
@@ -695,12 +691,10 @@ samples and cell values delayed by a fixed number of cycles that equals the
 route of ``ep_out`` to ``ep_in`` (the output register in the channel,
 ``EP_ROUTE`` in the top, the input register in the channel). A dump happens in
 the cycle in which the registered ``ep_in`` is high, and the sample entering the
-carrier mixer in that cycle is the first of the new integration; the dump
-travels with that sample to the correlators. So a channel dumps on its own mark, and a data channel on its
-pilot's mark, at the same sample, whatever the gaps in ``bc_valid``.
-
-Integration starts at the first dump after the channel is unparked; there is
-no record for the samples before it.
+carrier mixer in that cycle is the first of the new integration. The dump
+travels with that sample to the correlators. A channel therefore dumps on its
+own mark, and a data channel on its pilot's mark, at the same sample, whatever
+the gaps in ``bc_valid``.
 
 Carrier NCO and mixer
 ~~~~~~~~~~~~~~~~~~~~~
@@ -724,10 +718,10 @@ I and Q sums when cell ``j`` holds 0, and ``-mi``, ``-mq`` when it holds 1. At a
 dump, every sum moves to its shadow register and restarts with the dump
 sample's own term. At a dump whose record is lost (see Records) the sums
 restart but the shadows keep the sums of the record that is still to be sent.
-The side taps are banks of eight: bank 0 the eight nearest to prompt (four
-each side), bank 1 the next eight, and so on outwards. A bank's
-enable takes effect at a dump; a bank that is off for an integration reports 0.
-The prompt correlator has no enable.
+The side taps are banks of eight, bank 0 the eight nearest to prompt (four
+each side), bank 1 the next eight, and so on outwards. A bank's enable takes
+effect at a dump, and a bank that is off for an integration reports 0. The
+prompt correlator has no enable.
 
 Records
 ~~~~~~~
@@ -793,8 +787,7 @@ Discriminator engine
 ~~~~~~~~~~~~~~~~~~~~
 
 The engine starts at each dump with that dump's prompt ``P``, early ``E``
-(cell ``NUM_TAPS/2 - 4``) and late ``L`` (cell ``NUM_TAPS/2 + 4``) sums, and
-finishes within 256 cycles except while it waits for a pilot word.
+(cell ``NUM_TAPS/2 - 4``) and late ``L`` (cell ``NUM_TAPS/2 + 4``) sums.
 
 CORDIC (shared definition with the analysis unit): vectoring of a 28-bit
 ``(x, y)``, extended to 32 bits. If ``x < 0``: ``x = -x``, ``y = -y``,
@@ -806,19 +799,19 @@ is ``x`` (with the CORDIC gain, about 1.6468) and the phase ``z`` in 2^-16 turn.
 
 Steps, all integer:
 
-1. ``(mP, zP)`` = CORDIC(P); ``mE`` = CORDIC(E) magnitude; ``mL`` = CORDIC(L)
-   magnitude.
+1. ``(mP, zP)`` = CORDIC(P), ``mE`` = CORDIC(E) magnitude and ``mL`` =
+   CORDIC(L) magnitude.
 2. Code error ``ed = ((mE - mL) << 15) / (mE + mL)`` as a signed 16-bit
    quotient truncated toward zero and saturated to 32,767 (0 when ``mE + mL``
    is 0).
 3. Pilot: ``ec = zP`` as signed 16 bits, ``r = zP``.
-4. Data: ``w = wrap16(zP << 2)``; ``sc = sc - (sc >>> k) + COS[w[15:8]]`` and
-   ``ss = ss - (ss >>> k) + SIN[w[15:8]]`` (20-bit signed, reset at start);
-   ``(_, z4)`` = CORDIC(sc, ss); ``est = z4 >>> 2`` (signed 16 bits).
-   The engine then waits for a pilot word that arrived after this dump, up to
-   256 cycles after the dump. The word's dump number is not compared, because a
-   data channel started after its pilot counts its dumps from its own start. With the word's phase ``pp``, it picks ``m``
-   (0 to 3) that makes ``|wrap16(th + est + m*0x4000 - pp - PILOT_OFFSET)|``
+4. Data: ``w = wrap16(zP << 2)``, then ``sc = sc - (sc >>> k) + COS[w[15:8]]``
+   and ``ss = ss - (ss >>> k) + SIN[w[15:8]]`` (20-bit signed, reset at start),
+   then ``(_, z4)`` = CORDIC(sc, ss) and ``est = z4 >>> 2`` (signed 16 bits).
+   The engine then takes the first pilot word of its window (see below). The
+   word's dump number is not compared, because a data channel started after its
+   pilot counts its dumps from its own start. With the word's phase ``pp``, it
+   picks ``m`` (0 to 3) that makes ``|wrap16(th + est + m*0x4000 - pp - PILOT_OFFSET)|``
    least (the lowest ``m`` on a tie), where ``th`` is ``theta[31:16]`` at the
    dump, and sets ``r = wrap16(est + m*0x4000)``. With no word, ``m = 0`` and the
    pilot-missed flag is set. ``ec = r``.
@@ -831,17 +824,18 @@ Steps, all integer:
    Without ``loop_en`` the integrators hold and the rates are the registers.
 
 Rates computed from dump n are used from dump n+1 on. The carrier NCO takes the
-new rate at the dump: the dump sample is mixed with ``theta`` as it is, and the
-step that follows it uses the new rate. The code NCO takes it at this channel's
+new rate at the dump. The dump sample is mixed with ``theta`` as it is, and its
+own step already uses the new rate. The code NCO takes it at this channel's
 next mark: the step that sets the mark is the last with the old rate. The
 integrators restart at 0 when the channel is enabled. Until the first engine
 run after that, the rates are the registers. After a run they keep that run's
 values until the next run, with or without ``loop_en``.
 
-A pilot run takes 84 cycles and sends its phase word 20 cycles after it
-starts. A data run takes 92 cycles when its pilot word has come, and at most
-270 when it waits out the window. The window opens in the cycle after the
-engine starts on the dump and lasts 256 cycles. The first word with
+With ``loop_en`` a pilot run takes 84 cycles and sends its phase word 20
+cycles after it starts. A data run takes 92 cycles when its pilot word has
+come, and at most 270 when it waits for it. Without ``loop_en`` every run is 6
+cycles shorter. The window opens in the cycle after the engine starts on the
+dump and lasts 256 cycles. The first word with
 ``ph_in_valid`` high in it is used, and a word in the start cycle itself is
 not.
 
@@ -860,7 +854,7 @@ chip. With ``e`` the eighth of the state held in the prompt cell and
 ``f = phase[31:27]`` the top five bits of the code NCO before the sample's
 step, the sub-chip phase is ``u = {e, f}`` (8 bits) and the bin is
 ``b = wrap8(u + 128)``. If ``u < 128`` the boundary is the start of the prompt's
-chip, else the start of the next chip; the sample is binned only if the code
+chip, else the start of the next chip. The sample is binned only if the code
 changes at that boundary, and is then added, negated when the chip after the
 boundary holds 1, as ``mi`` into I bin ``b`` and ``mq`` into Q bin ``b`` (32-bit,
 wrapping). The chips before and after the prompt's own are cells
@@ -885,18 +879,21 @@ returns undefined data and a write is lost.
 Host access and the engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A host write to ``CODE_RATE`` or ``CARR_RATE`` takes effect at the next dump, so
-it never meets the engine's own update in one cycle; with ``loop_en`` the engine
-adds its integrators to the new value. A host read of ``CARR_INT`` or
-``CODE_INT`` returns the value before or after an engine update in the same
-cycle; the order is free.
+A host write to ``CODE_RATE`` or ``CARR_RATE`` in the middle of an integration
+is taken by the engine run of the next dump, and the NCOs use it from the dump
+after that. With ``loop_en`` the engine adds its integrators to the new value.
+A write less than 300 cycles after a dump may instead be taken by that dump's
+run, so the host should avoid that time. A host read of ``CARR_INT`` or
+``CODE_INT`` in the cycle of an engine update returns the value before or after
+it, in either order.
 
 A host write to code memory and the generator's read of the same word: the
 generator has priority, so the host access waits for a cycle that the generator
 does not use (at least one in every 16 cycles). A word written in cycle ``t``
 is used by generator reads from cycle ``t + 1``. The generator reads a word
 ahead, so a write to the word in use or the next one takes effect at a time
-the host cannot predict; write code memory with the channel parked.
+the host cannot predict, so code memory should be written with the channel
+parked.
 
 Dump collector and store
 ------------------------
@@ -908,24 +905,21 @@ filled, so a 512-word bank holds 8 records. Slot layout:
    :header-rows: 1
 
    * - Word
-     - Bits 63:32
-     - Bits 31:0
+     - Contents
    * - 0
-     - [57:56] channel, [39:32] ``NUM_TAPS``
-     - ``CYCLE`` at the channel's ``ep_in``
+     - [57:56] channel, [39:32] ``NUM_TAPS``, [31:0] ``CYCLE`` at the
+       channel's ``ep_in``
    * - 1 to ``NUM_TAPS + 5``
      - the channel's record
-     -
    * - ``NUM_TAPS + 6``
-     - code power ``PI*PI + PQ*PQ`` (unsigned)
-     -
+     - [55:0] code power ``PI*PI + PQ*PQ`` of the prompt sums (unsigned)
    * - ``NUM_TAPS + 7``
-     - prompt magnitude (CORDIC)
-     - largest magnitude over all correlators
+     - [63:32] prompt magnitude (CORDIC), [31:0] largest magnitude over all
+       correlators
    * - ``NUM_TAPS + 8``
-     - [7:0] index of the largest (lowest index on a tie)
-     - distortion ``D``: the sum over k of ``m(prompt - k) - m(prompt + k)``
-       for k = 1 to ``NUM_TAPS/2``, 32-bit wrapping, over all taps
+     - [39:32] index of the largest (lowest index on a tie), [31:0]
+       distortion ``D``, the sum of ``m(prompt - k) - m(prompt + k)`` for
+       k = 1 to ``NUM_TAPS/2`` (32-bit wrapping)
 
 Magnitudes are the CORDIC's ``x`` and are compared as unsigned numbers. Bits
 not named in the table are 0, and words past ``NUM_TAPS + 8`` in a slot are
@@ -959,13 +953,14 @@ loss.
 
 Analysis. The analysis unit takes one slot at a time in the order written,
 with one CORDIC run per correlator and a 28-cycle shift-and-add squarer for
-the code power. A record takes about 600 cycles. Four records arriving
-together are collected and analysed 2,406 cycles after their common
-``ep_in``, and at most 2,462 if a withdrawn grant was running, far below the
-115,000 cycles between dumps.
+the code power. A record takes 22 cycles per correlator and 33 more, which is
+407 cycles at 16 taps. Four records arriving together are collected and
+analysed about 1,700 cycles after their common ``ep_in``, and up to 56 cycles
+later if a withdrawn grant was running, far below the 115,000 cycles between
+dumps.
 
 A host read of the bank being filled returns the word as it is when the read is
-served; the order against the collector's write of that word is free. On each
+served, which may be before or after the collector writes it. On each
 bank the collector's writes come first, then host reads, then the analysis,
 so a host read waits at most for the rest of a record.
 
@@ -982,9 +977,9 @@ instruction, 32-bit ``0x1CDA_0001``), ``MBIST_CTRL`` (``0x8``, one bit: a 1
 updated into it starts every BIST engine), ``MBIST_STATUS`` (``0x9``,
 10 bits: [4:0] done and [9:5] fail of the top engine and channels 0 to 3) and
 ``BYPASS`` (``0xF`` and every other code). The start bit crosses into ``clk``
-through a synchronizer and drives ``mbist_start``; the status crosses back
-through synchronizers. Each engine runs a March C- test over every word and
-every port of its SRAMs through their BIST ports, at the ``clk`` rate, and
+through a synchronizer and drives ``mbist_start``, and the status crosses
+back through synchronizers. Each engine runs a March C- test over every word
+and every port of its SRAMs through their BIST ports, at the ``clk`` rate, and
 holds the memory enables low in the cycle before and after it changes
 ``BIST_EN``. A second start after ``done`` runs the test again.
 
