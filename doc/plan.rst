@@ -58,7 +58,7 @@ Main sizes
      - one word per correlator and four status words
    * - store slot
      - 64 words
-     - header, record and three analysis words (38 at 24 taps, 46 at 32)
+     - header, record and three analysis words (25 at 16 taps, 41 at 32)
    * - dump bank
      - 8 slots
      - 512 words; at four channels and 1 ms a bank fills in 2 ms
@@ -70,7 +70,7 @@ Main sizes
 the planned 17,000 cells (the trial synthesis record in ``runs/`` has the
 figures). A correlator takes about 555 cells with its 112 flip-flops, and the
 rest of the channel about 17,700 cells, so the channel comes to 26,700 cells
-with 4,990 flip-flops at 16 taps and 31,500 with 5,930 at 24. The plan's first
+with 4,990 flip-flops at 16 taps and 31,500 with 5,920 at 24. The plan's first
 estimate of 4,000 flip-flops and 13,000 other cells did not count the shadow
 registers, the engine's operand registers or the streamer's record
 multiplexer.
