@@ -61,7 +61,8 @@ the testbench's ``+test=`` names.
      - high
      - Secondary code of up to 1,024 chips in the code SRAM, stepped at code
        epochs, XORed ahead of the delay line.
-     - ``pilot_data``: 20-chip and 100-chip secondary codes.
+     - ``integration``: 20-chip secondary code. ``pilot_data``: 100-chip
+       secondary code.
    * - 7
      - A channel started mid-run, or a tap bank enabled mid-dump, broke the
        dump schedule.
@@ -72,16 +73,20 @@ the testbench's ``+test=`` names.
    * - 8
      - The partition outline could not stay at 52%.
      - high
-     - Outline about 1,160 x 1,250 um at 24 side taps, set from the trial
-       synthesis.
-     - Floorplan check script on the placed partition.
+     - ``NUM_TAPS`` set to 16 from the trial synthesis, and the outline
+       (1,159.7 x 1,504.4 um) sized from its netlist.
+     - ``regs``: ``ID`` and the record length give the chosen ``NUM_TAPS``.
+       The outline itself is checked by the floorplan check script on the
+       placed partition.
    * - 9
      - The SRAM hold budget used the zero-slew table entry and left out the fast
        corner.
      - medium
      - 1.1 ns (1.2 ns on two-port data and masks) at slow and 0.45 ns at fast;
        unused masks and read-only write inputs tied; about 1,000 delay cells.
-     - Sign-off hold at slow and fast on the routed partition (not run yet).
+     - ``regs`` writes and reads every word of one code SRAM and both
+       waveform SRAMs at the ``clk`` rate. Hold at slow and fast is checked by
+       sign-off on the routed partition (not run yet).
    * - R2-1
      - A data channel started five dumps after its pilot rejected every pilot
        word, because dump numbers were compared.
