@@ -110,10 +110,11 @@ first estimate, 1,160 x 1,250 um at 24 taps, assumed 17,000 cells.
 * The grid is the Metal1 rails with vertical TopMetal1 straps over the whole
   core, joined by via stacks, and horizontal Metal5 straps over each SRAM that
   cross its upright Metal4 supply pins and join the TopMetal1 straps. Metal5
-  straps across the logic area were left out in the first layout, because
-  Metal5 runs parallel to the rails and the grid builder found no crossing to
-  join them at; whether the logic needs them is decided by the IR drop
-  figures.
+  straps across the logic area (2 um at a 50.4 um pitch, joined only to
+  TopMetal1) were tried and left out of the first layout, because the grid
+  builder then failed to close the Metal1 rails between them (PDN-0179). The
+  requirement's Metal5 partition grid is therefore met over the SRAMs only, and
+  the IR drop figures of the routed layout decide whether the logic needs more.
 
 Top
 ~~~
