@@ -846,6 +846,44 @@ first, which takes at most 7 cycles, and the new run follows it. In both cases
 the record of the new dump carries the overrun flag, and its engine values are
 those held at the dump, which come from an earlier run.
 
+The exact timing is as follows. The engine's dump cycle ``S`` is 5 cycles after
+the cycle in which the carrier NCO takes its rate at the same dump, and a run of
+length ``L`` (above) is busy in cycles ``S + 1`` to ``S + L``. A data run that
+gets no pilot word ends in cycle ``S + 267`` (``S + 261`` without ``loop_en``).
+The run commits in cycle ``C``, which is ``S + L - 6`` with ``loop_en`` and its
+last cycle ``S + L`` without. In the cycles after ``C`` it only updates the
+integrators and rates. A new dump in engine cycle ``T`` is handled as shown
+below, and every dump of the second and third rows sets ``CH_STATUS`` bit 4 and
+flag 51 of its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dump cycle ``T``
+     - Run before it
+     - New run starts as if dumped in
+   * - after ``S + L``
+     - finished
+     - ``T``
+   * - ``S + 1`` to ``C - 1``
+     - abandoned, nothing of it is kept (engine values, average, integrators, rates)
+     - ``T``
+   * - ``C`` to ``S + L``
+     - finishes
+     - ``S + L``
+
+The engine values of a run (``ec``, ``ed``, ``r`` and the pilot-missed flag) change
+at the end of cycle ``C``, so a record whose dump cycle is ``C`` carries the
+values from before and one in ``C + 1`` or later those of this run. With
+``loop_en``, ``CARR_INT`` changes from cycle ``C + 2``, ``CODE_INT`` from ``C + 3``,
+the carrier rate from ``C + 5`` (``C + 7`` for the first run after start) and the
+code rate from ``C + 7``. Without ``loop_en`` both rates change from ``C + 1``.
+The carrier NCO takes the rate that holds in the cycle of its dump, ``T - 5``. The
+code NCO takes the rate that holds in the cycle in which the generator sets the
+mark, which is 5 cycles before the carrier NCO takes the same sample. A rate
+from dump n therefore reaches the carrier at dump n+1 only when that dump comes
+at least 88 cycles after dump n with a pilot run, and later otherwise.
+
 Waveform accumulator
 ~~~~~~~~~~~~~~~~~~~~
 
