@@ -382,12 +382,14 @@ that finds no record being sent, for example half way between two dumps.
 
 A dump marked by one of the last samples taken makes its record as usual. A
 record that had not started stays in the streamer, which runs on the ungated
-clock. It is sent when the collector grants it, also while the channel is
-parked. ``ep_out`` and ``ph_out_valid`` are low while the channel is parked,
-and a phase word from the cycle in which ``ch_parked`` rises is dropped. A
-rise of ``ch_en`` during parking takes effect when parking ends. ``ch_parked``
-is then high for 4 cycles, and the channel starts as from a rise of ``ch_en``
-at the pin in the cycle before the first of them.
+clock together with the ``dmp_ready``, ``dmp_valid``, ``dmp_last`` and
+``dmp_data`` pin registers. It is sent when the collector grants it, also while
+the channel is parked, because the collector keeps the channel's request across
+the park. ``ep_out`` and ``ph_out_valid`` are low while the channel is parked,
+and a phase word from the cycle in which ``ch_parked`` rises is dropped. A rise
+of ``ch_en`` during parking takes effect when parking ends. ``ch_parked`` is
+then high for 4 cycles, and the channel starts as from a rise of ``ch_en`` at
+the pin in the cycle before the first of them.
 
 Partition ports
 ---------------
@@ -498,7 +500,9 @@ then sends every word of the record on consecutive cycles with ``dmp_valid``
 high and ``dmp_last`` on the last one. It then waits for ``dmp_ready`` to be low
 before it may send another record. The collector grants one channel at a time,
 in channel order from the channel after the last one served, holds
-``dmp_ready`` high until it has received ``dmp_last`` and then lowers it.
+``dmp_ready`` high until it has received ``dmp_last`` and then lowers it. A
+channel answers a grant in the same way whether it is parked or not, so a
+record may start or end while ``ch_parked`` is high.
 
 Dump strobe and pilot phase routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -967,14 +971,20 @@ word is on its ``dmp_valid`` pin.
 
 Grants. The collector grants a channel only when that channel has had an
 ``ep_in`` while unparked since its previous grant, since only a dump makes a
-record. The first dump after a channel starts has no record, so a grant that
-sees no ``dmp_valid`` at the top's pin register within 48 cycles is withdrawn
-(``dmp_ready`` falls), and a record whose first word arrives within 8 cycles
-after that is still taken. A withdrawn grant counts as serving that channel
-for the channel order. A channel must therefore put the first word of a record
-on its ``dmp_valid`` pin within 40 cycles of the later of its ``ep_in`` and
-the rise of ``dmp_ready`` at its pins, and within 4 cycles of a cycle in which
-``dmp_ready`` was high there.
+record. In cycle terms, ``ep_in`` high at the partition pin in cycle t raises
+the channel's request when ``ch_parked`` was low at the pin in cycle t - 1. The
+grant clears the request, unless such an ``ep_in`` is at the pin in the cycle
+before ``dmp_ready`` rises there. A park does not clear it. A record that is
+waiting when its channel parks is therefore granted in its turn, also while the
+channel stays parked, and a request of a parked channel that has no record
+costs one withdrawn grant. The first dump after a channel starts has no record,
+so a grant that sees no ``dmp_valid`` at the top's pin register within 48
+cycles is withdrawn (``dmp_ready`` falls), and a record whose first word
+arrives within 8 cycles after that is still taken. A withdrawn grant counts as
+serving that channel for the channel order. A channel must therefore put the
+first word of a record on its ``dmp_valid`` pin within 40 cycles of the later
+of its ``ep_in`` and the rise of ``dmp_ready`` at its pins, and within 4 cycles
+of a cycle in which ``dmp_ready`` was high there.
 
 Banks. Records take the slots in order, bank 0 slots 0 to 7, then bank 1, then
 bank 0 again. The slot is chosen when the record's first word arrives and the
