@@ -127,3 +127,37 @@ the testbench's ``+test=`` names.
      - The lead is replaced by an alignment delay equal to the strobe's route, so
        the dump sample is exact whatever the gaps.
      - ``integration``: gaps in ``smp_valid`` around dumps.
+   * - L-1
+     - A channel restarted after a park mixed a sample left in its alignment
+       delay in the start cycle, so its carrier phase started one step ahead.
+       Found by the testbench.
+     - medium
+     - Start clears the mixer's pipeline and holds the carrier NCO at 0, and the
+       waveform feed drops the start cycle's sample.
+     - ``park`` and ``collisions``: records after a restart against the model.
+   * - L-2
+     - With the loops closed, a restarted channel's first integration ran on the
+       previous run's loop rates, because the NCOs took their rate in the start
+       cycle before the engine's rate outputs fell back to the registers. Found
+       by the testbench.
+     - medium
+     - The engine gives the register rates in the start cycle itself.
+     - ``collisions``: a restart with the loops closed against the model.
+   * - L-3
+     - A parking channel stopped binning 17 samples before the sample its timed
+       park names, at a point that also depended on the drain. Found by the
+       testbench.
+     - medium
+     - The sample intake closes at the same distance from the fall of ``ch_en``
+       as the start opens it, and the rule is in the interface specification.
+     - ``park``: all 256 bins after a park between dumps; a park one sample off
+       fails.
+   * - L-4
+     - A record waiting when its channel parked while the collector served other
+       channels was never stored, and went out after the next enable with the new
+       run's stamp. Found by reading the collector.
+     - high
+     - A park no longer clears the channel's grant request, so the waiting
+       record is granted in turn while the channel stays parked.
+     - ``park``: channel 3 parked 20 cycles after a common dump; its record is
+       read while it is parked and after the restart no stale record appears.
