@@ -26,8 +26,8 @@ define gatesim_run
 	@mkdir -p $(GATESIM_DIR)
 	printf '%s\n' -DFUNCTIONAL -nospecify $(GATESIM_CELLS) $(3) > $(GATESIM_DIR)/$(1).f
 	@start=$$(date +%s%N); \
-	timeout 1800 $(SIM) sim -f $(GATESIM_DIR)/$(1).f --top $(2) --seed $(GATESIM_SEED) --threads $(THREADS) \
-	  --cache $(GATESIM_DIR)/cache $(4) > $(GATESIM_DIR)/$(1).log 2>&1; \
+	timeout 1800 $(SIM) sim -f $(GATESIM_DIR)/$(1).f --top $(2) --seed $(GATESIM_SEED) \
+	  --threads $(THREADS) --build-threads $(THREADS) $(4) > $(GATESIM_DIR)/$(1).log 2>&1; \
 	status=$$?; \
 	awk -v ns=$$(( $$(date +%s%N) - start )) -v status=$$status \
 	  'BEGIN { printf "run time %.1f s, exit %d\n", ns / 1e9, status }' >> $(GATESIM_DIR)/$(1).log; \
@@ -97,6 +97,10 @@ $(GATESIM_BAD)/cda_channel_reset.v: $(GATESIM_CHANNEL_NETLIST) scripts/gatesim_c
 	@mkdir -p $(@D)
 	python3 scripts/gatesim_corrupt.py $< $@ cut-reset --instance 'u_park.state\[0\]$$_DFFE_PP0P_'
 
+$(GATESIM_BAD)/cda_top_reset.v: $(GATESIM_TOP_NETLIST) scripts/gatesim_corrupt.py
+	@mkdir -p $(@D)
+	python3 scripts/gatesim_corrupt.py $< $@ cut-reset --instance 'u_store.complete\[0\]$$_DFFE_PP0P_'
+
 $(GATESIM_BAD)/sram_2p_stuck.sv: $(GATESIM_SRAM_2P) scripts/gatesim_stuck_sram.py
 	@mkdir -p $(@D)
 	python3 scripts/gatesim_stuck_sram.py $< $@ --instance u_chan2 --instance u_sram_q --address 90 --bit 5
@@ -115,12 +119,18 @@ gatesim-bad-reset-cda_channel: $(GATESIM_BAD)/cda_channel_reset.v
 	-$(call gatesim_run,bad-reset-cda_channel,channel_tb,$(subst $(GATESIM_CHANNEL_NETLIST),$<,$(GATESIM_CHANNEL_SOURCES)),+check=reset)
 	$(call gatesim_expect_fail,bad-reset-cda_channel,'ch_parked unknown')
 
+gatesim-bad-reset-cda_top: $(GATESIM_BAD)/cda_top_reset.v
+	-$(call gatesim_run,bad-reset-cda_top,top_tb,$(subst $(GATESIM_TOP_NETLIST),$<,$(GATESIM_TOP_SOURCES)),+check=reset)
+	$(call gatesim_expect_fail,bad-reset-cda_top,'dump_ready unknown')
+
 # One word of the Q waveform SRAM of channel 2 reads bit 5 high, so only that channel fails.
 gatesim-bad-mbist: $(GATESIM_BAD)/sram_2p_stuck.sv
 	-$(call gatesim_run,bad-mbist,top_tb,$(subst $(GATESIM_SRAM_2P),$<,$(GATESIM_TOP_SOURCES)),+check=mbist)
 	$(call gatesim_expect_fail,bad-mbist,'^planted .*u_chan2' 'fail 0x08')
 	@test $$(grep -c '^planted' $(GATESIM_DIR)/bad-mbist.log) -eq 1 || { echo "bad-mbist: the fault is not in exactly one SRAM"; exit 1; }
 
-gatesim-bad: gatesim-bad-scan-cda_channel gatesim-bad-scan-cda_top gatesim-bad-reset-cda_channel gatesim-bad-mbist
+gatesim-bad: gatesim-bad-scan-cda_channel gatesim-bad-scan-cda_top gatesim-bad-reset-cda_channel \
+  gatesim-bad-reset-cda_top gatesim-bad-mbist
 
-.PHONY: gatesim-bad gatesim-bad-scan-cda_channel gatesim-bad-scan-cda_top gatesim-bad-reset-cda_channel gatesim-bad-mbist
+.PHONY: gatesim-bad gatesim-bad-scan-cda_channel gatesim-bad-scan-cda_top gatesim-bad-reset-cda_channel \
+  gatesim-bad-reset-cda_top gatesim-bad-mbist
