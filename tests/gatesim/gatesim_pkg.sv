@@ -1,4 +1,4 @@
-// Scan flush bookkeeping shared by the gate-level harnesses.
+// Scan flush bookkeeping used by both gate-level harnesses.
 package gatesim_pkg;
 
   int unsigned errors = 0;
