@@ -10,6 +10,11 @@ OPENROAD ?= openroad -no_splash -threads $(THREADS) -exit
 export FLOW_DIR THREADS
 export CHANNEL_VIEWS ?= $(BUILD)/cda_channel/views
 
+LAYOUT_DEF_cda_channel ?= $(BUILD)/cda_channel/6_final.def
+LAYOUT_DEF_cda_top ?= $(BUILD)/cda_top/6_final.def
+include mk/layout_checks.mk
+include tools/gatesim.mk
+
 # STAGES
 # One checkpoint a stage, as a database and a DEF: the DEF is what the open
 # tools read, since they cannot read the router's database.
@@ -23,14 +28,14 @@ endef
 
 define run_stage
 @mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
-$(call stage_env,$(1)) $(PNR_RUN) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log; \
+$(call stage_env,$(1)) $(4) $(PNR_RUN) $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log; \
   test $${PIPESTATUS[0]} -eq 0
 endef
 SHELL := /bin/bash
 
 .SECONDEXPANSION:
 $(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/1_synth.v $$(SDC_$$*) $(FLOW_DIR)/%/floorplan.tcl $(FLOW_DIR)/%/settings.tcl \
-    $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/common.tcl
+    $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/tracks.tcl
 	$(call run_stage,$*,2_1_floorplan,$(FLOW_DIR)/$*/floorplan.tcl)
 
 $(BUILD)/%/2_2_scan_swap.odb: $(BUILD)/%/2_1_floorplan.odb $(FLOW_DIR)/scan_swap.tcl
@@ -48,7 +53,38 @@ $(BUILD)/%/3_2_scan_stitch.odb: $(BUILD)/%/3_1_global_place.odb $(FLOW_DIR)/scan
 $(BUILD)/%/3_3_place.odb: $(BUILD)/%/3_2_scan_stitch.odb $(FLOW_DIR)/place.tcl
 	$(call run_stage,$*,3_3_place,$(FLOW_DIR)/place.tcl)
 
+# Repairs from the clock tree on see the slow and the fast corner at once.
+$(BUILD)/%/4_1_cts.odb: $(BUILD)/%/3_3_place.odb $(FLOW_DIR)/cts.tcl
+	$(call run_stage,$*,4_1_cts,$(FLOW_DIR)/cts.tcl,CORNER=both)
+
+$(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/4_1_cts.odb $(FLOW_DIR)/global_route.tcl
+	$(call run_stage,$*,5_1_global_route,$(FLOW_DIR)/global_route.tcl,CORNER=both)
+
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_global_route.odb $(FLOW_DIR)/route.tcl
+	$(call run_stage,$*,5_2_route,$(FLOW_DIR)/route.tcl)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_route.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/%/fill.json
+	$(call run_stage,$*,6_final,$(FLOW_DIR)/final.tcl)
+
 .PRECIOUS: $(BUILD)/%.odb
+
+# GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PYTHON_EXE ?= python3
+MACROS_cda_channel := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+MACROS_cda_top := RM_IHPSG13_1P_512x64_c2_bm_bist
+PARTITIONS_cda_top := cda_channel
+gds_inputs = --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  --gds $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(MACROS_$(1)),--lef $(KIT_REF)/sg13g2_sram/lef/$(macro).lef --gds $(KIT_REF)/sg13g2_sram/gds/$(macro).gds) \
+  $(foreach block,$(PARTITIONS_$(1)),--lef $(BUILD)/$(block)/views/$(block).lef --gds $(BUILD)/$(block)/6_final.gds)
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb scripts/gds_merge.py $$(foreach block,$$(PARTITIONS_$$*),$(BUILD)/$$(block)/6_final.gds)
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(BUILD)/$*/6_final.def $(call gds_inputs,$*) \
+	  --map $(PLATFORM_DIR)/sg13g2.map --top $* --out $@ > $(BUILD)/$*/logs/6_gds.log 2>&1 \
+	  || (tail -5 $(BUILD)/$*/logs/6_gds.log; false)
+	tail -1 $(BUILD)/$*/logs/6_gds.log
 
 # PER-STAGE TARGETS
 define level_targets
@@ -58,7 +94,13 @@ $(1)-pdn: $(BUILD)/$(1)/2_3_pdn.odb
 $(1)-global_place: $(BUILD)/$(1)/3_1_global_place.odb
 $(1)-scan_stitch: $(BUILD)/$(1)/3_2_scan_stitch.odb
 $(1)-place: $(BUILD)/$(1)/3_3_place.odb
-.PHONY: $(1)-floorplan $(1)-scan_swap $(1)-pdn $(1)-global_place $(1)-scan_stitch $(1)-place
+$(1)-cts: $(BUILD)/$(1)/4_1_cts.odb
+$(1)-global_route: $(BUILD)/$(1)/5_1_global_route.odb
+$(1)-route: $(BUILD)/$(1)/5_2_route.odb
+$(1)-final: $(BUILD)/$(1)/6_final.odb
+$(1)-gds: $(BUILD)/$(1)/6_final.gds
+.PHONY: $(1)-floorplan $(1)-scan_swap $(1)-pdn $(1)-global_place $(1)-scan_stitch $(1)-place \
+  $(1)-cts $(1)-global_route $(1)-route $(1)-final $(1)-gds
 endef
 $(eval $(call level_targets,cda_channel))
 $(eval $(call level_targets,cda_top))
@@ -115,7 +157,7 @@ ci: tools-check ci-function ci-flow check-floorplan-bad cda_channel-equiv_flow c
 # PARTITION VIEWS
 # Each corner's timing view is written in a session of its own, since with both
 # corners loaded the fast view would take the slow clock-to-output times.
-VIEW_STAGE ?= 3_3_place
+VIEW_STAGE ?= 6_final
 
 $(BUILD)/cda_channel/views/cda_channel.lef $(BUILD)/cda_channel/views/cda_channel_slow_1p08V_125C.lib &: \
     $(BUILD)/cda_channel/$(VIEW_STAGE).odb $(FLOW_DIR)/views.tcl

@@ -85,9 +85,13 @@ proc write_checkpoint {name} {
   write_def $path.def
 }
 
+# Checkpoints from the clock tree on are timed with propagated clocks.
 proc load_design {checkpoint} {
   read_db $::env(RESULTS)/$checkpoint.odb
   read_constraints $::env(SDC)
+  if {[string index $checkpoint 0] >= 4} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform_dir/setRC.tcl
   set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
 }

@@ -45,6 +45,20 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
+# A flop without a reset has its RESET_B tied high.
+proc is_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # SCAN FLOPS BY CLOCK
 set flops [dict create]
 foreach clock [dict keys $scan_chain_count] {
@@ -78,16 +92,18 @@ dict for {clock members} $flops {
     set south [lsort -integer -decreasing -index 2 [lrange $column $half end]]
     set chain [lmap member [concat $north $south] {lindex $member 0}]
 
-    # A chain must not end on a synchronizer's first stage, since its
-    # output would then feed scan_out straight from a metastable flop.
+    # A chain must end on a flop that is reset, so that scan_out is known
+    # after reset, and not on a synchronizer's first stage, whose output
+    # would feed scan_out straight from a metastable flop.
     set last [expr {[llength $chain] - 1}]
     for {set i $last} {$i >= 0} {incr i -1} {
-      if {![regexp $sync_first_stage_regexp [[lindex $chain $i] getName]]} {
+      set candidate [lindex $chain $i]
+      if {![regexp $sync_first_stage_regexp [$candidate getName]] && [is_reset $candidate]} {
         break
       }
     }
     if {$i < 0} {
-      error "chain $k of $clock holds only synchronizer first stages"
+      error "chain $k of $clock has no reset flop outside the synchronizers' first stages"
     }
     set tail [lindex $chain $i]
     set chain [lreplace $chain $i $i]

@@ -17,8 +17,14 @@ close $target
 
 read_db $::env(RESULTS)/$::env(VIEW_STAGE).odb
 read_constraints $view_sdc
+set_propagated_clock [all_clocks]
 source $::platform_dir/setRC.tcl
-estimate_parasitics -placement
+set spef $::env(RESULTS)/$::env(VIEW_STAGE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name cda_channel_$cell_corner($corner) \
   $::env(RESULTS)/views/cda_channel_$cell_corner($corner).lib

@@ -33,6 +33,11 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The top's dump SRAM, which the channel's bench builds with the rest of the
+# design.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

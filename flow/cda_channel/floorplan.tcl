@@ -50,7 +50,7 @@ set core_uy [expr {$margin_y + $core_height}]
 initialize_floorplan -site $row_site \
   -die_area [list 0 0 [expr {$core_ux + $margin_x}] [expr {$core_uy + $margin_y}]] \
   -core_area [list $margin_x $margin_y $core_ux $core_uy]
-source $platform_dir/make_tracks.tcl
+source $::env(FLOW_DIR)/tracks.tcl
 
 puts [format "cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]

@@ -8,7 +8,7 @@ set partition_libs {}
 # FLOORPLAN
 set target_utilization 0.52
 set cell_growth 0.20                  ;# clock tree, repair, SRAM hold cells, spares
-set die_width 1160.0
+set die_width 1165.0                   ;# leaves 40 um between the two north SRAMs
 set core_margin 2.0
 set row_site CoreSite
 
@@ -58,3 +58,23 @@ set sync_first_stage_regexp {\.stage1(\[[0-9]+\])?(\$|$)}
 
 # PLACEMENT
 set place_density 0.60
+
+# SPARES AND DECAP
+set spare_reach 80.0                  ;# leaves 20 um of the 100 um target to legalization
+set decap_cell sg13g2_decap_8
+set decap_share 0.04                  ;# of logic cell area, over the 3% target
+
+# CLOCK TREE
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8                ;# Liberty's fanout limit binds the leaves
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.15
+
+# TIMING REPAIR
+set setup_margin 0.10
+set hold_margin 0.15                  ;# SRAM inputs need it at the fast corner
+
+# ROUTING
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp

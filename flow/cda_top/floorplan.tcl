@@ -80,7 +80,7 @@ set core_uy [expr {$margin_y + $rows * $row_height}]
 initialize_floorplan -site $row_site \
   -die_area [list 0 0 [expr {$core_ux + $margin_x}] [expr {$core_uy + $margin_y}]] \
   -core_area [list $margin_x $margin_y $core_ux $core_uy]
-source $platform_dir/make_tracks.tcl
+source $::env(FLOW_DIR)/tracks.tcl
 
 puts [format "spine cells %.0f um2, SRAMs %.0f um2, spine %.2f um high, core %.2f x %.2f um" \
   $cell_area $macro_area $spine_height $core_width [expr {$core_uy - $margin_y}]]

@@ -40,14 +40,9 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Signals may cross the dump SRAMs on Metal5 between the straps, since the
+# spine has no other horizontal layer over them.
 set block [ord::get_db_block]
-set metal5 [[ord::get_db_tech] findLayer Metal5]
-foreach inst [$block getInsts] {
-  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-}
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

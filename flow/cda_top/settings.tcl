@@ -13,7 +13,7 @@ set row_site CoreSite
 set partition_master cda_channel
 set partition_gap 40.0
 set partition_halo 5.0
-set spine_clearance 60.0              ;# least room for logic above the dump SRAMs
+set spine_clearance 160.0             ;# the spine buses pass the dump SRAMs above them or on Metal5
 set dump_sram_cells {RM_IHPSG13_1P_512x64_*}
 set dump_sram_gap 80.0                ;# the clock and reset pins enter between the two SRAMs
 set macro_halo 10.0
@@ -55,4 +55,24 @@ set sync_first_stage_regexp {\.stage1(\[[0-9]+\])?(\$|$)}
 set lockup_latch sg13g2_dllrq_1
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.40                ;# spreads the collector and store, whose buses crowd the middle of the spine
+
+# SPARES AND DECAP
+set spare_reach 80.0                  ;# leaves 20 um of the 100 um target to legalization
+set decap_cell sg13g2_decap_8
+set decap_share 0.04                  ;# of logic cell area, over the 3% target
+
+# CLOCK TREE
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8                ;# Liberty's fanout limit binds the leaves
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.15
+
+# TIMING REPAIR
+set setup_margin 0.10
+set hold_margin 0.10                  ;# SRAM inputs need it at the fast corner
+
+# ROUTING
+set layer_adjustments {Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.1 TopMetal1 0.1}
+set antenna_cell sg13g2_antennanp

@@ -1,0 +1,83 @@
+source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/common.tcl
+
+load_design 4_1_cts
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# PARTITION ANTENNAS
+# The partition's abstract carries no antenna areas, so the router cannot see
+# the gates behind its inputs or the drivers behind its outputs. A diode goes
+# beside each partition input and beside each gate that a partition drives.
+if {$partition_master ne ""} {
+  set diode [$db findMaster $antenna_cell]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set places {}
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          lappend places [list $x $y]
+        }
+      } else {
+        foreach sink [$net getITerms] {
+          if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+            lappend places [[$sink getInst] getLocation]
+          }
+        }
+      }
+      foreach place $places {
+        lassign $place x y
+        set cell [odb::dbInst_create $block $diode antenna_p_$count]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        incr count
+      }
+    }
+  }
+  puts "partition antenna diodes: $count"
+  detailed_placement
+  global_connect
+}
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# REPAIR
+repair_antennas $antenna_cell -ratio_margin 30
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement -verbose
+global_route -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# REPORTS
+set report $::env(REPORTS)/5_1_global_route.rpt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_design_area >> $report
+report_checks -path_delay max -group_path_count 5 >> $report
+report_checks -path_delay min -group_path_count 5 >> $report
+puts [read [open $report]]
+
+write_guides $::env(RESULTS)/5_1_global_route.guide
+write_checkpoint 5_1_global_route
