@@ -51,7 +51,7 @@ synth: cda_channel-synth cda_top-synth
 # carries scan: scan_en is held at 0 and scan_out is taken off both sides.
 # An x of the RTL, such as a read past the end of an array, may take any value
 # in the netlist, so the job lets it pass wherever the reference reports one.
-EQUIV_NETLIST ?= $(BUILD)/cda_channel/3_3_place.v
+EQUIV_NETLIST ?= $(BUILD)/cda_channel/6_final.v
 comma := ,
 space := $(subst ,, )
 
