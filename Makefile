@@ -133,17 +133,25 @@ runs/%_placed.png: $(BUILD)/%/3_3_place.odb $(FLOW_DIR)/image.tcl
 images: runs/cda_channel_placed.png runs/cda_top_placed.png
 .PHONY: images
 
-# CI
-# The channel through placement, with the floorplan and scan targets checked.
-ci-flow: check-floorplan-cda_channel
-.PHONY: ci-flow
+# PICTURES OF THE FINAL LAYOUTS
+runs/%_final.png: $(BUILD)/%/6_final.odb $(FLOW_DIR)/image.tcl
+	FLOW_DIR=$(FLOW_DIR) DESIGN=$* DEF=$(BUILD)/$*/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) $(FLOW_DIR)/image.tcl
+
+final-images: runs/cda_channel_final.png runs/cda_top_final.png
+.PHONY: final-images
 
 # CONTINUOUS INTEGRATION
-# Function of the RTL, the channel's layout through placement with its floorplan
-# and scan targets, equivalence of the placed netlist with the RTL, and the
-# early constraint checks of both levels. Any failing step fails the target.
+# Function and coverage of the RTL, both levels laid out to the final database
+# with the floorplan, layout and gate-level checks and their failing cases,
+# equivalence of the final partition netlist with the RTL, and the early
+# constraint checks. Any failing step fails the target. The sign-off runs of
+# the two levels take too long for it and run in `make signoff`.
 ci-function:
-	signoff run signoff/cda_top.toml --only lock,design,bench,mutants
+	signoff run signoff/cda_top.toml --only lock,design,bench,mutants,coverage
+
+ci-flow: check-floorplan-cda_channel check-layout-cda_channel check-layout-cda_top
+.PHONY: ci-flow
 
 ci-early-cda_channel: $(BUILD)/cda_channel/3_3_place.odb
 	signoff run signoff/cda_channel.toml --early $(BUILD)/cda_channel/3_3_place.def
@@ -151,8 +159,41 @@ ci-early-cda_channel: $(BUILD)/cda_channel/3_3_place.odb
 ci-early-cda_top: $(BUILD)/cda_top/1_synth.v cda_channel-views
 	signoff run signoff/cda_top.toml --early $(BUILD)/cda_top/1_synth.v
 
-ci: tools-check ci-function ci-flow check-floorplan-bad cda_channel-equiv_flow ci-early-cda_channel ci-early-cda_top
+ci: tools-check ci-function ci-flow check-floorplan-bad check-layout-bad gatesim gatesim-bad \
+  cda_channel-equiv_flow ci-early-cda_channel ci-early-cda_top
 .PHONY: ci ci-function ci-early-cda_channel ci-early-cda_top
+
+# SIGN-OFF
+# Both levels from the RTL to GDS, the sign-off command on each, the
+# partition first since the top's run needs its verdict, then the project's
+# own checks of what the command does not measure. Each step writes its log
+# under build/signoff_logs. Every own check runs, and any failure fails the
+# target.
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := check-layout-cda_channel check-layout-cda_top check-layout-bad gatesim gatesim-bad
+
+signoff-layouts: cda_channel-gds cda_channel-views cda_top-gds final-images
+.PHONY: signoff-layouts
+
+signoff-cda_channel: signoff-layouts
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/cda_channel.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_channel.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+signoff-cda_top: signoff-cda_channel
+	signoff run signoff/cda_top.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_top.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+signoff-own: signoff-layouts
+	@mkdir -p $(SIGNOFF_LOGS)
+	failed=0; for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+	    echo "pass  $$check"; else echo "FAIL  $$check, see $(SIGNOFF_LOGS)/$$check.log"; failed=1; fi; \
+	done; exit $$failed
+
+signoff: signoff-cda_top signoff-own
+.PHONY: signoff signoff-cda_channel signoff-cda_top signoff-own
 
 # PARTITION VIEWS
 # Each corner's timing view is written in a session of its own, since with both

@@ -50,6 +50,11 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, so that scan controls the reset of every flop"
 
+[[allow]]
+what = "unread_input"
+names = ["ph_in[16]", "ph_in[17]", "ph_in[18]", "ph_in[19]", "ph_in[20]", "ph_in[21]", "ph_in[22]", "ph_in[23]", "ph_in[24]", "ph_in[25]", "ph_in[26]", "ph_in[27]", "ph_in[28]", "ph_in[29]", "ph_in[30]", "ph_in[31]"]
+reason = "the upper half of the pilot's phase word is its dump number, which a data channel does not compare (design review R2-1), so synthesis removes those pin registers"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -33,6 +33,19 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The chip grid feeds each rail at six TopMetal2 points along the die, as the
+# grid step writes them to supply_taps.txt.
+[power]
+sources.VDD = [["TopMetal2", 398.72, 978.78], ["TopMetal2", 1196.16, 978.78], ["TopMetal2", 1993.60, 978.78], ["TopMetal2", 2791.04, 978.78], ["TopMetal2", 3588.48, 978.78], ["TopMetal2", 4385.92, 978.78]]
+sources.VSS = [["TopMetal2", 398.72, 928.78], ["TopMetal2", 1196.16, 928.78], ["TopMetal2", 1993.60, 928.78], ["TopMetal2", 2791.04, 928.78], ["TopMetal2", 3588.48, 928.78], ["TopMetal2", 4385.92, 928.78]]
+
+# Each lockup latch holds a partition's scan_out for half a cycle, so that the
+# next partition's first flop can take it whatever the skew between them.
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "lockup latches between partitions on the scan chains, open while clk is low"
+
 # RESETS
 
 [[crossing]]
