@@ -8,9 +8,9 @@ FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 FLAT_TOP_NETLIST ?= $(BUILD)/cda_top/6_final.v
 FLAT_CHANNEL_NETLIST ?= $(BUILD)/cda_channel/6_final.v
 
-# The router's timer links the hierarchy in seconds and annotates every
-# partition net. openroad's hierarchical link left 644 loaded drivers without
-# parasitics on the same inputs, which fails the annotation check.
+# The router's timer takes seconds a session where openroad and sta take two
+# minutes. Those two also read five lockup latch nets of the top's parasitics
+# only in part, because each net bears the name of its latch.
 FLAT_STA ?= $(PNR_RUN)
 
 FLAT_SPEF_CORNER_slow := slow_1p08V_125C

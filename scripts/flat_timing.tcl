@@ -36,7 +36,7 @@ proc side {pin_name} {
 }
 
 proc captured {command} {
-  with_output_to_variable text {uplevel #0 $command}
+  with_output_to_variable text [list uplevel #0 $command]
   return $text
 }
 
@@ -154,8 +154,8 @@ if {[catch {
       set listing partial
       continue
     }
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
+    # One space leads a driver and two lead each of its unannotated loads
+    if {![regexp {^ (\S+)$} $line -> name]} {
       continue
     }
     if {$listing eq "partial"} {
