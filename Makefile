@@ -14,6 +14,7 @@ LAYOUT_DEF_cda_channel ?= $(BUILD)/cda_channel/6_final.def
 LAYOUT_DEF_cda_top ?= $(BUILD)/cda_top/6_final.def
 include mk/layout_checks.mk
 include tools/gatesim.mk
+include mk/flat_timing.mk
 
 # STAGES
 # One checkpoint a stage, as a database and a DEF: the DEF is what the open
@@ -171,7 +172,8 @@ ci: tools-check ci-function ci-flow check-floorplan-bad check-layout-bad gatesim
 # target.
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS := check-layout-cda_channel check-layout-cda_top check-layout-bad gatesim gatesim-bad
+OWN_CHECKS := check-layout-cda_channel check-layout-cda_top check-layout-bad gatesim gatesim-bad \
+  flat-timing flat-timing-bad
 
 signoff-layouts: cda_channel-gds cda_channel-views cda_top-gds final-images
 .PHONY: signoff-layouts

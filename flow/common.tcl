@@ -85,11 +85,14 @@ proc write_checkpoint {name} {
   write_def $path.def
 }
 
-# Checkpoints from the clock tree on are timed with propagated clocks.
+# Checkpoints from the clock tree on are timed with propagated clocks, and
+# the port delays then count from the registers' mean clock arrival, as
+# sign-off times them.
 proc load_design {checkpoint} {
   read_db $::env(RESULTS)/$checkpoint.odb
+  set ::clock_tree_built [expr {[string index $checkpoint 0] >= 4}]
   read_constraints $::env(SDC)
-  if {[string index $checkpoint 0] >= 4} {
+  if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
   source $::platform_dir/setRC.tcl

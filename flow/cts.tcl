@@ -113,6 +113,12 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The port delays are set again against the registers' mean clock arrival,
+# which only the built tree gives.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 report_clock_skew > $::env(REPORTS)/4_1_cts_skew.rpt
 report_clock_latency -include_internal_latency >> $::env(REPORTS)/4_1_cts_skew.rpt
 

@@ -151,7 +151,7 @@ if {[llength $partitions] > 0} {
       set latch [odb::dbInst_create $block $latch_master $name]
       set tie [odb::dbInst_create $block $tie_master ${name}_tie]
       set high [odb::dbNet_create $block ${name}_high]
-      set out [odb::dbNet_create $block $name]
+      set out [odb::dbNet_create $block ${name}_q]
       [$tie findITerm L_HI] connect $high
       [$latch findITerm RESET_B] connect $high
       [$latch findITerm GATE_N] connect $clock_net

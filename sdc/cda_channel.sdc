@@ -54,7 +54,10 @@ set_output_delay {*}$outside -min 0.0 [all_outputs]
 
 # RESET
 # rst_n is asynchronous and is released again by the channel's own
-# synchronizer, so its paths get a bound of one period instead of a clocked check.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+# synchronizer, so its paths get a bound instead of a clocked check. In shift
+# mode the synchronizer is bypassed and rst_n reaches every flop, and its
+# whole way from the top's pin must stay within one functional period, so the
+# channel takes half of it, like the other pins.
+set_max_delay [expr {0.5 * 8.695}] -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on the asynchronous reset for the same reason
 set_false_path -hold -from [get_ports rst_n]

@@ -93,6 +93,10 @@ set_output_delay {*}$at_tck -min 0.0 [get_ports tdo]
 # synchronizers and the TAP needs none, so their paths get a bound of one clk
 # period instead of a clocked check.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n trst_n}]
+# The partitions take the other half of rst_n's bound, since with the
+# synchronizers bypassed in shift mode it runs on to every flop inside them.
+set_max_delay [expr {0.5 * 8.695}] -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_pins {u_chan0/rst_n u_chan1/rst_n u_chan2/rst_n u_chan3/rst_n}]
 # No hold check on the asynchronous resets for the same reason
 set_false_path -hold -from [get_ports {rst_n reg_rst_n trst_n}]
 
