@@ -1,0 +1,230 @@
+Coverage and mutant survivors of the testbench
+==============================================
+
+We measured how much of the RTL the nine testbench runs reach, added checks
+for the reachable lines and branches that no run took, and looked again at the
+two mutants that the last runs left alive. Every run still compares what it
+reads with the reference model or with a rule of the interface specification.
+Commands, all at ``NUM_TAPS`` 16 and with four threads:
+
+* ``signoff run signoff/cda_top.toml --only coverage`` on 70c66e3 (before)
+  and on 821d445 (after)
+* ``signoff run signoff/cda_top.toml --only lock,design,bench,mutants`` on
+  70c66e3
+* ``signoff run signoff/cda_top.toml --only lock,design,bench,mutants,coverage``
+  on 821d445 (after), which passed every one of the five checks
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (70c66e3)
+     - After
+     - Bar
+   * - Lines
+     - 98.40 % (2,271 of 2,308)
+     - 99.09 % (2,287 of 2,308)
+     - 90 %
+   * - Branches
+     - 96.26 % (1,183 of 1,229)
+     - 98.62 % (1,212 of 1,229)
+     - 90 %
+   * - Mutants over all modules
+     - 29 of 30
+     - 29 of 30
+     - 26
+   * - Mutants in control logic
+     - 19 of 20
+     - 19 of 20
+     - 14
+   * - Bench time, nine runs
+     - 23.1 s
+     - 26.5 s
+     - 40 s
+
+The bench times are the sign-off's ``rtl_simulation_s`` figure from the
+bench step of each run, on a shared machine whose load moves them by a few
+seconds. The nine runs built the same way and run one after another on a
+quieter machine took 19.9 s after the changes.
+
+Checks added
+------------
+
+Each new check was seen to fail on a copy of the RTL with one fault put in by
+hand (named in the last column), and passes on the real RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Reaches
+     - Fault that made it fail
+   * - ``mbist``
+     - IR and DR scans that stop in Pause-IR and Pause-DR and go back to
+       Shift, and Update straight after Capture, give IDCODE, BYPASS and
+       the captured 0001 as when unbroken
+     - Pause and Exit2 states, Capture to Exit1 of the TAP
+     - Pause-DR left after one cycle
+   * - ``resets``
+     - With ``test_mode`` high, ``CYCLE`` is exactly 2 ahead of the same
+       read without it, the reads placed 100 ``reg_clk`` periods apart so
+       that they fall at the same distance from the release of ``rst_n``
+     - the reset bypass of the synchronizers
+     - bypass removed
+   * - ``regs``
+     - A host write of ``CH_ENABLE`` starts and parks a channel. A write
+       taken in the copy cycle is lost. A write one to five cycles after
+       the copy gives ``ch_en`` a pulse of that length, which must leave
+       ``DUMP_COUNT`` as it was below 4 cycles and clear it from 4 on
+     - host writes of ``CH_ENABLE``, the fall of ``ch_en`` while starting
+     - host write given priority over the copy, and the start no longer
+       cancelled by the fall
+   * - ``regs``
+     - Sixteen starts four chips before a code epoch, the first
+       integration one sample longer each time, so that the first record
+       meets the end of the withdrawn opening grant. All 16 records are
+       stored, none dropped, each equal to the model
+     - a first word in the 8 cycles after a withdrawn grant
+     - first word ignored in that window
+   * - ``pilot_data``
+     - Engine overrun sweep without ``loop_en`` (dumps every 77 or 78
+       cycles against runs of 78), 16 records against the model
+     - a dump in the commit cycle of a run without the loops
+     - that dump dropped
+   * - ``pilot_data``
+     - A constant full-scale input on an 8-chip memory code with 2-chip
+       integrations and 16 samples an eighth, so the early and late taps
+       cancel exactly in some integrations. The code error must be
+       -32,768, 0 (zero divisor), 32,767 and 0 in turn, the cancelling taps
+       exactly 0, and every record equal to the model. A second channel
+       mixes the same input with a carrier turning once in 1,024 samples
+     - both saturation arms of the divider, its zero divisor, mixer
+       saturation on both rails
+     - positive saturation of the quotient removed, and the mixer's I
+       rail wrapping above 511 instead of saturating
+
+Lines and branches left
+-----------------------
+
+The 21 lines and 17 branches still not reached are listed below. All but one
+cannot be reached from the pins, and we propose a coverage exclusion for each
+of those. The configuration is not changed by this work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Text in the uncovered list
+     - Why no input reaches it
+   * - ``cda_chan_park``
+     - ``default: begin``
+     - two of the eight state codes are unused and no transition leads to them
+   * - ``cda_chan_regs``
+     - ``default: begin``
+     - one of the four bus state codes is unused
+   * - ``cda_code_gen``
+     - ``default:              ;``
+     - the only kind left is the first primary fetch, which is made in the
+       start cycle, and the case is in the branch that start skips
+   * - ``cda_dump_streamer``
+     - ``(select <= IW'(LAST))``
+     - the word index stops at the last word of a record
+   * - ``cda_engine``
+     - ``default: begin``
+     - two of the 32 state codes are unused
+   * - ``cda_mbist``
+     - ``if (start_rise) begin``
+     - the sequencer's clock gate is open in IDLE only with a start edge,
+       and ``scan_en`` is held low in functional simulation
+   * - ``cda_mbist``
+     - ``default: begin``
+     - one of the eight state codes is unused
+   * - ``cda_mbist``
+     - ``if (int'(port_pipe[READ_LATENCY]) < NUM_PORTS) begin``
+     - the port index never passes the last port
+   * - ``cda_mbist``
+     - ``read_word != {DATA_WIDTH{read_expect}}``
+     - a fail needs a defective SRAM word, which the RTL models never have
+   * - ``cda_analysis``
+     - ``default: begin``
+     - one of the eight state codes is unused
+   * - ``cda_dump_collector``
+     - ``state <= last_in ? HEADER : RECEIVE;``
+     - a record's first word is never its last, because every record has
+       ``NUM_TAPS + 5`` words (both lines with this text)
+   * - ``cda_dump_collector``
+     - ``default: begin``
+     - three of the eight state codes are unused
+   * - ``cda_reg_port``
+     - ``default: begin``
+     - three unused port state codes, and all four clock-side codes are used
+   * - ``cda_top_regs``
+     - ``if (!host_req) begin``
+     - the register port lowers ``host_req`` at the edge at which the state
+       leaves ACK, and both reset with ``rst_n``, so it is always low in
+       WAIT_LOW
+   * - ``cda_top_regs``
+     - ``default: begin``
+     - three of the eight state codes are unused
+   * - ``cda_tap``
+     - ``default:          state_next = TEST_LOGIC_RESET;``
+     - all 16 state codes are used
+   * - ``cda_atan_rom``, ``cda_sincos_rom``
+     - ``default:``
+     - every index value is listed
+
+One branch is reachable but stays uncovered. ``cda_reg_port.sv`` line 137
+(``end else if (!cross_ack_seen) begin``, else arm) is taken only by a host
+that lowers ``reg_req`` for a single cycle after ``reg_ack`` and raises it
+again before it has seen ``reg_ack`` low. The specification forbids that,
+and gives no outcome to check, so no run does it.
+
+Mutant survivors
+----------------
+
+The mutant draw did not change, and the same two mutants survived:
+
+.. code-block:: text
+
+   survivor 24 (all): rtl/top/cda_broadcast.sv:65: u_broadcast.bc_q[9] stuck at 1 in 'if (mid_valid) begin'
+   survivor 105 (control): rtl/channel/cda_divider.sv:60: the arm 'SETUP: begin' is never taken,
+     in the logic of u_chan3.u_engine.u_divider.step
+
+We found no test that can catch either, because neither changes an output.
+
+* Mutant 24, ``cda_broadcast.sv`` line 65: ``bc_q[9]`` loads 1 instead of
+  holding when ``mid_valid`` is low. The pin registers take ``bc_valid`` from
+  the same ``mid_valid`` in the same edge, so the wrong bit is on the partition
+  pins only in cycles in which ``bc_valid`` is low there, and the next valid
+  sample overwrites it. Inside the channel every consumer of the sample is
+  qualified by the registered valid: the generator's ``sample_used``, the
+  alignment delay's valid pipe, the mixer's valid pipe, and the correlators
+  and waveform feed, which add a term only when it is valid. The bit never
+  reaches a register that matters or a top port, so the mutant is equivalent.
+  The tool's proof does not finish on the whole design.
+* Mutant 105, ``cda_divider.sv`` line 60: ``step`` is not cleared in SETUP.
+  ``step`` is 0 after reset and after every complete division, because it
+  wraps from 15 to 0 in the last DIVIDE cycle, and the saturated and
+  zero-divisor paths leave it at 0. It could be nonzero in SETUP only if
+  ``go`` came during DIVIDE. ``go`` is the engine's SUM state, which a run
+  reaches only after three CORDIC runs, far more than the 17 cycles a
+  division takes, and a division cut by an abandoned run or a park finishes
+  in the first cycles of the next run, because the divider shares the
+  engine's clock gate. The mutant is equivalent. The tool's proof timed out.
+
+Open points
+-----------
+
+* The record reader's ``stop`` does not stop its polling loop under the
+  simulator: its ``running`` flag reads 0 right after the loop starts, so
+  ``stop`` returns at once and a later ``start_reader`` adds a second loop.
+  Two loops took the same slot twice when ``integration`` restarted the
+  reader, which is why the late-record sweep reads the store directly in
+  ``regs``, where no loop was started. The runs that restart the reader
+  (``collisions``, ``park``) pass, but they may poll with two loops.
+* The exclusions above are proposals. Until they are in the sign-off
+  configuration, the figures above count these lines as uncovered.
