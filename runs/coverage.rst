@@ -53,8 +53,11 @@ quieter machine took 19.9 s after the changes.
 Checks added
 ------------
 
-Each new check was seen to fail on a copy of the RTL with one fault put in by
-hand (named in the last column), and passes on the real RTL.
+We put the faults in the last column by hand into copies of the RTL, at most
+four to a copy and each on a path that only its own check reaches, and saw
+the check fail on each. The paused IR scan, the update straight after a
+capture and the plain start and park by a ``CH_ENABLE`` write were not run
+against a fault.
 
 .. list-table::
    :header-rows: 1
