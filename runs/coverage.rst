@@ -46,7 +46,7 @@ Results
      - 40 s
 
 The bench times are the sign-off's ``rtl_simulation_s`` figure from the
-bench step of each run, on a shared machine whose load moves them by a few
+bench step of each run, on a machine that other jobs also use, which moves them by a few
 seconds. The nine runs built the same way and run one after another on a
 quieter machine took 19.9 s after the changes.
 
