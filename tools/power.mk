@@ -1,36 +1,41 @@
 # IDLE POWER
-# The placed netlists stand in until the routed ones exist, for example
-# POWER_STAGE=6_final POWER_TOP_SPEF=build/cda_top/6_final.spef.
+# The final layouts are measured with their SPEF. POWER_STAGE=3_3_place takes
+# the placed ones with estimated parasitics instead.
 SIM ?= poppy
 BUILD ?= build
 THREADS ?= 4
 OPENROAD ?= openroad -no_splash -threads $(THREADS) -exit
 
-POWER_STAGE ?= 3_3_place
+POWER_STAGE ?= 6_final
 POWER_TOP_NETLIST ?= $(BUILD)/cda_top/$(POWER_STAGE).v
 POWER_TOP_DEF ?= $(BUILD)/cda_top/$(POWER_STAGE).def
-POWER_TOP_SPEF ?=
+POWER_TOP_SPEF ?= $(if $(filter 6_final,$(POWER_STAGE)),$(BUILD)/cda_top/6_final.spef)
 POWER_CHANNEL_NETLIST ?= $(BUILD)/cda_channel/$(POWER_STAGE).v
 POWER_CHANNEL_DEF ?= $(BUILD)/cda_channel/$(POWER_STAGE).def
-POWER_CHANNEL_SPEF ?=
+POWER_CHANNEL_SPEF ?= $(if $(filter 6_final,$(POWER_STAGE)),$(BUILD)/cda_channel/6_final.spef)
 POWER_CHANNEL_LEF ?= $(BUILD)/cda_channel/views/cda_channel.lef
 POWER_CHANNEL_LIB ?= $(BUILD)/cda_channel/views/cda_channel_typ_1p20V_25C.lib
 POWER_WINDOW_FROM_NS ?= 30000
 POWER_WINDOW_NS ?= 20000
-POWER_DIR := $(BUILD)/power
+POWER_DIR := $(BUILD)/power/$(POWER_STAGE)
+POWER_MODEL_DIR := $(BUILD)/power/models
 
 # INPUTS
 # The layouts are copied first, so that a flow run at the same time cannot
 # give the simulation and the power analysis different netlists.
 POWER_INPUTS := $(POWER_DIR)/inputs
 POWER_COPIES := $(POWER_INPUTS)/cda_top.v $(POWER_INPUTS)/cda_top.def \
-  $(POWER_INPUTS)/cda_channel.v $(POWER_INPUTS)/cda_channel.def
-$(POWER_COPIES) &: $(POWER_TOP_NETLIST) $(POWER_TOP_DEF) $(POWER_CHANNEL_NETLIST) $(POWER_CHANNEL_DEF)
+  $(POWER_INPUTS)/cda_channel.v $(POWER_INPUTS)/cda_channel.def \
+  $(if $(POWER_TOP_SPEF),$(POWER_INPUTS)/cda_top.spef) $(if $(POWER_CHANNEL_SPEF),$(POWER_INPUTS)/cda_channel.spef)
+$(POWER_COPIES) &: $(POWER_TOP_NETLIST) $(POWER_TOP_DEF) $(POWER_CHANNEL_NETLIST) $(POWER_CHANNEL_DEF) \
+    $(POWER_TOP_SPEF) $(POWER_CHANNEL_SPEF)
 	@mkdir -p $(POWER_INPUTS)
 	cp $(POWER_TOP_NETLIST) $(POWER_INPUTS)/cda_top.v
 	cp $(POWER_TOP_DEF) $(POWER_INPUTS)/cda_top.def
 	cp $(POWER_CHANNEL_NETLIST) $(POWER_INPUTS)/cda_channel.v
 	cp $(POWER_CHANNEL_DEF) $(POWER_INPUTS)/cda_channel.def
+	$(if $(POWER_TOP_SPEF),cp $(POWER_TOP_SPEF) $(POWER_INPUTS)/cda_top.spef)
+	$(if $(POWER_CHANNEL_SPEF),cp $(POWER_CHANNEL_SPEF) $(POWER_INPUTS)/cda_channel.spef)
 
 POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_SRAMS := 1P_512x32 1P_512x64 2P_256x32
@@ -42,18 +47,27 @@ POWER_HARNESS := tests/power/cda_power_tb.sv
 # holds a specify block, so no cell pin would get an activity. These copies drop
 # both, and the delayed inputs of the timing checks become the inputs. Timing is
 # off in the run anyway (-nospecify), and the SRAMs take their FUNCTIONAL model.
-$(POWER_DIR)/models/sg13g2_stdcell.v: $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+$(POWER_MODEL_DIR)/sg13g2_stdcell.v: $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 	@mkdir -p $(@D)
 	sed -e '/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d' -e '/^[[:space:]]*wire delayed_/d' \
 	  -e 's/delayed_//g' -e '/^[[:space:]]*`\(end\)\?celldefine/d' $< > $@
 	! grep -qE 'specify|celldefine|delayed_' $@
 
-$(POWER_DIR)/models/RM_IHPSG13_%_c2_bm_bist.v: $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_%_c2_bm_bist.v
+$(POWER_MODEL_DIR)/RM_IHPSG13_%_c2_bm_bist.v: $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_%_c2_bm_bist.v
 	@mkdir -p $(@D)
 	sed -e '/^[[:space:]]*`\(end\)\?celldefine/d' $< > $@
 
-POWER_MODELS := $(POWER_DIR)/models/sg13g2_stdcell.v \
-  $(foreach macro,$(POWER_SRAMS),$(POWER_DIR)/models/RM_IHPSG13_$(macro)_c2_bm_bist.v)
+# A new window reruns both simulations.
+$(POWER_DIR)/window.txt: power-always
+	@mkdir -p $(@D)
+	@echo "$(POWER_WINDOW_FROM_NS) $(POWER_WINDOW_NS)" | cmp -s - $@ \
+	  || echo "$(POWER_WINDOW_FROM_NS) $(POWER_WINDOW_NS)" > $@
+
+power-always:
+.PHONY: power-always
+
+POWER_MODELS := $(POWER_MODEL_DIR)/sg13g2_stdcell.v \
+  $(foreach macro,$(POWER_SRAMS),$(POWER_MODEL_DIR)/RM_IHPSG13_$(macro)_c2_bm_bist.v)
 POWER_SOURCES := $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(POWER_MODELS) \
   $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -65,7 +79,7 @@ POWER_SOURCES := $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(POWER_MODELS
 # simulator's ticks (ps). OpenSTA keeps the backslash of an escaped dot or
 # dollar sign in a SAIF name, which would leave every cell of the flattened
 # hierarchy unmatched, so those escapes are taken out.
-$(POWER_DIR)/%.saif: $(POWER_SOURCES)
+$(POWER_DIR)/%.saif: $(POWER_SOURCES) $(POWER_DIR)/window.txt
 	@mkdir -p $(@D)
 	printf '%s\n' -DFUNCTIONAL -nospecify $(abspath $(POWER_SOURCES)) > $(POWER_DIR)/$*.f
 	timeout 1800 $(SIM) sim -f $(POWER_DIR)/$*.f --top cda_power_tb --seed 1 --x-initial 0 \
@@ -94,8 +108,8 @@ define power_level
 endef
 
 POWER_CHANNEL_SCOPES := $(foreach index,0 1 2 3,cda_power_tb/dut/u_chan$(index))
-POWER_CHANNEL_SETTINGS := SPEF=$(POWER_CHANNEL_SPEF)
-POWER_TOP_SETTINGS = SPEF=$(POWER_TOP_SPEF) PARTITION_LEF=$(POWER_CHANNEL_LEF) PARTITION_LIB=$(POWER_CHANNEL_LIB) \
+POWER_CHANNEL_SETTINGS := SPEF=$(if $(POWER_CHANNEL_SPEF),$(POWER_INPUTS)/cda_channel.spef)
+POWER_TOP_SETTINGS = SPEF=$(if $(POWER_TOP_SPEF),$(POWER_INPUTS)/cda_top.spef) PARTITION_LEF=$(POWER_CHANNEL_LEF) PARTITION_LIB=$(POWER_CHANNEL_LIB) \
   PARTITION_RESULT=$(1)/cda_channel.txt
 
 # $(1) result folder, $(2) full-load activity, $(3) idle activity
@@ -108,7 +122,8 @@ power-idle: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif $(POWER_COPIES) script
 	$(call power_levels,$(POWER_DIR)/check,$(POWER_DIR)/full.saif,$(POWER_DIR)/idle.saif)
 
 # The full-load activity given as idle must fail on a ratio of exactly 100%,
-# and activity read at a scope that does not exist must fail on its count.
+# activity read at a scope that does not exist must fail on its count, and a
+# SPEF whose first name is changed must fail on that one entry.
 power-idle-bad: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif $(POWER_COPIES) scripts/power_idle.tcl
 	-$(call power_levels,$(POWER_DIR)/bad_ratio,$(POWER_DIR)/full.saif,$(POWER_DIR)/full.saif)
 	@grep -q '^POWER FAIL  idle power is 100.00% of full load' $(POWER_DIR)/bad_ratio/cda_top.log \
@@ -118,6 +133,15 @@ power-idle-bad: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif $(POWER_COPIES) sc
 	@grep -qE '^POWER FAIL  (full|idle) activity annotates .* of the pins of cda_power_tb/dut/u_chan4' \
 	  $(POWER_DIR)/bad_scope/cda_channel.log \
 	  || { echo "power-idle-bad: activity of a missing scope did not fail on its count"; exit 1; }
-	@echo "power-idle-bad: both bad inputs failed as they must"
+ifneq ($(POWER_CHANNEL_SPEF),)
+	@mkdir -p $(POWER_DIR)/bad_spef
+	sed 's/^\*1 /*1 missing/' $(POWER_INPUTS)/cda_channel.spef > $(POWER_DIR)/bad_spef/cda_channel.spef
+	-$(call power_level,$(POWER_DIR)/bad_spef,cda_channel,$(POWER_DIR)/full.saif,$(POWER_DIR)/idle.saif,\
+	  $(POWER_CHANNEL_SCOPES),SPEF=$(POWER_DIR)/bad_spef/cda_channel.spef)
+	@grep -qE '^POWER FAIL  [0-9]+ SPEF entries name nothing' $(POWER_DIR)/bad_spef/cda_channel.log \
+	  || { echo "power-idle-bad: a SPEF with one unknown name did not fail"; exit 1; }
+	rm -f $(POWER_DIR)/bad_spef/cda_channel.spef
+endif
+	@echo "power-idle-bad: every bad input failed as it must"
 
 .PHONY: power-idle power-idle-bad
