@@ -85,8 +85,15 @@ foreach clock [all_clocks] {
 }
 
 # PARASITICS
+# Every SPEF entry must find its net or pin, or that net is left without load.
 if {$spef ne ""} {
+  sta::redirect_string_begin
   read_spef $spef
+  set messages [sta::redirect_string_end]
+  set unmatched [lsearch -all -inline -regexp [split $messages \n] {not found}]
+  if {[llength $unmatched] > 0} {
+    fail "[llength $unmatched] SPEF entries name nothing in the netlist, first: [lindex $unmatched 0]"
+  }
   set parasitics "SPEF [file tail $spef]"
 } else {
   source $platform_dir/setRC.tcl
