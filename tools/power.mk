@@ -123,7 +123,7 @@ power-idle: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif $(POWER_COPIES) script
 
 # The full-load activity given as idle must fail on a ratio of exactly 100%,
 # activity read at a scope that does not exist must fail on its count, and a
-# SPEF whose first name is changed must fail on that one entry.
+# SPEF whose first name is changed must fail on the entries that use it.
 power-idle-bad: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif $(POWER_COPIES) scripts/power_idle.tcl
 	-$(call power_levels,$(POWER_DIR)/bad_ratio,$(POWER_DIR)/full.saif,$(POWER_DIR)/full.saif)
 	@grep -q '^POWER FAIL  idle power is 100.00% of full load' $(POWER_DIR)/bad_ratio/cda_top.log \
