@@ -89,7 +89,7 @@ module cda_power_tb;
   // The workload's two satellites, each a pilot and a QPSK data component at
   // 10.23 Mcps. Every channel takes a Gold code, since a memory code would
   // first need 320 code words through the register port.
-  localparam logic [9:0] G2_OF[4] = '{10'h2C3, 10'h0F1, 10'h1A5, 10'h33C};
+  localparam logic [9:0] G2_INIT_OF[4] = '{10'h2C3, 10'h0F1, 10'h1A5, 10'h33C};
 
   function automatic real chip_rate_of(int ch);
     return (ch < 2) ? 10.23e6 * (1.0 + 1250.0 / 1176.45e6) : 10.23e6 * (1.0 - 2730.0 / 1176.45e6);
@@ -105,7 +105,7 @@ module cda_power_tb;
     host.chan_write(ch, CTRL, 32'h700 | (32'(data) << DATA) | (1 << WAVE_EN) | (1 << LOOP_EN));
     host.chan_write(ch, CODE_LEN, 10229);
     host.chan_write(ch, INT_CHIPS, 10229);
-    host.chan_write(ch, G2_INIT, 32'(G2_OF[ch]));
+    host.chan_write(ch, G2_INIT, 32'(G2_INIT_OF[ch]));
     host.chan_write(ch, CODE_RATE, code_rate_for(chip_rate_of(ch)));
     host.chan_write(ch, CARR_RATE, carr_rate_for(doppler_of(ch)));
     host.chan_write(ch, LOOP_SHIFT, {8'd30, 8'd28, 8'd26, 8'd20});
@@ -121,7 +121,7 @@ module cda_power_tb;
     signal.dc_q = -25.0;
     for (int ch = 0; ch < 4; ch++) begin
       cda_component component;
-      gold_chips(10'h204, 10'h3A6, 10'h3FF, G2_OF[ch], 10230, chips);
+      gold_chips(10'h204, 10'h3A6, 10'h3FF, G2_INIT_OF[ch], 10230, chips);
       component = signal.add(chips, chip_rate_of(ch), doppler_of(ch), (ch < 2) ? 150.0 : 140.0);
       component.qpsk = ch[0];
       component.phase_offset = ch[0] ? 0 : turns(0.25);
