@@ -47,45 +47,52 @@ Results
 .. list-table::
    :header-rows: 1
 
-   * - Layout
+   * - Layout (top and partition pins)
      - Full load, cells
      - Idle, cells
      - Idle / full
      - SRAMs at full load
-   * - Placed, estimated wires
+   * - Placed, estimated wires (70,630 and 112,112)
      - 80.19 mW
      - 14.02 mW
      - 17.48% (fails)
      - 15.80 mW
-   * - Final, routed SPEF
+   * - Final, routed SPEF (78,216 and 121,353)
      - 153.35 mW
      - 22.64 mW
      - 14.76% (passes)
      - 15.80 mW
-   * - Final, window 60 us to 80 us
+   * - The same, window 60 us to 80 us
      - 154.73 mW
      - 22.63 mW
      - 14.62% (passes)
      - 19.02 mW
+   * - Final, later partition layout (78,216 and 121,667)
+     - 152.38 mW
+     - 22.10 mW
+     - 14.51% (passes)
+     - 15.80 mW
 
 From ``make power-idle POWER_STAGE=3_3_place``, ``make power-idle`` and ``make
-power-idle POWER_WINDOW_FROM_NS=60000``. The placed layouts hold 70,630 pins at
-the top and 112,112 in the partition, and the final ones 78,216 and 121,353. The
-last lines of the final run::
+power-idle POWER_WINDOW_FROM_NS=60000``. The pin counts tell the layouts apart,
+since the flow was rerun while we measured. The last lines of the run on the
+latest layout::
 
-    full load  cells  153.352 mW  SRAM  15.802 mW
-    idle       cells   22.635 mW  SRAM   0.003 mW
-    idle/full  14.76% of cell power, limit 15%
+    full load  cells  152.375 mW  SRAM  15.802 mW
+    idle       cells   22.104 mW  SRAM   0.003 mW
+    idle/full  14.51% of cell power, limit 15%
     POWER PASS
 
-The final layout meets the limit by 0.24 points, and the two windows differ by
-0.14 points. That is too little margin to hold through the next layout changes.
+The final layouts meet the limit by 0.24 to 0.49 points, and two windows on
+one layout differ by 0.14 points. That is too little margin to hold through
+the next layout changes.
 
 Where idle power goes
 ---------------------
 
-A parked partition takes 0.70 mW (its tracker gates are closed), so the idle
-figure is almost all the top's (19.83 mW of 22.64 mW). The top's units run on
+A parked partition takes 0.70 mW (0.57 mW in the later layout) because its
+tracker gates are closed, so the idle figure is almost all the top's
+(19.83 mW of 22.64 mW). The top's units run on
 the ungated clock whether or not any channel tracks:
 
 .. list-table::
