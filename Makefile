@@ -15,6 +15,7 @@ LAYOUT_DEF_cda_top ?= $(BUILD)/cda_top/6_final.def
 include mk/layout_checks.mk
 include tools/gatesim.mk
 include mk/flat_timing.mk
+include tools/power.mk
 
 # STAGES
 # One checkpoint a stage, as a database and a DEF: the DEF is what the open
@@ -64,7 +65,10 @@ $(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/4_1_cts.odb $(FLOW_DIR)/global_route
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_global_route.odb $(FLOW_DIR)/route.tcl
 	$(call run_stage,$*,5_2_route,$(FLOW_DIR)/route.tcl)
 
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_route.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/%/fill.json
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb $(FLOW_DIR)/eco.tcl
+	$(call run_stage,$*,5_3_eco,$(FLOW_DIR)/eco.tcl,CORNER=both)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/%/fill.json
 	$(call run_stage,$*,6_final,$(FLOW_DIR)/final.tcl)
 
 .PRECIOUS: $(BUILD)/%.odb
@@ -98,10 +102,11 @@ $(1)-place: $(BUILD)/$(1)/3_3_place.odb
 $(1)-cts: $(BUILD)/$(1)/4_1_cts.odb
 $(1)-global_route: $(BUILD)/$(1)/5_1_global_route.odb
 $(1)-route: $(BUILD)/$(1)/5_2_route.odb
+$(1)-eco: $(BUILD)/$(1)/5_3_eco.odb
 $(1)-final: $(BUILD)/$(1)/6_final.odb
 $(1)-gds: $(BUILD)/$(1)/6_final.gds
 .PHONY: $(1)-floorplan $(1)-scan_swap $(1)-pdn $(1)-global_place $(1)-scan_stitch $(1)-place \
-  $(1)-cts $(1)-global_route $(1)-route $(1)-final $(1)-gds
+  $(1)-cts $(1)-global_route $(1)-route $(1)-eco $(1)-final $(1)-gds
 endef
 $(eval $(call level_targets,cda_channel))
 $(eval $(call level_targets,cda_top))
@@ -173,7 +178,7 @@ ci: tools-check ci-function ci-flow check-floorplan-bad check-layout-bad gatesim
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := check-layout-cda_channel check-layout-cda_top check-layout-bad gatesim gatesim-bad \
-  flat-timing flat-timing-bad
+  flat-timing flat-timing-bad power-idle power-idle-bad
 
 signoff-layouts: cda_channel-gds cda_channel-views cda_top-gds final-images
 .PHONY: signoff-layouts

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/common.tcl
 
-load_design 5_2_route
+load_design 5_3_eco
 
 # METAL FILL
 density_fill -rules $::env(FLOW_DIR)/$::env(DESIGN)/fill.json
@@ -13,6 +13,7 @@ write_verilog $::env(RESULTS)/6_final.v
 # EXTRACTION
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $::env(RESULTS)/6_final.spef
+read_spef $::env(RESULTS)/6_final.spef
 
 # REPORTS
 set report $::env(REPORTS)/6_final.rpt

@@ -7,50 +7,6 @@ load_design 4_1_cts
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# PARTITION ANTENNAS
-# The partition's abstract carries no antenna areas, so the router cannot see
-# the gates behind its inputs or the drivers behind its outputs. A diode goes
-# beside each partition input and beside each gate that a partition drives.
-if {$partition_master ne ""} {
-  set diode [$db findMaster $antenna_cell]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $partition_master} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set places {}
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        if {$found} {
-          lappend places [list $x $y]
-        }
-      } else {
-        foreach sink [$net getITerms] {
-          if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-            lappend places [[$sink getInst] getLocation]
-          }
-        }
-      }
-      foreach place $places {
-        lassign $place x y
-        set cell [odb::dbInst_create $block $diode antenna_p_$count]
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        [$cell findITerm A] connect $net
-        incr count
-      }
-    }
-  }
-  puts "partition antenna diodes: $count"
-  detailed_placement
-  global_connect
-}
-
 # GLOBAL ROUTE
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -6,13 +6,7 @@ load_design 3_2_scan_stitch
 check_constrained $::env(REPORTS)/3_3_unconstrained.rpt
 
 # PORT BUFFERS
-# Every port gets its own buffer beside the pin. test_mode is held by case
-# analysis in the flow constraints, which buffer_ports skips, so it is
-# buffered by hand.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-set test_mode_net [[[ord::get_db_block] findBTerm test_mode] getNet]
-insert_buffer -buffer_cell sg13g2_buf_4 -net [$test_mode_net getName] \
-  -buffer_name test_mode_buf -net_name test_mode_buffered
 
 # REPAIR
 # This also gives scan_en and the resets their buffer trees.

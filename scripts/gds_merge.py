@@ -1,6 +1,7 @@
 """Stream a routed DEF to GDS with the cells' and macros' own layouts."""
 
 import argparse
+import os
 import sys
 
 import klayout.db as kdb
@@ -15,6 +16,10 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    # The reader takes relative LEF and layout paths from the DEF's folder.
+    args.lef = [os.path.abspath(path) for path in args.lef]
+    args.gds = [os.path.abspath(path) for path in args.gds]
 
     options = kdb.LoadLayoutOptions()
     lefdef = options.lefdef_config

@@ -1,6 +1,6 @@
-# Sign-off names the mode. The flow runs without one. It holds test_mode at 0,
-# since test_mode is static in every mode and its reset bypass is no timed path,
-# and leaves scan_en free, so that placement and repair also see the shift paths.
+# Sign-off names the mode. The flow runs without one and leaves test_mode and
+# scan_en free, so that placement and repair also see the shift paths and the
+# reset bypass, which carries rst_n to every flop in shift mode.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -31,8 +31,9 @@ if {$mode eq "shift"} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # Layout flow: synchronizers in use, shift and functional paths both timed
-    set_case_analysis 0 [get_ports test_mode]
+    # Layout flow: test_mode is static, so it times no path of its own, but
+    # both sides of the reset bypass that it selects stay timed
+    set_false_path -from [get_ports test_mode]
 }
 
 # DRIVERS AND LOADS

@@ -1,6 +1,6 @@
-# Sign-off names the mode. The flow runs without one. It holds test_mode at 0,
-# since test_mode is static in every mode and its reset bypass is no timed path,
-# and leaves scan_en free, so that placement and repair also see the shift paths.
+# Sign-off names the mode. The flow runs without one and leaves test_mode and
+# scan_en free, so that placement and repair also see the shift paths and the
+# reset bypass, which carries rst_n to every flop in shift mode.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -33,8 +33,9 @@ if {$mode eq "shift"} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # Layout flow: synchronizers in use, shift and functional paths both timed
-    set_case_analysis 0 [get_ports test_mode]
+    # Layout flow: test_mode is static, so it times no path of its own, but
+    # both sides of the reset bypass that it selects stay timed
+    set_false_path -from [get_ports test_mode]
 }
 
 # DRIVERS AND LOADS
@@ -93,9 +94,10 @@ set_output_delay {*}$at_tck -min 0.0 [get_ports tdo]
 # synchronizers and the TAP needs none, so their paths get a bound of one clk
 # period instead of a clocked check.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n trst_n}]
-# The partitions take the other half of rst_n's bound, since with the
-# synchronizers bypassed in shift mode it runs on to every flop inside them.
-set_max_delay [expr {0.5 * 8.695}] -ignore_clock_latency -from [get_ports rst_n] \
+# The partitions take the other half of the reset's bound, since with the
+# synchronizers bypassed in shift mode rst_n runs on to every flop inside them.
+# The bound also holds the synchronized reset of the other modes.
+set_max_delay [expr {0.5 * 8.695}] -ignore_clock_latency \
   -to [get_pins {u_chan0/rst_n u_chan1/rst_n u_chan2/rst_n u_chan3/rst_n}]
 # No hold check on the asynchronous resets for the same reason
 set_false_path -hold -from [get_ports {rst_n reg_rst_n trst_n}]

@@ -1,0 +1,45 @@
+source $::env(FLOW_DIR)/$::env(DESIGN)/settings.tcl
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/common.tcl
+
+load_design 5_2_route
+
+# ROUTED TIMING
+# Detours in the detailed routes can leave long nets on weak drivers, which
+# the estimates of global routing did not show, so the routed wires are
+# extracted and repaired once more.
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $::env(RESULTS)/5_3_eco_before.spef
+read_spef $::env(RESULTS)/5_3_eco_before.spef
+set report $::env(REPORTS)/5_3_eco.rpt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+
+# REPAIR
+# The fillers make way for the new cells and come back after legalization,
+# ahead of the router, like the first time.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt \
+  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+check_placement
+check_antennas -report_file $::env(REPORTS)/5_3_antenna.rpt
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $::env(RESULTS)/5_3_eco.spef
+read_spef $::env(RESULTS)/5_3_eco.spef
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+puts [read [open $report]]
+
+write_checkpoint 5_3_eco
