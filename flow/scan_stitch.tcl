@@ -45,18 +45,34 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
-# A flop without a reset has its RESET_B tied high.
+# A flop without a reset has its RESET_B tied high, by a tie cell, through
+# the buffers that placement may have put on the tie's net, or by a constant
+# net with no driver.
 proc is_reset {inst} {
   set net [[$inst findITerm RESET_B] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
       return 0
     }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 0
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  return 1
+  return 0
 }
 
 # SCAN FLOPS BY CLOCK
