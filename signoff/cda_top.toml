@@ -33,11 +33,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# The chip grid feeds each rail at six TopMetal2 points along the die, as the
-# grid step writes them to supply_taps.txt.
+# The chip grid feeds each rail at six TopMetal2 points along the spine, as
+# the grid step writes them to supply_taps.txt.
 [power]
-sources.VDD = [["TopMetal2", 398.72, 978.78], ["TopMetal2", 1196.16, 978.78], ["TopMetal2", 1993.60, 978.78], ["TopMetal2", 2791.04, 978.78], ["TopMetal2", 3588.48, 978.78], ["TopMetal2", 4385.92, 978.78]]
-sources.VSS = [["TopMetal2", 398.72, 928.78], ["TopMetal2", 1196.16, 928.78], ["TopMetal2", 1993.60, 928.78], ["TopMetal2", 2791.04, 928.78], ["TopMetal2", 3588.48, 928.78], ["TopMetal2", 4385.92, 928.78]]
+sources.VDD = [["TopMetal2", 398.72, 178.78], ["TopMetal2", 1196.16, 178.78], ["TopMetal2", 1993.60, 178.78], ["TopMetal2", 2791.04, 178.78], ["TopMetal2", 3588.48, 178.78], ["TopMetal2", 4385.92, 178.78]]
+sources.VSS = [["TopMetal2", 398.72, 228.78], ["TopMetal2", 1196.16, 228.78], ["TopMetal2", 1993.60, 228.78], ["TopMetal2", 2791.04, 228.78], ["TopMetal2", 3588.48, 228.78], ["TopMetal2", 4385.92, 228.78]]
 
 # Each lockup latch holds a partition's scan_out for half a cycle, so that the
 # next partition's first flop can take it whatever the skew between them.
@@ -106,6 +106,6 @@ reason = "BIST status levels from clk into the TAP"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_chan*/scan_in*"]
 stage = "layout"
-reason = "scan flops and lockup latches are added after the floorplan and stitched after global placement"
+reason = "scan flops and lockup latches are added after the floorplan and stitched after global placement, which rewires the partitions' scan inputs from their ties to the chains"

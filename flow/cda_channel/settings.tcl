@@ -72,7 +72,7 @@ set cts_cluster_diameter 60.0
 set cts_max_skew 0.15
 
 # TIMING REPAIR
-set setup_margin 0.10
+set setup_margin 0.30                 ;# sign-off reads the routed wires about 0.2 ns slower than the flow
 set hold_margin 0.15                  ;# SRAM inputs need it at the fast corner
 
 # ROUTING

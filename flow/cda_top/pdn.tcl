@@ -49,7 +49,17 @@ check_power_grid -net VSS -floorplanning
 
 # SUPPLY TAPS
 # The chip grid feeds each rail at six points on TopMetal2, spread along the
-# die on its strap nearest the middle of the die height.
+# die on its strap nearest the middle of the spine. The top's own cells all
+# lie in the spine, and the straps that cross the partitions reach it only
+# through the partitions' grids, so taps there would feed the spine through
+# them.
+set spine_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set spine_top [expr {min($spine_top, [[$inst getBBox] yMin])}]
+  }
+}
+set tap_y [expr {([[$block getCoreArea] yMin] + $spine_top) / 2}]
 set taps [open $::env(RESULTS)/supply_taps.txt w]
 set die [$block getDieArea]
 foreach net_name {VDD VSS} {
@@ -63,7 +73,7 @@ foreach net_name {VDD VSS} {
       if {[$wire getDX] < [$die dx] / 2} {
         continue
       }
-      set distance [expr {abs([$wire yMin] + [$wire yMax] - [$die dy])}]
+      set distance [expr {abs(([$wire yMin] + [$wire yMax]) / 2 - $tap_y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $wire
         set best_distance $distance

@@ -1,0 +1,154 @@
+First full pass to GDS
+======================
+
+Both levels were taken from the trial netlist (``NUM_TAPS`` 16) through clock
+tree, routing, routed-timing repair, fill and the GDS merge, and judged by the
+sign-off command in every mode. The flow stages after placement are
+``4_1_cts`` (decap spread, clock tree, repair, spare groups), ``5_1_global_route``
+(antenna repair, repair on global routes), ``5_2_route`` (decap and fill in
+the rows, detailed route), ``5_3_eco`` (extraction of the routed wires, repair,
+incremental route) and ``6_final`` (metal fill, extraction, netlist). A level
+goes from netlist to GDS in about two minutes on 8 threads. The findings below
+are in the order they were met, each with the change that followed.
+
+Top global route overflow
+-------------------------
+
+The first top run overflowed global routing on 16% of the die (146,000 tracks
+over) and stopped. The congestion report put every overflow in the middle of
+the spine, over and above the two dump SRAMs, and all of it horizontal. The
+spine was 261 um high, so only 60 um of rows lay above the 191 um SRAMs, and
+the grid step had blocked Metal5 over both SRAMs, which left no horizontal
+layer across them. Every bus between the partitions and the collector, store
+and register block crosses that middle.
+
+We opened Metal5 over the dump SRAMs between their straps, raised the room
+above them to 160 um (a 363 um spine, as the plan first gave) and lowered the
+spine's placement density to 0.40 so the collector and store spread out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Overflow (tracks)
+     - Die above 100%
+   * - first run
+     - 146,333
+     - 16.1%
+   * - Metal5 open over the SRAMs, lower layer adjustments
+     - 53,756
+     - 6.8%
+   * - spine 363 um high
+     - 15,547
+     - 4.5%
+   * - placement density 0.40
+     - 2,534
+     - 3.0%
+
+The remaining overflow lies on edges with free tracks nearby. The detailed
+router finished the top with no violation.
+
+Port delays before and after the tree
+-------------------------------------
+
+The top's first sign-off timing failed setup by 1.92 ns from ``smp_i[7]`` to
+the front end's pin registers. The path held nine delay cells (5.9 ns) that
+hold repair had added. The constraints time every port from the registers'
+mean clock arrival once the tree is built, but the flow read them before it
+told the constraints that the tree existed, so the ports kept an ideal clock
+against registers 2.5 ns late, and hold repair padded every input. The flow now
+sets the tree flag and reads the constraints again after the tree, as sign-off
+does. The same fault had padded each partition ``scan_in`` with 3.4 ns of
+delay cells.
+
+Routed detours
+--------------
+
+With the ports mended, the top still failed setup by 1.05 ns at sign-off from
+``u_collector.state[0]`` to ``u_store.cmd_wdata[44]``, while the flow's own
+report after global routing showed +0.72 ns. The path ran through an
+``a22oi_1`` and a ``buf_1`` that drove 0.11 and 0.19 pF with 1.2 to 1.8 ns
+edges, on nets that the detailed router had led round the crowded middle of
+the spine. The new stage ``5_3_eco`` extracts the routed wires, repairs slew,
+setup and hold on them, legalizes and routes the changes incrementally. The
+flow's timing reports now read the extracted SPEF back, since the extraction
+alone left the estimates in use (which had shown a false hold miss of
+-0.55 ns at the slow corner).
+
+Reset in shift mode
+-------------------
+
+In shift mode ``test_mode`` bypasses the reset synchronizers and ``rst_n``
+reaches every flop. Sign-off bounds that path by one functional period
+(8.695 ns), and flat timing showed it 2.3 ns over at the slow corner: the top
+took 6.2 ns to reach a partition's pin and the partition 4.5 ns more. The flow
+held ``test_mode`` at 0 by case analysis, so it never saw the bypass. The
+bound is now split at the partition pin (4.35 ns on each side, the top's half
+also bounding the synchronized reset of the other modes), and the flow leaves
+``test_mode`` free with a false path from the port itself, so both sides of the
+bypass are repaired.
+
+Scan chain tails
+----------------
+
+The top's reset simulation found ``scan_out`` unknown after reset on chains
+1, 3, 4, 5 and 7: each ended on a data register with no reset. Stitching now
+ends every chain on a flop whose reset is driven, following the reset net
+through the buffers that placement puts on tie nets (the first version looked
+only for a tie cell and missed them).
+
+Density
+-------
+
+The kit's density deck failed the first partition GDS on Activ (34.4%
+against 35%) and on Metal1 to Metal5 (22.9% to 34.2% against 35%). The
+platform's metal fill rules keep 1 um from other metal and use one shape size.
+We fill the rows' gaps with decap cells ahead of detailed routing (plain fill
+only where decap does not fit) and give metal fill its own rules per level
+(``flow/<level>/fill.json``: 0.5 um to other metal and four shape sizes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer (partition)
+     - Before
+     - After
+   * - Activ
+     - 34.4%
+     - 40.3%
+   * - GatPoly
+     - 25.1%
+     - 26.9%
+   * - Metal1
+     - 26.8%
+     - 42.1%
+   * - Metal2
+     - 22.9%
+     - 39.6%
+   * - Metal3
+     - 27.3%
+     - 40.4%
+   * - Metal4
+     - 25.4%
+     - 42.5%
+   * - Metal5
+     - 34.2%
+     - 54.1%
+
+The partition alone still fails TopMetal2's global minimum, because the
+partition has no TopMetal2: the top's straps and fill cover it, and fill in
+the partition would short those straps. This stays in ``signoff/pending``.
+
+Gate-level simulation from random starts
+----------------------------------------
+
+Sign-off's gate-level check failed three bench runs from random starts. Two
+(the BIST status set before the first start, and the TAP's Capture-IR reading
+0) came from the bench holding every reset low from time zero: in a two-state
+simulation whose registers start random, a reset that is low from the first
+instant makes no edge, so registers whose clock does not run during reset
+keep their random value. Silicon clears on the level. With the resets raised
+and lowered after time zero, every run passed on the synthesized and the
+routed netlists from all four starts. The third (a missing record on the
+routed netlist) came from a bench version that was replaced before it was
+committed, and did not occur again with the committed bench.
