@@ -231,3 +231,138 @@ Open points
   (``collisions``, ``park``) pass, but they may poll with two loops.
 * The exclusions above are proposals. Until they are in the sign-off
   configuration, the figures above count these lines as uncovered.
+
+Partition bench from random starts, record reader and partition mutants
+-----------------------------------------------------------------------
+
+The partition's sign-off runs the same nine runs with ``u_chan0`` as the
+synthesized and the final netlist, each from three random starts and from all
+ones. Its earlier run failed ``mbist`` (status 0x21 before the first start,
+and IDCODE not selected after ``trst_n`` on two seeds) and ``resets``
+(Capture-IR of the TAP reading 0). Its own draw of 30 mutants caught 25.
+
+Resets from a random start
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench held ``rst_n`` low from time zero and left ``trst_n`` and
+``reg_rst_n`` without a starting value. A two-state simulator that fills the
+registers with random values then sees no falling edge, so a flop with an
+asynchronous reset keeps its random value unless its clock ticks during the
+reset. The top's BIST engine sits behind a clock gate that stays closed, and
+the bench stops ``tck`` while ``trst_n`` is low, so both kept random state.
+Silicon clears on the level, so the bench was at fault.
+
+* ``power_up`` drives all three resets high for 200 ns and then asserts them.
+  200 ns is 5 ``reg_clk`` periods, enough for the synchronizers to shift in
+  ones, and 23 ``clk`` periods to within 15 ps, so every run keeps the clock
+  phases at the release on which its checks were placed. A first try with
+  160 ns moved them, and the waveform-read interrupt check in ``resets`` then
+  failed because its read no longer met a binned sample.
+* ``trst_n`` and ``reg_rst_n`` start high in their interfaces, and the
+  register port's protocol checks start at the first reset.
+
+Every existing check is kept. Results of
+``signoff run signoff/cda_channel.toml --only gatesim,mutants`` on 3ae80b8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Starts
+     - Runs passed
+   * - ``1_synth.v``
+     - seeds 1 to 3, all ones
+     - 36 of 36
+   * - ``6_final.v``
+     - seeds 1 to 3, all ones
+     - 36 of 36
+
+The check still reports ``FAIL  gatesim 18 of 19 items passed``, and the
+failing item is the pending row for ``cda_channel:gatesim``, which must now be
+removed. The nine runs also pass on RTL with the new bench.
+
+Record reader
+~~~~~~~~~~~~~
+
+The open point above is closed. The simulator dropped the ``running = 1``
+at the start of the polling loop, because the same task clears the flag
+later, so ``stop`` saw 0 and returned at once. The loops are now counted up
+and down, a new loop takes over from a running one after its current poll,
+and ``stop`` waits until no loop is left. The reader fails when a second loop
+polls, and when it reads a slot twice before its bank is released.
+
+We planted the fault in a copy of the bench (``stop`` returning at once and
+``run`` not taking over), and ``park`` failed with
+``record reader: 2 polling loops`` and
+``store: slot 4 of bank 0 read twice before the bank was released``.
+
+Partition mutants
+~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   survivor 9 (all): rtl/channel/cda_chan_regs.sv:222: u_regs.cfg_rdata[12] stuck at 1 in 'if (take) begin'
+     (Yosys's $mux, pin A, bit 12 of 32)
+   survivor 19 (all): rtl/common/cda_sram_1p_512x32.sv:18: u_core.u_mem.u_gate.gated_clk inverted at pin
+     A_BIST_CLK of u_core.u_mem.u_sram.u_macro
+   survivor 25 (all): rtl/channel/cda_engine.sv:370: bit 7 of a constant inverted in
+     'end else if (dump_pulse) begin', in the logic of u_engine.window
+   survivor 28 (all): rtl/channel/cda_engine.sv:370: u_core.rec_theta[19] stuck at 1 in
+     'end else if (dump_pulse) begin', in the logic of u_engine.theta_hold
+   survivor 30 (all): rtl/channel/cda_code_gen.sv:226: 'mark_age < 3'(MARK_LAG)' stuck at 0,
+     in the logic of u_core.u_gen.mark_rate
+
+* Mutant 25 opens the pilot window at 128, so a data run with no pilot word
+  ends 128 cycles early. ``pilot_data`` now also runs channel 1 as a data
+  channel with no pilot named and dumps every 200 cycles. Every run waits
+  for the whole window (267 cycles), so each later dump abandons it, and the
+  records, the overrun flags (15 of 16) and ``CH_STATUS`` bit 4 are compared
+  with the model. With the mutant put into a copy of the RTL by hand, 0 of 16
+  records were flagged and records 2 to 16 differed from the model.
+* Mutant 9 is equivalent at the top's ports. It changes pin A of the hold
+  arm, so bit 12 of ``cfg_rdata`` goes to 1 in the cycles after an access
+  when the bus is idle. Every load that raises ``cfg_ack`` also loads
+  ``cfg_rdata`` on the same edge, so the word is right whenever ``cfg_ack`` is
+  high. The specification defines ``cfg_rdata`` only with ``cfg_ack``, and the
+  top's pin register takes it only then. Reading registers back with bit 12
+  set and clear cannot show the mutant, and the bench can see only the top.
+* Mutant 19 clocks the code SRAM's BIST port on the falling edge. Every BIST
+  access then happens half a cycle early with the same inputs. Writes land
+  in the same words. A read's data reaches the read register one access
+  early only when the next access is also a read, and March C- with solid
+  backgrounds has consecutive reads only in its last element, where every
+  word reads 0. At the fall of ``BIST_EN`` the inverted clock gives the macro
+  an extra rising edge, but the functional enables are low while
+  ``bist_active`` is high, so nothing is accessed. The pass and fail result,
+  the contents left behind and every functional access are the same, so no
+  test at the pins can catch it. Only a reset in the middle of a test would
+  show it, and its outcome is not specified.
+* Mutants 28 and 30 are still open. No test was written for them in this
+  round.
+
+``signoff run signoff/cda_channel.toml --only bench,mutants`` on e56d2a5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (3ae80b8)
+     - After (e56d2a5)
+     - Bar
+   * - Mutants over all modules
+     - 25 of 30
+     - 26 of 30 (86.7 %)
+     - 85 %
+   * - Mutants in control logic
+     - 17 of 20
+     - 17 of 20 (85 %)
+     - 70 %
+   * - Bench, nine runs together
+     -
+     - 29.1 s, 12 of 12 items
+     - 40 s
+
+Mutant 25 is now caught in ``pilot_data``. The check still fails on its
+pending row for ``cda_channel:mutants``, which must now be removed. The three
+control survivors (92, 99, 109) were not looked at. The top's sign-off was
+not rerun with the new bench.
