@@ -359,7 +359,7 @@ Partition mutants
      - 70 %
    * - Bench, nine runs together
      -
-     - 29.1 s, 12 of 12 items
+     - 29.2 s, 12 of 12 items
      - 40 s
 
 Mutant 25 is now caught in ``pilot_data``. The check still fails on its
