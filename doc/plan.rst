@@ -88,11 +88,14 @@ The partition holds 272,253 um2 of SRAM: the 512x32 code SRAM
 for the clock tree and repair, the SRAM hold padding and the spare groups. At
 52% utilization the floorplan script sizes the core from the netlist:
 
-    (272,253 + 1.2 x cell area) / 0.52, which gives 1,159.7 x 1,504.4 um.
+    (272,253 + 1.2 x cell area) / 0.52, which gives a core of 1,160.2 x 1,489.3 um
+    and a die of 1,165.0 x 1,496.9 um.
 
 The width is set by the I waveform SRAM and the code SRAM side by side along the
-north edge (1,120 um with their halos), so the cell count sets the height. The
-first estimate, 1,160 x 1,250 um at 24 taps, assumed 17,000 cells.
+north edge with 40 um between them, so the cell count sets the height. The
+first estimate, 1,160 x 1,250 um at 24 taps, assumed 17,000 cells. The routed
+partition comes to 50.8% (cells, spares and SRAMs over the core, without
+decap and fill).
 
 * The SRAMs sit at the edges, unrotated, because their supply pins run upright on
   Metal4 and must be crossed by Metal5 straps. Their pin edges face the logic.
@@ -124,11 +127,16 @@ edges facing a spine along the south edge. The spine, about 350 um high, holds
 the front end at its west end, the broadcast pipeline along its length, and the
 collector, analysis unit, register port, TAP and the two 512x64 dump SRAMs
 (784.48 x 191.34 um, mirrored at the south edge, pins facing north) near its
-middle. Four partitions of 1,160 um and three channels of 40 um make 4,760 um.
-With the partitions at 1,504 um and the spine sized from its own cells at 52%,
-the die is 4,763.5 x 1,784.2 um. The top routes signals up to TopMetal1,
-only in the spine and the channels, and puts its grid on Metal5, TopMetal1 and
-TopMetal2, fed through six TopMetal2 taps per rail along the die.
+middle. Four partitions of 1,165 um and three channels of 40 um make 4,780 um.
+Sized from its own cells at 52%, the spine would be 261 um high, only 60 um
+above the dump SRAMs, and the first top layout overflowed global routing there
+on 16% of the die. The spine is therefore sized by routing, with 160 um of rows
+above the SRAMs: 362.9 um high, which gives a core of 4,779.8 x 1,863.5 um and a
+die of 4,784.6 x 1,871.1 um, at 38.9% utilization of the spine. The top routes
+signals up to TopMetal1, only in the spine and the channels, and also on
+Metal5 over the dump SRAMs between their straps. Its grid is on Metal5,
+TopMetal1 and TopMetal2, fed through six TopMetal2 taps per rail along the
+spine.
 
 Clocking and gating
 -------------------

@@ -1,6 +1,9 @@
 include = "signoff/cda_top.limits.toml"
 design = "design.json"
 
+# The top's decks read an 8.9 mm2 die with its four partitions flat.
+patience = 3
+
 [files]
 synth = "build/cda_top/1_synth.v"
 def = "build/cda_top/6_final.def"
