@@ -124,10 +124,35 @@ set pin_end [expr {[$die xMax] / 1000.0 - $pin_corner_keepout}]
 set die_width_um [expr {[$die xMax] / 1000.0}]
 set die_height_um [expr {[$die yMax] / 1000.0}]
 
-place_pin -pin_name $clock_port -layer [lindex $pin_layers_vertical 0] \
-  -location [list [expr {($pin_start + $pin_end) / 2.0}] 0] -force_to_die_boundary
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -exclude top:* -exclude left:* -exclude right:* \
   -exclude bottom:0-$pin_start -exclude bottom:$pin_end-$die_width_um
+
+# The clock pin goes to the middle of the other pins, on the first free
+# track of its layer there, so that the tree starts where the pins' logic is.
+set clock_layer [lindex $pin_layers_vertical 0]
+set taken {}
+set span_min ""
+set span_max ""
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] eq $clock_port || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+      set span_min [expr {$span_min eq "" ? $x : min($span_min, $x)}]
+      set span_max [expr {$span_max eq "" ? $x : max($span_max, $x)}]
+      if {[[$box getTechLayer] getName] eq $clock_layer} {
+        lappend taken $x
+      }
+    }
+  }
+}
+set clock_x [expr {round(($span_min + $span_max) / 2.0 / 0.48) * 0.48}]
+while {[lsearch -exact [lmap x $taken {expr {abs($x - $clock_x) < 0.9}}] 1] >= 0} {
+  set clock_x [expr {$clock_x + 0.48}]
+}
+place_pin -pin_name $clock_port -layer $clock_layer -location [list $clock_x 0] -force_to_die_boundary
 
 write_checkpoint 2_1_floorplan
