@@ -12,6 +12,7 @@ export CHANNEL_VIEWS ?= $(BUILD)/cda_channel/views
 
 LAYOUT_DEF_cda_channel ?= $(BUILD)/cda_channel/6_final.def
 LAYOUT_DEF_cda_top ?= $(BUILD)/cda_top/6_final.def
+LAYOUT_BAD_DEF ?= $(BUILD)/cda_top/3_3_place.def
 include mk/layout_checks.mk
 include tools/gatesim.mk
 include mk/flat_timing.mk
@@ -71,7 +72,11 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb $(FLOW_DIR)/eco.tcl
 $(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/%/fill.json
 	$(call run_stage,$*,6_final,$(FLOW_DIR)/final.tcl)
 
-.PRECIOUS: $(BUILD)/%.odb
+# The final DEF, netlist and parasitics come with the final database.
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb
+	@test -f $@
+
+.PRECIOUS: $(BUILD)/%.odb $(BUILD)/%.def $(BUILD)/%.v $(BUILD)/%.spef
 
 # GDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -201,6 +206,30 @@ signoff-own: signoff-layouts
 
 signoff: signoff-cda_top signoff-own
 .PHONY: signoff signoff-cda_channel signoff-cda_top signoff-own
+
+# Short excerpts of the reports for the record: each check's verdict line and
+# first findings, the figures and the verdict of each level, and the summaries
+# of the own checks. SIGNOFF_LOG_<level> names another log of a whole run.
+SIGNOFF_LOG_cda_channel ?= $(SIGNOFF_LOGS)/cda_channel.log
+SIGNOFF_LOG_cda_top ?= $(SIGNOFF_LOGS)/cda_top.log
+define signoff_excerpt
+{ echo "Excerpt of a whole sign-off run of $(1), written by make signoff-excerpts"; \
+  echo "from $(2) at commit $$(git rev-parse --short HEAD)."; echo; \
+  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)|^        (fail|error) ' $(2) | cut -c1-400; } \
+  > runs/signoff/$(1).txt
+endef
+
+signoff-excerpts:
+	@mkdir -p runs/signoff
+	$(call signoff_excerpt,cda_channel,$(SIGNOFF_LOG_cda_channel))
+	$(call signoff_excerpt,cda_top,$(SIGNOFF_LOG_cda_top))
+	{ echo "Own checks, written by make signoff-excerpts at commit $$(git rev-parse --short HEAD)."; echo; \
+	  cat $(BUILD)/layout_checks/cda_channel.rpt $(BUILD)/layout_checks/cda_top.rpt | grep -E '^(pass|FAIL)'; echo; \
+	  cat $(BUILD)/flat_timing/summary.txt; echo; \
+	  grep -hE '^(full load|idle|idle/full|POWER)' $(BUILD)/power/6_final/check/*.log | sort -u; echo; \
+	  grep -hE 'GATESIM (PASS|FAIL)' $(BUILD)/gatesim/*.log | sort -u; \
+	} > runs/signoff/own_checks.txt
+.PHONY: signoff-excerpts
 
 # PARTITION VIEWS
 # Each corner's timing view is written in a session of its own, since with both

@@ -4,6 +4,16 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_design 5_2_route
 
+# Sign-off reads the routed wires with 12% more capacitance than the flow's
+# nominal extraction, so the routed repair keeps a level's own margins where
+# it sets them.
+if {![info exists routed_setup_margin]} {
+  set routed_setup_margin $setup_margin
+}
+if {![info exists repair_limit_margin]} {
+  set repair_limit_margin 0
+}
+
 # ROUTED TIMING
 # Detours in the detailed routes can leave long nets on weak drivers, which
 # the estimates of global routing did not show, so the routed wires are
@@ -21,8 +31,8 @@ report_tns >> $report
 # ahead of the router, like the first time.
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $repair_limit_margin -cap_margin $repair_limit_margin
+repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}

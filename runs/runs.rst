@@ -1,10 +1,13 @@
 Runs
 ====
 
-One row for each run that reached a stage. Slack is at the slow corner
-(1.08 V, 125 C) with 5% derates and 0.26 ns of setup uncertainty, ideal clocks
-and wires estimated from placement. Hold, overflow and DRC need a clock tree
-and routing, which no run has reached yet.
+One row for each run that reached a stage.
+
+Placement runs
+--------------
+
+Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.26 ns of
+setup uncertainty, ideal clocks and wires estimated from placement.
 
 .. list-table::
    :header-rows: 1
@@ -60,5 +63,82 @@ and routing, which no run has reached yet.
      - not run
      - 8,498,882
 
+Routed runs
+-----------
+
+The flow's slack is from its own extraction at the slow corner, with
+propagated clocks. The sign-off verdict and its figures are from a whole
+``signoff run`` on that layout, whose report excerpts are in ``runs/signoff/``.
+Overflow is that of the last global route, and DRC the detailed router's
+count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Flow WNS / hold (ns)
+     - Overflow
+     - DRC
+     - Sign-off
+   * - ``top_first_route``
+     - ``cda_top``
+     - scripts of 4261205 before its spine change
+     - -0.63 / +0.10 (tree)
+     - 146,333 tracks (16.1% of the die)
+     - not reached
+     - not run: global route stopped; see ``first_full_pass.rst``
+   * - ``channel_signoff_2``
+     - ``cda_channel``
+     - 4261205
+     - +0.87 / +0.04 (fast)
+     - 7 tracks
+     - 0
+     - FAIL: gate-level runs from random starts, unread ``ph_in[31:16]`` not listed, TopMetal2 density, mutants 25/30; every other check passed
+   * - ``top_quick_1``
+     - ``cda_top``
+     - 6628bd1
+     - +0.14
+     - not recorded
+     - 0
+     - slack and electrical only: setup -1.92 ns on ``smp_i`` (ports padded by hold repair), 2 slew and 1 capacitance misses
+   * - ``top_quick_2``
+     - ``cda_top``
+     - 84760af
+     - +1.15
+     - not recorded
+     - 0
+     - slack and electrical only: setup -1.05 ns (routed detour), shift-mode reset bound -2.10 ns
+   * - ``top_full_1``
+     - ``cda_top``
+     - 497e75a
+     - not recorded
+     - not recorded
+     - 0
+     - stopped before the decks: setup -0.14 ns, VSS drop 6.6% and VDD 1.1% with the feed points over the partitions, rewired partition scan inputs not listed, GDS older than the database
+   * - ``channel_signoff_4``
+     - ``cda_channel``
+     - 3bb93e1
+     - +1.25 / +0.45
+     - 23 tracks
+     - 0
+     - FAIL: 25 checks passed; open gate-level runs (bench reset edges), mutants 25/30, TopMetal2 density; no record row yet
+   * - ``channel_signoff_6``
+     - ``cda_channel``
+     - f447279
+     - CHAN6_FLOW
+     - 23 tracks
+     - 0
+     - CHAN6_VERDICT
+   * - ``top_signoff_2``
+     - ``cda_top``
+     - f447279
+     - TOP2_FLOW
+     - 2,122 tracks
+     - 0
+     - TOP2_VERDICT
+
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
-``placement_16taps.rst``.
+``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
+``gatesim.rst``, ``layout_checks.rst``, ``power_idle.rst``, ``coverage.rst``.

@@ -76,3 +76,9 @@ set hold_margin 0.10                  ;# SRAM inputs need it at the fast corner
 # ROUTING
 set layer_adjustments {Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.1 TopMetal1 0.1}
 set antenna_cell sg13g2_antennanp
+
+# ROUTED REPAIR
+# The spine's long buses lose about 0.6 ns more at sign-off than in the
+# flow's extraction, and loads come within 1% of their limits.
+set routed_setup_margin 0.80
+set repair_limit_margin 15
