@@ -258,3 +258,6 @@ cda_channel-views: $(BUILD)/cda_channel/views/cda_channel.lef $(BUILD)/cda_chann
 
 $(BUILD)/cda_top/1_synth.v $(BUILD)/cda_top/2_1_floorplan.odb: \
     $(BUILD)/cda_channel/views/cda_channel.lef $(BUILD)/cda_channel/views/cda_channel_slow_1p08V_125C.lib
+
+# The repairs from the clock tree on read the fast view as well.
+$(BUILD)/cda_top/4_1_cts.odb: $(BUILD)/cda_channel/views/cda_channel_fast_1p32V_m40C.lib
