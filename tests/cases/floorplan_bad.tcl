@@ -49,11 +49,27 @@ odb::dbBox_destroy $box
 odb::dbBox_create $bpin $layer 100000 [expr {[$die yMax] - 400}] [expr {100000 + $width}] [$die yMax]
 
 # BROKEN CHAIN
-set scan_data [[lindex [[$block findBTerm scan_in\[3\]] getNet] 0] getITerms]
-foreach iterm $scan_data {
-  if {[[$iterm getMTerm] getName] eq "SCD"} {
-    $iterm disconnect
+# The first flop's SCD is found through the port buffer and any others that
+# repair put on the way.
+set net [[$block findBTerm scan_in\[3\]] getNet]
+set broken 0
+for {set depth 0} {$depth < 8 && !$broken} {incr depth} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      $iterm disconnect
+      set broken 1
+    } elseif {[$iterm isInputSignal] && [[$iterm getInst] findITerm X] ne "NULL"} {
+      set next [[[$iterm getInst] findITerm X] getNet]
+    }
   }
+  set net $next
+  if {$net eq ""} {
+    break
+  }
+}
+if {!$broken} {
+  error "no scan flop found behind scan_in\[3\]"
 }
 
 write_def $::env(BAD_DEF)
