@@ -227,7 +227,7 @@ signoff-excerpts:
 	  cat $(BUILD)/layout_checks/cda_channel.rpt $(BUILD)/layout_checks/cda_top.rpt | grep -E '^(pass|FAIL)'; echo; \
 	  cat $(BUILD)/flat_timing/summary.txt; echo; \
 	  grep -hE '^(full load|idle|idle/full|POWER)' $(BUILD)/power/6_final/check/*.log | sort -u; echo; \
-	  grep -hE 'GATESIM (PASS|FAIL)' $(BUILD)/gatesim/*.log | sort -u; \
+	  grep -hE 'GATESIM (PASS|FAIL)' $(filter-out $(BUILD)/gatesim/bad%,$(wildcard $(BUILD)/gatesim/*.log)); \
 	} > runs/signoff/own_checks.txt
 .PHONY: signoff-excerpts
 

@@ -303,3 +303,14 @@ Not run
 * The comparison with the Liberty views was a manual check with views older
   than the netlists. The make targets do not run it.
 * Typical corner, since sign-off judges slow and fast only.
+
+Final layouts
+-------------
+
+On the routed layouts of commit ebc23ce, with the flow's own extraction at
+both corners, all six sessions pass and every loaded net is annotated
+(``make flat-timing``; ``runs/signoff/own_checks.txt``). The closest path is
+setup in func and mbist at the slow corner, +0.006 ns; hold is +0.105 ns at
+the fast corner. The shift-mode reset path, which failed by 2.27 ns above, now
+has +2.0 ns after its bound was split at the partition pin. The failing cases
+of ``make flat-timing-bad`` were rejected on these layouts too.

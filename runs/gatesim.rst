@@ -228,5 +228,12 @@ Not covered
 * The BIST bad case plants one stuck bit, seen by reads on both ports of one
   SRAM. Other faults that March C- finds (coupling, address decoder) are not
   planted, and the kit's functional models ignore the SRAMs' delay pins.
-* The final netlists of both levels have not been run yet. The checks must be
-  rerun on them once the flow writes them.
+* The runs above are on the placed netlists.
+
+Final netlists
+--------------
+
+Scan stitching now ends every chain on a flop whose reset is driven, and the
+top's reset check passes. On the routed netlists of commit ebc23ce (partition
+layout of f447279) all five checks pass and every bad input is rejected
+(``make gatesim gatesim-bad``).

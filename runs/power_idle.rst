@@ -181,3 +181,11 @@ layout whose partition and top come from different flow runs. The inputs are
 copied at the start of each run to keep a flow running at the same time from
 changing them midway, but a copy taken between the two levels' builds would
 still pair them. IR drop at the measured power is the sign-off command's.
+
+Final layouts
+-------------
+
+On the routed layouts of commit ebc23ce (with routed SPEF) the check gives
+152.68 mW of cell power at full load and 22.59 mW idle, 14.79% (``make
+power-idle``), and its three failing cases are rejected (``make
+power-idle-bad``). The top's own cells take 20.2 mW of the idle figure.

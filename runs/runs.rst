@@ -127,17 +127,24 @@ count.
    * - ``channel_signoff_6``
      - ``cda_channel``
      - f447279
-     - CHAN6_FLOW
+     - +1.28 / +0.46
      - 23 tracks
      - 0
-     - CHAN6_VERDICT
+     - OPEN: 27 checks passed, TopMetal2 density of the partition alone is the one pending item (setup +1.26 ns, hold +0.14 ns, drop 0.06%)
    * - ``top_signoff_2``
      - ``cda_top``
      - f447279
-     - TOP2_FLOW
+     - +0.30 / +0.29
      - 2,122 tracks
      - 0
-     - TOP2_VERDICT
+     - stopped after the timing group: setup -0.30 ns on the collector-to-store paths, one load 0.6 fF over its limit
+   * - ``top_signoff_3``
+     - ``cda_top``
+     - ebc23ce
+     - +0.67 / +0.30
+     - 2,122 tracks
+     - 0
+     - TOP3_VERDICT
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,

@@ -1,0 +1,19 @@
+name,figure,value
+cda_channel,bench_dump_interval_cycles,115000
+cda_channel,bench_idle_end_ns,338906
+cda_channel,bench_idle_start_ns,22226
+cda_channel,bench_workload_end_ns,2.76911e+06
+cda_channel,bench_workload_start_ns,612187
+cda_channel,cell_area_um2,606458
+cda_channel,core_area_um2,1.72785e+06
+cda_channel,die_area_um2,1.74381e+06
+cda_channel,excepted_endpoints,9998
+cda_channel,exceptions,6
+cda_channel,hold_slack_ns,0.140461
+cda_channel,max_delays_ns,4.3475
+cda_channel,period_ns,8.695
+cda_channel,power_mw,23.2413
+cda_channel,setup_slack_ns,1.25786
+cda_channel,synth_cells,26576
+cda_channel,timed_endpoints,46493
+cda_channel,wire_length_um,1.97907e+06
