@@ -144,7 +144,7 @@ count.
      - +0.67 / +0.30
      - 2,122 tracks
      - 0
-     - TOP3_VERDICT
+     - still in its DRC deck at the time of this record: the first 24 checks passed in every mode (setup +0.005 ns, hold +0.11 ns, drop 0.10%); DRC, LVS, equivalence, RTL comparison, levels and record not yet reported
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
