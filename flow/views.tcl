@@ -29,5 +29,69 @@ if {[file exists $spef]} {
 write_timing_model -library_name cda_channel_$cell_corner($corner) \
   $::env(RESULTS)/views/cda_channel_$cell_corner($corner).lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/views/cda_channel.lef
+  set lef_file $::env(RESULTS)/views/cda_channel.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # The TopMetal2 fill lies in bands between the corridors that the top's
+  # straps take (see the final stage), but the writer blocks the whole layer.
+  # The bands alone are blocked instead, from the fill itself: rows closer
+  # than a fill space join one band.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  set x_low ""
+  foreach fill [$block getFills] {
+    if {[[$fill getTechLayer] getName] ne "TopMetal2"} {
+      continue
+    }
+    set box [$fill getRect]
+    lappend rows [list [$box yMin] [$box yMax]]
+    if {$x_low eq "" || [$box xMin] < $x_low} { set x_low [$box xMin] }
+    if {$x_low eq "" || ![info exists x_high] || [$box xMax] > $x_high} { set x_high [$box xMax] }
+  }
+  set bands {}
+  foreach row [lsort -integer -index 0 [lsort -unique $rows]] {
+    lassign $row low high
+    if {[llength $bands] && $low - [lindex $bands end 1] <= round($tm2_fill_space * $dbu)} {
+      lset bands end 1 [expr {max($high, [lindex $bands end 1])}]
+    } else {
+      lappend bands [list $low $high]
+    }
+  }
+  set source [open $lef_file]
+  set lines [split [read $source] \n]
+  close $source
+  set out {}
+  set skip 0
+  if {![llength $bands]} {
+    error "the partition has no TopMetal2 fill to block"
+  }
+  foreach line $lines {
+    set word [lindex [string trim $line] 0]
+    if {$skip && $word eq "RECT"} {
+      continue
+    }
+    set skip 0
+    if {[string trim $line] eq "LAYER TopMetal2 ;"} {
+      set skip 1
+      continue
+    }
+    if {[string trim $line] eq "OBS"} {
+      set in_obs 1
+    }
+    if {[info exists in_obs] && [string trim $line] eq "END" && ![info exists done]} {
+      lappend out "    LAYER TopMetal2 ;"
+      foreach band $bands {
+        lappend out [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($x_low) / $dbu}] \
+          [expr {double([lindex $band 0]) / $dbu}] [expr {double($x_high) / $dbu}] \
+          [expr {double([lindex $band 1]) / $dbu}]]
+      }
+      set done 1
+    }
+    lappend out $line
+  }
+  set target [open $lef_file w]
+  puts -nonewline $target [join $out \n]
+  close $target
+  puts "TopMetal2 blocked in [llength $bands] bands"
 }

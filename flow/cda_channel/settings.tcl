@@ -44,6 +44,21 @@ set strap_tm1_pitch 75.6
 set sram_strap_width 2.0
 set sram_strap_pitch 25.2             ;# puts VDD straps across both the periphery and the array pins
 
+# TOPMETAL2 FILL
+# The partition has no TopMetal2 of its own, but the kit's global density rule
+# (TM2.c, 25% at least) holds for it alone. The top's 6 um TopMetal2 straps
+# cross it every 50 um, VDD and VSS in turn, centred at y = 78.78 + 50k on a
+# die where the partitions stand at y = 370.44; in the partition's frame the
+# straps' centres fall at 8.34 + 50k. Fill takes the bands between these
+# corridors, and the top's grid step fails if a strap leaves its corridor.
+set tm2_corridor_first 8.34           ;# um, centre of the lowest corridor
+set tm2_corridor_pitch 50.0
+set tm2_corridor_half 7.5             ;# 3 um of strap and 4.5 um of space: TM2Fil.c asks 3, and the
+                                      ;# top's grid step drops a strap within 4 um of blocked TopMetal2
+set tm2_fill_size 9.0                 ;# TM2Fil.a and TM2Fil.a1: 5 to 10 um; three rows fit a band
+set tm2_fill_space 3.0                ;# TM2Fil.b
+set tm2_fill_edge 3.0                 ;# from the partition's outline
+
 # SCAN
 set scan_chain_count {clk 8}
 set scan_exempt_clocks {}

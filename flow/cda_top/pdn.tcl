@@ -44,6 +44,44 @@ pdngen
 # spine has no other horizontal layer over them.
 set block [ord::get_db_block]
 
+# The partitions hold TopMetal2 fill in bands between corridors that these
+# straps must keep to: their LEF blocks the bands, and a strap that crosses
+# one would short the fill.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  set transform [$inst getTransform]
+  set bands {}
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    if {[[$obstruction getTechLayer] getName] eq "TopMetal2"} {
+      set box [odb::Rect]
+      $box init [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]
+      $transform apply $box
+      lappend bands $box
+    }
+  }
+  if {![llength $bands]} {
+    error "[$inst getName] blocks no TopMetal2: its view has no fill bands"
+  }
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} {
+          continue
+        }
+        foreach band $bands {
+          if {[$wire xMin] < [$band xMax] && [$wire xMax] > [$band xMin] \
+              && [$wire yMin] < [$band yMax] && [$wire yMax] > [$band yMin]} {
+            error [format "%s TopMetal2 strap at y %.2f crosses the fill of %s" $net_name \
+              [expr {([$wire yMin] + [$wire yMax]) / 2000.0}] [$inst getName]]
+          }
+        }
+      }
+    }
+  }
+}
+
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
