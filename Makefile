@@ -66,7 +66,7 @@ $(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/4_1_cts.odb $(FLOW_DIR)/global_route
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_global_route.odb $(FLOW_DIR)/route.tcl
 	$(call run_stage,$*,5_2_route,$(FLOW_DIR)/route.tcl)
 
-$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb $(FLOW_DIR)/eco.tcl
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_2_route.odb $(FLOW_DIR)/eco.tcl scripts/spef_scale.py
 	$(call run_stage,$*,5_3_eco,$(FLOW_DIR)/eco.tcl,CORNER=both)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/%/fill.json

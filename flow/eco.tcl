@@ -18,9 +18,23 @@ if {![info exists repair_limit_margin]} {
 # Detours in the detailed routes can leave long nets on weak drivers, which
 # the estimates of global routing did not show, so the routed wires are
 # extracted and repaired once more.
+# A level that sets routed_cap_scale reads each corner's wires with the
+# capacitance that sign-off gives that corner (the kit's rules are nominal).
+proc read_routed_parasitics {spef} {
+  if {![info exists ::routed_cap_scale]} {
+    read_spef $spef
+    return
+  }
+  foreach {corner factor} $::routed_cap_scale {
+    set scaled [file rootname $spef]_$corner.spef
+    exec python3 [file join $::env(FLOW_DIR) .. scripts spef_scale.py] $spef $factor $scaled
+    read_spef -corner $corner $scaled
+  }
+}
+
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $::env(RESULTS)/5_3_eco_before.spef
-read_spef $::env(RESULTS)/5_3_eco_before.spef
+read_routed_parasitics $::env(RESULTS)/5_3_eco_before.spef
 set report $::env(REPORTS)/5_3_eco.rpt
 report_worst_slack -max > $report
 report_worst_slack -min >> $report
@@ -46,7 +60,7 @@ check_antennas -report_file $::env(REPORTS)/5_3_antenna.rpt
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $::env(RESULTS)/5_3_eco.spef
-read_spef $::env(RESULTS)/5_3_eco.spef
+read_routed_parasitics $::env(RESULTS)/5_3_eco.spef
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_tns >> $report

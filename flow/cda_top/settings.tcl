@@ -78,7 +78,10 @@ set layer_adjustments {Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.1 TopMetal1 0.
 set antenna_cell sg13g2_antennanp
 
 # ROUTED REPAIR
-# The spine's long buses lose about 0.6 ns more at sign-off than in the
-# flow's extraction, and loads come within 1% of their limits.
-set routed_setup_margin 0.80
+# The spine's long buses lost 0.5 to 0.7 ns more at sign-off than in the
+# flow's nominal extraction, most of it from the 12% more capacitance that
+# sign-off gives the slow corner; the repair reads each corner's wires scaled
+# as sign-off reads them. Loads come within 1% of their limits.
+set routed_cap_scale {slow 1.12 fast 0.88}
+set routed_setup_margin 0.50
 set repair_limit_margin 15
