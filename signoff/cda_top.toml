@@ -4,6 +4,12 @@ design = "design.json"
 # The top's decks read an 8.9 mm2 die with its four partitions flat.
 patience = 3
 
+# The extra rules took over two hours on this die in one part alone; as at a
+# release of over 10,000 cells, they are left out here. The partition's run
+# checks them on each partition's layout.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/cda_top/1_synth.v"
 def = "build/cda_top/6_final.def"
@@ -108,7 +114,7 @@ from = ["mbist_done_q*", "mbist_fail_q*", "u_mbist.mbist_done*", "u_mbist.mbist_
 reason = "BIST status levels from clk into the TAP"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_chan*/scan_in*"]
+hold = { scan_en = 0, "u_chan*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and lockup latches are added after the floorplan and stitched after global placement, which rewires the partitions' scan inputs from their ties to the chains"
