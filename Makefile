@@ -183,7 +183,7 @@ ci: tools-check ci-function ci-flow check-floorplan-bad check-layout-bad gatesim
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := check-layout-cda_channel check-layout-cda_top check-layout-bad gatesim gatesim-bad \
-  flat-timing flat-timing-bad power-idle power-idle-bad
+  flat-timing flat-timing-bad power-idle power-idle-bad check-kit-offgrid check-kit-offgrid-bad
 
 signoff-layouts: cda_channel-gds cda_channel-views cda_top-gds final-images
 .PHONY: signoff-layouts

@@ -40,3 +40,25 @@ check-layout-bad: $(LAYOUT_BAD_DEF)
 	done
 	grep -qE "^FAIL  pins: .* 1 off their edge.* 1 on a wrong layer.* 1 within .* 1 off the" $(LAYOUT_BAD)/pins.rpt
 .PHONY: check-layout-bad
+
+# KIT LAYOUT OFF THE GRID
+# Stands in for sign-off's drc item metal1_pin_Offgrid at the top, which
+# marks the kit's own SRAM layout inside the partitions: every vertex off the
+# 5 nm grid in the top's GDS must be one that the kit's layouts hold in the
+# same cell. The failing case adds one box of our own off the grid to the
+# partition's GDS.
+KIT_GDS := $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds) \
+  $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+KIT_OFFGRID = $(PYTHON_EXE) scripts/check_kit_offgrid.py $(1) $(foreach gds,$(KIT_GDS),--kit $(gds))
+
+check-kit-offgrid: $(BUILD)/cda_top/6_final.gds
+	@mkdir -p $(LAYOUT_CHECKS)
+	$(call KIT_OFFGRID,$<) 2>&1 | grep -v '^Warning' | tee $(LAYOUT_CHECKS)/kit_offgrid.rpt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+check-kit-offgrid-bad: $(BUILD)/cda_channel/6_final.gds
+	@mkdir -p $(LAYOUT_BAD)
+	$(PYTHON_EXE) tests/cases/offgrid_bad.py $< $(LAYOUT_BAD)/offgrid.gds
+	! $(call KIT_OFFGRID,$(LAYOUT_BAD)/offgrid.gds) > $(LAYOUT_BAD)/offgrid.rpt 2>&1
+	grep -E '^FAIL  cda_channel:' $(LAYOUT_BAD)/offgrid.rpt
+.PHONY: check-kit-offgrid check-kit-offgrid-bad
