@@ -225,6 +225,7 @@ signoff-excerpts:
 	$(call signoff_excerpt,cda_top,$(SIGNOFF_LOG_cda_top))
 	{ echo "Own checks, written by make signoff-excerpts at commit $$(git rev-parse --short HEAD)."; echo; \
 	  cat $(BUILD)/layout_checks/cda_channel.rpt $(BUILD)/layout_checks/cda_top.rpt | grep -E '^(pass|FAIL)'; echo; \
+	  cat $(BUILD)/layout_checks/kit_offgrid.rpt; echo; \
 	  cat $(BUILD)/flat_timing/summary.txt; echo; \
 	  grep -hE '^(full load|idle|idle/full|POWER)' $(BUILD)/power/6_final/check/*.log | sort -u; echo; \
 	  grep -hE 'GATESIM (PASS|FAIL)' $(filter-out $(BUILD)/gatesim/bad%,$(wildcard $(BUILD)/gatesim/*.log)); \
