@@ -152,3 +152,54 @@ and lowered after time zero, every run passed on the synthesized and the
 routed netlists from all four starts. The third (a missing record on the
 routed netlist) came from a bench version that was replaced before it was
 committed, and did not occur again with the committed bench.
+
+Closing the first pass (``top_signoff_3`` to ``top_signoff_4``)
+----------------------------------------------------------------
+
+``top_signoff_3`` (commit ebc23ce) was stopped by the end of its session in
+the DRC deck; by then it had reported four findings besides its 24 passing
+checks:
+
+* ``rtl`` and ``equiv`` did not run: ``[[inserted]] ports`` had listed
+  ``u_chan*/scan_in*``, which are instance pins, not ports. The partitions'
+  scan inputs are now held at 0 under ``hold`` instead (``--only rtl,equiv``
+  on that layout then passed, 6 of 6 equivalence items).
+* ``lvs`` and ``levels`` need the partition's own run to pass on the same GDS,
+  and that run was OPEN on the kit's global TopMetal2 density (TM2.c, 25% at
+  least), since the partition had no TopMetal2. The partition now carries
+  TopMetal2 fill, 9 um squares in three rows in each band between the
+  corridors where the top's 6 um straps cross it every 50 um (39.7% of the
+  partition's die). Its LEF blocks those bands alone. The first try left 4 um
+  between the straps and the bands, and the top's grid step then dropped
+  every strap over the partitions; 4.5 um, with three rows of
+  9 um in place of 10 um, was accepted. The top's grid step now fails if a
+  strap crosses a band. The top's straps and TopVia2 count are unchanged
+  (2,403 TopVia2 arrays), and the top's own fill keeps out of the bands.
+* One part of the deck marked ``metal1_pin_Offgrid`` 2,048 times. Traced in
+  the merged GDS: each marker is a vertex of a Metal1 pin shape of
+  ``RM_IHPSG13_1P_BLDRV`` inside the partitions' 512x32 SRAMs, which the kit's
+  own GDS draws 1 nm off the 5 nm grid (4 vertices in the kit's cell, in
+  both the 512x32 and the 512x64 SRAM). Sign-off takes the SRAMs that a level
+  places as black boxes, so the partition's run and the top's own 512x64
+  SRAMs show nothing; the partition's SRAMs reach the top inside the
+  partition's GDS and are checked in full there. This is a ``tool:`` row in
+  ``signoff/pending``, and ``make check-kit-offgrid`` stands in: every
+  off-grid vertex of the top's GDS must be the kit's own, in a cell of the
+  kit's layouts with the same vertices, and an off-grid box of our own in a
+  copy of the partition's GDS fails it.
+* The TopMetal2 fill changed the partition's extraction a little, and so its
+  timing views in the fourth decimal; the top's timing-driven placement
+  followed another course (placed WNS -0.76 ns against -0.11 ns) and sign-off
+  setup at the top came out -0.027 ns on two collector-to-store paths
+  (``--only slack``), where the flow's routed repair had read +0.47 ns. The
+  paths run through a nand2_1 and two a22oi_1 with 116 to 177 fF of wire and
+  1.1 to 1.7 ns of slew, and the gap is mostly the 12% more capacitance that
+  sign-off gives the slow corner. The top's routed repair now reads each
+  corner's extracted wires scaled as sign-off reads them (1.12 slow, 0.88
+  fast, ``scripts/spef_scale.py``) and keeps 0.5 ns: it sized 20 cells, and
+  sign-off setup became +0.343 ns (hold +0.111 ns unchanged). A repair
+  allowed to spend more area for the same slack, on nominal wires, was tried
+  first and changed nothing.
+
+The whole runs that followed are ``channel_signoff_7`` and ``top_signoff_4``
+in ``runs.rst``.

@@ -144,7 +144,21 @@ count.
      - +0.67 / +0.30
      - 2,122 tracks
      - 0
-     - still in its DRC deck at the time of this record: the first 24 checks passed in every mode (setup +0.005 ns, hold +0.11 ns, drop 0.10%); DRC, LVS, equivalence, RTL comparison, levels and record not yet reported
+     - stopped in its DRC deck by the end of a session: 24 checks passed (setup +0.005 ns, hold +0.11 ns, drop 0.10%); rtl and equiv did not run, lvs needed the partition's pass (``first_full_pass.rst``)
+   * - ``channel_signoff_7``
+     - ``cda_channel``
+     - edb3a5a
+     - +1.28 / +0.46
+     - 23 tracks
+     - 0
+     - PASS: 28 checks (setup +1.258 ns, hold +0.140 ns, drop 0.056%), TopMetal2 fill 39.7%
+   * - ``top_signoff_4``
+     - ``cda_top``
+     - edb3a5a
+     - +0.43 / +0.11
+     - not recorded
+     - 0
+     - FAIL on ``ir`` alone: drop 3.91% VDD, 30.8% VSS at ``u_chan3``; 29 checks passed (setup +0.343 ns, hold +0.111 ns, DRC without the extra rules, LVS, levels)
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
