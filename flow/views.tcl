@@ -58,40 +58,88 @@ if {$corner eq "slow"} {
       lappend bands [list $low $high]
     }
   }
+  # The writer also blocks all of TopMetal1, where the partition has its
+  # supply pins. The top joins each pin that meets the south edge by a
+  # TopMetal1 bridge that ends on the edge, so a notch of one spacing around
+  # the pin's end is left open there; elsewhere the layer stays blocked.
+  set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+  set space [$tm1 getSpacing]
+  set die [$block getDieArea]
+  set notches {}
+  foreach net_name {VDD VSS} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] eq $tm1 && [$box yMin] == [$die yMin] && [$box getDY] > [$box getDX]} {
+            lappend notches [list [expr {[$box xMin] - $space}] [expr {[$box xMax] + $space}]]
+          }
+        }
+      }
+    }
+  }
+  if {![llength $notches]} {
+    error "no supply pin of the partition meets its south edge on TopMetal1"
+  }
+  set notch_top [expr {[$die yMin] + $space}]
+  set tm1_rects [list [list [$die xMin] $notch_top [$die xMax] [$die yMax]]]
+  set x [$die xMin]
+  foreach notch [lsort -integer -index 0 $notches] {
+    lassign $notch low high
+    if {$low > $x} {
+      lappend tm1_rects [list $x [$die yMin] $low $notch_top]
+    }
+    set x [expr {max($x, $high)}]
+  }
+  if {$x < [$die xMax]} {
+    lappend tm1_rects [list $x [$die yMin] [$die xMax] $notch_top]
+  }
+
   set source [open $lef_file]
   set lines [split [read $source] \n]
   close $source
   set out {}
   set skip 0
+  set in_obs 0
+  set replaced {}
   if {![llength $bands]} {
     error "the partition has no TopMetal2 fill to block"
   }
   foreach line $lines {
-    set word [lindex [string trim $line] 0]
-    if {$skip && $word eq "RECT"} {
-      continue
-    }
-    set skip 0
-    if {[string trim $line] eq "LAYER TopMetal2 ;"} {
-      set skip 1
-      continue
-    }
-    if {[string trim $line] eq "OBS"} {
+    set trimmed [string trim $line]
+    set word [lindex $trimmed 0]
+    if {$trimmed eq "OBS"} {
       set in_obs 1
     }
-    if {[info exists in_obs] && [string trim $line] eq "END" && ![info exists done]} {
+    if {$in_obs && $word eq "LAYER"} {
+      set skip [expr {$trimmed in {"LAYER TopMetal1 ;" "LAYER TopMetal2 ;"}}]
+      if {$skip} {
+        lappend replaced [lindex $trimmed 1]
+      }
+    }
+    if {$skip && ($word eq "RECT" || $word eq "LAYER")} {
+      continue
+    }
+    if {$in_obs && $trimmed eq "END"} {
       lappend out "    LAYER TopMetal2 ;"
       foreach band $bands {
         lappend out [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($x_low) / $dbu}] \
           [expr {double([lindex $band 0]) / $dbu}] [expr {double($x_high) / $dbu}] \
           [expr {double([lindex $band 1]) / $dbu}]]
       }
-      set done 1
+      lappend out "    LAYER TopMetal1 ;"
+      foreach rect $tm1_rects {
+        lappend out [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $rect {expr {double($value) / $dbu}}]]
+      }
+      set in_obs 0
+      set skip 0
     }
     lappend out $line
+  }
+  if {[lsort $replaced] ne {TopMetal1 TopMetal2}} {
+    error "the abstract's obstructions held [lsort $replaced] where TopMetal1 and TopMetal2 were expected"
   }
   set target [open $lef_file w]
   puts -nonewline $target [join $out \n]
   close $target
-  puts "TopMetal2 blocked in [llength $bands] bands"
+  puts "TopMetal2 blocked in [llength $bands] bands, TopMetal1 open in [llength $notches] notches at the south edge"
 }

@@ -82,6 +82,81 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPINE TO PARTITIONS
+# The spine's TopMetal1 straps stop short of the partitions, and the straps
+# across the partitions reach the spine only through the 40 um channels. Each
+# partition's supply current would then have to cross into the spine through
+# the channels' single straps and the rails. So each supply pin that meets a
+# partition's south edge is joined to the spine strap of its net below it by a
+# TopMetal1 bridge that covers both and ends on the partition's edge, where
+# the pin continues it; the partition's view leaves TopMetal1 open round
+# those pins' ends alone. The spine straps share the partitions' pitch, so every
+# pin has one within a quarter pitch.
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set dbu [$block getDbUnitsPerMicron]
+set bridges 0
+set bridges_of [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  set edge [[$inst getBBox] yMin]
+  set transform [$inst getTransform]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] eq $tm1 && [$wire yMax] < $edge \
+            && [$wire yMax] > $edge - 4 * $partition_halo * $dbu} {
+          lappend straps $wire
+        }
+      }
+    }
+    set mterm [[$inst getMaster] findMTerm $net_name]
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] ne $tm1} {
+          continue
+        }
+        set pin [odb::Rect]
+        $pin init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+        $transform apply $pin
+        if {[$pin yMin] != $edge || [$pin dy] < [$pin dx]} {
+          continue
+        }
+        set best ""
+        foreach strap $straps {
+          set distance [expr {abs(([$strap xMin] + [$strap xMax]) - ([$pin xMin] + [$pin xMax])) / 2}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $strap
+            set best_distance $distance
+          }
+        }
+        if {$best eq "" || $best_distance > $strap_tm1_pitch * $dbu / 4} {
+          puts [format "Spine bridges: no spine strap below the %s pin of %s at x %.2f" \
+            $net_name [$inst getName] [expr {double([$pin xMin]) / $dbu}]]
+          continue
+        }
+        # The last halo is as wide as the pin alone: the partition's view
+        # leaves the layer open only round the pin's end.
+        set neck [expr {round($partition_halo * $dbu)}]
+        odb::dbSBox_create [$best getSWire] $tm1 \
+          [expr {min([$pin xMin], [$best xMin])}] [expr {[$best yMax] - [$best getDX]}] \
+          [expr {max([$pin xMax], [$best xMax])}] [expr {$edge - $neck}] STRIPE
+        odb::dbSBox_create [$best getSWire] $tm1 \
+          [$pin xMin] [expr {$edge - $neck}] [$pin xMax] $edge STRIPE
+        incr bridges
+        dict incr bridges_of [$inst getName]
+      }
+    }
+  }
+  if {![dict exists $bridges_of [$inst getName]]} {
+    error "[$inst getName] has no supply pin that meets a spine strap"
+  }
+}
+puts [format "Spine bridges: %d TopMetal1 bridges from the spine's straps to the partitions' supply pins" $bridges]
+
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
