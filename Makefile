@@ -149,7 +149,13 @@ runs/%_final.png: $(BUILD)/%/6_final.odb $(FLOW_DIR)/image.tcl
 	FLOW_DIR=$(FLOW_DIR) DESIGN=$* DEF=$(BUILD)/$*/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) $(FLOW_DIR)/image.tcl
 
-final-images: runs/cda_channel_final.png runs/cda_top_final.png
+# The south-west corner of u_chan1 over the spine: the TopMetal1 bridges from
+# the spine's straps to the partition's supply pins.
+runs/cda_top_bridges.png: $(BUILD)/cda_top/6_final.odb $(FLOW_DIR)/image.tcl
+	FLOW_DIR=$(FLOW_DIR) DESIGN=cda_top DEF=$(BUILD)/cda_top/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  IMAGE_AREA="1190 310 1350 400" $(OPENROAD) $(FLOW_DIR)/image.tcl
+
+final-images: runs/cda_channel_final.png runs/cda_top_final.png runs/cda_top_bridges.png
 .PHONY: final-images
 
 # CONTINUOUS INTEGRATION

@@ -143,6 +143,19 @@ foreach inst [$block getInsts] {
   lappend logic_cells [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
     [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
+# Where spare_row_step is set, points along every row at that step count as
+# cells too, so that buffers that the repairs after the tree put on long
+# wires through empty rows also find a group within reach.
+if {[info exists spare_row_step]} {
+  set step [expr {round($spare_row_step * [$block getDbUnitsPerMicron])}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+      lappend logic_cells [list [expr {$x / 1000.0}] $y]
+    }
+  }
+}
 set logic_cells [lsort -real -index 1 [lsort -real -index 0 $logic_cells]]
 
 set groups {}

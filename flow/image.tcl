@@ -12,4 +12,9 @@ foreach view $partition_lefs {
 }
 read_def $::env(DEF)
 
-save_image -width 900 $::env(IMAGE)
+# IMAGE_AREA, in um as x0 y0 x1 y1, shows a part of the layout alone.
+if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+  save_image -area $::env(IMAGE_AREA) -width 900 $::env(IMAGE)
+} else {
+  save_image -width 900 $::env(IMAGE)
+}

@@ -59,6 +59,7 @@ set place_density 0.40                ;# spreads the collector and store, whose 
 
 # SPARES AND DECAP
 set spare_reach 80.0                  ;# leaves 20 um of the 100 um target to legalization
+set spare_row_step 20.0               ;# the routed repair buffers long spine wires in empty rows
 set decap_cell sg13g2_decap_8
 set decap_share 0.04                  ;# of logic cell area, over the 3% target
 
