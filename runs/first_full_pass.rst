@@ -203,3 +203,58 @@ checks:
 
 The whole runs that followed are ``channel_signoff_7`` and ``top_signoff_4``
 in ``runs.rst``.
+
+The top's static drop (``top_signoff_4`` to ``top_signoff_5``)
+----------------------------------------------------------------
+
+``top_signoff_4`` failed ``ir`` alone: 3.91% on VDD (46.9 mV) and 30.8% on VSS
+(370 mV), the worst at the four partitions, against 0.8%. The earlier 0.10%
+of ``top_signoff_3`` is no comparison: the drop scripts of that run give each
+``u_chanN`` 0 W, so it covered the spine's cells alone. ``top_signoff_4``
+gives each partition 23.2 mW, the power of the partition's own run.
+
+The current file of ``top_signoff_4`` (``ir/VSS.current.csv``) shows the
+path. Each partition's 19.4 mA leaves over the TopMetal2 straps that cross
+it to the TopMetal1 straps in the channels beside it, down those straps to
+y = 359.1 um (26.3 mA in the one at x = 3601.6 um) and through the Metal1 to
+TopMetal1 stacks into the spine's Metal1 rails, which carry it on to the
+next spine strap. The grid step cuts the
+spine's TopMetal1 straps at the partitions' halo (they end at y = 359.7 um
+on VSS and 356.0 um on VDD, against the partitions' edge at 370.4 um), and the
+channel straps start there too, so the only joins between the partitions'
+row and the six feed points on the spine's TopMetal2 were those rail stacks.
+The TopVia2 count was not the question: the straps over the partitions were
+well joined to the partitions' pins, but not to the spine.
+
+The fix joins each partition supply pin that meets the south edge to the spine
+strap of its net below it. The spine straps have the partitions' pitch
+(75.6 um) and offset, and the partitions sit 2.4, -2.2, -6.9 and -11.5 um off
+that phase, so a TopMetal1 bridge covers both the strap's end and the pin's
+x range, and its last 5 um (the halo) has the pin's width and ends on the
+partition's edge, where the pin continues it. The grid step builds 123
+bridges (the last VSS pin of ``u_chan3``, at the core's east edge, has no
+spine strap below it). The first layout with them left 123 shorts in the
+router's check, one per bridge: the partition's view blocked all of
+TopMetal1, and each bridge touched that blockage on the edge. The view now
+blocks TopMetal1 except a notch of one spacing (1.64 um) round each such
+pin's end, 1.64 um deep; routing then closed with no violations. The top's
+flow slack at the final stage is +0.57 ns setup and +0.33 ns hold.
+
+``top_signoff_5`` (commit cb73373) read 0.36% on VDD (4.29 mV) and 0.30% on
+VSS (3.57 mV) and passed 26 other checks, among them LVS, routing, timing
+(setup and hold in every mode and corner) and power; ``ir`` failed only
+because its pending row had nothing left to cover. The own layout check on
+that layout then failed the spare groups: one buffer of the routed repair
+(``load_slew7387`` at 4123.7, 117.2 um, on a long spine wire through empty
+rows) stood 115.3 um from the nearest group, against 100 um. The groups are
+placed after the tree, where each covers the cells within 80 um, and the
+empty rows had none. At the top they now also cover points every 20 um along
+every row (``spare_row_step``): 304 groups in place of 170, worst distance
+79.6 um, utilization 40.1% with the spares. That run was stopped in its DRC
+deck, since the layout was to change, and ``top_signoff_6`` ran on the new
+one.
+
+``top_signoff_6`` (commit e6b8467) gave SIGNOFF PASS with 30 checks: drop
+0.34% on VDD (4.10 mV) and 0.29% on VSS (3.50 mV), setup +0.028 ns, hold
++0.084 ns. The own checks on that layout all pass (flat setup +0.026 ns and
+hold +0.045 ns, idle power 14.52%, spares 79.6 um).

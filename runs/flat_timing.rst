@@ -314,3 +314,10 @@ setup in func and mbist at the slow corner, +0.006 ns; hold is +0.105 ns at
 the fast corner. The shift-mode reset path, which failed by 2.27 ns above, now
 has +2.0 ns after its bound was split at the partition pin. The failing cases
 of ``make flat-timing-bad`` were rejected on these layouts too.
+
+On the layouts of commit e6b8467, with sign-off's extraction of both levels
+(``channel_signoff_7`` and ``top_signoff_6``), all six sessions pass: setup
++0.026 ns in func and mbist at the slow corner, on the path from
+``u_regs.cfg_ack_q[3]`` to ``u_regs.host_rdata[7]`` (the top's own, which
+sign-off reads at +0.028 ns), and hold +0.045 ns at the fast corner. The
+failing cases were rejected again.

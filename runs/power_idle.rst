@@ -189,3 +189,8 @@ On the routed layouts of commit ebc23ce (with routed SPEF) the check gives
 152.68 mW of cell power at full load and 22.59 mW idle, 14.79% (``make
 power-idle``), and its three failing cases are rejected (``make
 power-idle-bad``). The top's own cells take 20.2 mW of the idle figure.
+
+On the layouts of commit e6b8467 (the top with its supply bridges and 304
+spare groups) the check gives 152.19 mW at full load and 22.10 mW idle,
+14.52%, and the failing cases are rejected again. The top's own cells take
+19.7 mW of the idle figure.

@@ -159,6 +159,20 @@ count.
      - not recorded
      - 0
      - FAIL on ``ir`` alone: drop 3.91% VDD, 30.8% VSS at ``u_chan3``; 29 checks passed (setup +0.343 ns, hold +0.111 ns, DRC without the extra rules, LVS, levels)
+   * - ``top_signoff_5``
+     - ``cda_top``
+     - cb73373
+     - +0.57 / +0.33
+     - not recorded
+     - 0
+     - stopped in DRC, since the own layout check failed a spare distance (115.3 um): 26 checks passed, drop 0.36% VDD and 0.30% VSS; ``ir`` failed only on its stale pending row (``first_full_pass.rst``)
+   * - ``top_signoff_6``
+     - ``cda_top``
+     - e6b8467
+     - +0.55 / +0.32
+     - 1,643 tracks
+     - 0
+     - PASS: 30 checks (setup +0.028 ns, hold +0.084 ns, drop 0.34% VDD and 0.29% VSS, DRC without the extra rules, LVS, levels)
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
