@@ -99,6 +99,36 @@ proc load_design {checkpoint} {
   set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
 }
 
+# The platform's RC script gives the cut layers a tenth of the resistance that
+# the kit's technology LEF gives them (2 ohms a Via1 cut against 20), for its
+# wire estimates, and the database keeps that value, so extraction would read
+# it too. This puts the LEF's values back on every cut layer that has one.
+proc use_kit_cut_resistance {} {
+  set source [open $::platform_dir/lef/sg13g2_tech.lef]
+  set layer ""
+  set type ""
+  set count 0
+  foreach line [split [read $source] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set type ""
+    } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> name]} {
+      set type $name
+    } elseif {[regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms] && $type eq "CUT"} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      incr count
+    } elseif {[regexp {^\s*END\s} $line]} {
+      set layer ""
+      set type ""
+    }
+  }
+  close $source
+  if {!$count} {
+    error "the technology LEF gives no cut layer a resistance"
+  }
+  puts "Cut resistance: $count cut layers from the technology LEF"
+}
+
 proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

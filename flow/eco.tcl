@@ -32,8 +32,17 @@ proc read_routed_parasitics {spef} {
   }
 }
 
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $::env(RESULTS)/5_3_eco_before.spef
+# A level that sets kit_cut_resistance extracts with the cuts' resistance of
+# the kit's technology LEF, as sign-off does.
+proc extract_routed {spef} {
+  if {[info exists ::kit_cut_resistance] && $::kit_cut_resistance} {
+    use_kit_cut_resistance
+  }
+  extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+  write_spef $spef
+}
+
+extract_routed $::env(RESULTS)/5_3_eco_before.spef
 read_routed_parasitics $::env(RESULTS)/5_3_eco_before.spef
 set report $::env(REPORTS)/5_3_eco.rpt
 report_worst_slack -max > $report
@@ -58,8 +67,7 @@ check_placement
 check_antennas -report_file $::env(REPORTS)/5_3_antenna.rpt
 
 # REPORTS
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $::env(RESULTS)/5_3_eco.spef
+extract_routed $::env(RESULTS)/5_3_eco.spef
 read_routed_parasitics $::env(RESULTS)/5_3_eco.spef
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report

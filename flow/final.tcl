@@ -50,6 +50,9 @@ write_checkpoint 6_final
 write_verilog $::env(RESULTS)/6_final.v
 
 # EXTRACTION
+if {[info exists kit_cut_resistance] && $kit_cut_resistance} {
+  use_kit_cut_resistance
+}
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $::env(RESULTS)/6_final.spef
 read_spef $::env(RESULTS)/6_final.spef

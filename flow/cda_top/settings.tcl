@@ -85,4 +85,8 @@ set antenna_cell sg13g2_antennanp
 # as sign-off reads them. Loads come within 1% of their limits.
 set routed_cap_scale {slow 1.12 fast 0.88}
 set routed_setup_margin 0.50
+# The flow's extraction read the cuts at the platform's 2 ohms where sign-off
+# reads the kit's 20: a spine net with many cuts had 430 ohms in the flow and
+# 1,280 at sign-off, and the path through it lost 0.5 ns between the two.
+set kit_cut_resistance 1
 set repair_limit_margin 15
