@@ -57,6 +57,12 @@ global_route -start_incremental
 repair_design -slew_margin $repair_limit_margin -cap_margin $repair_limit_margin
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Hold repair can leave a small buffer driving a long wire, after the repair
+# of slews and loads has run. A level that sets repair_design_after_hold
+# repairs them once more.
+if {[info exists repair_design_after_hold] && $repair_design_after_hold} {
+  repair_design -slew_margin $repair_limit_margin -cap_margin $repair_limit_margin
+}
 detailed_placement
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

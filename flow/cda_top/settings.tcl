@@ -89,4 +89,7 @@ set routed_setup_margin 0.50
 # reads the kit's 20: a spine net with many cuts had 430 ohms in the flow and
 # 1,280 at sign-off, and the path through it lost 0.5 ns between the two.
 set kit_cut_resistance 1
+# A hold buffer (buf_1) left 284 um of wire to a dump SRAM's A_BIST_REN at
+# 0.70 ns of slew, against the SRAM's 0.595 ns.
+set repair_design_after_hold 1
 set repair_limit_margin 15
