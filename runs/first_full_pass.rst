@@ -258,3 +258,40 @@ one.
 0.34% on VDD (4.10 mV) and 0.29% on VSS (3.50 mV), setup +0.028 ns, hold
 +0.084 ns. The own checks on that layout all pass (flat setup +0.026 ns and
 hold +0.045 ns, idle power 14.52%, spares 79.6 um).
+
+The top's setup margin (``top_signoff_7``)
+-------------------------------------------
+
+``top_signoff_6`` passed with setup at +0.028 ns, on paths from
+``u_regs.cfg_ack_q[3]`` to ``u_regs.host_rdata``, where the flow's routed
+repair had read +0.50 ns with the slow corner's capacitance scaled as
+sign-off scales it. The flow's timer, given sign-off's parasitics of that
+layout, read the same +0.03 ns, so the gap lay in the extraction. On the
+worst path, the net driven by ``rebuffer8036`` (an inv_1, 0.18 to 0.21 pF)
+had 430 ohms in the flow's extraction and 1,282 ohms in sign-off's, and that
+cell's delay rose from 1.48 to 1.87 ns. Sign-off extracts with the cuts'
+resistance of the kit's technology LEF (22 ohms a contact, 20 a Via1 to Via4
+cut, 4 a TopVia1, 2.2 a TopVia2); the platform's RC script sets the cuts to a
+tenth of that for its wire estimates, and the database keeps that value, so
+the flow's extraction read 2 ohms a cut. With the LEF's values, the flow's
+extraction gives that net 1,276 ohms.
+
+The top's routed repair and final extraction now put the LEF's cut
+resistance back first (``kit_cut_resistance`` in the top's settings). The
+rebuilt top read +0.533 ns setup and +0.109 ns hold in ``signoff run --only
+slack``, and the flow's final report, on nominal capacitance, reads +0.59 ns.
+The partition's flow is left as it was, so that its signed layout stands; its
+sign-off setup margin is +1.26 ns.
+
+``top_signoff_7`` (commit 7f34923) on that layout read setup +0.533 ns, hold
++0.109 ns and the same drop (0.34% and 0.29%), but failed ``electrical`` on one
+pin: a dump SRAM's ``A_BIST_REN`` at 0.696 ns of slew at the slow corner
+against its 0.595 ns, in all three modes. Hold repair, which runs after the
+repair of slews and loads, had put a buf_1 (``hold9989``) 284 um from the
+SRAM to drive it. The run was stopped in its DRC deck. The top's routed
+repair now repairs slews and loads once more after hold repair
+(``repair_design_after_hold``); that pin then reads 0.22 ns in the flow with
+the slow corner's capacitance scaled as sign-off scales it, and the flow's
+slack is unchanged. ``top_signoff_8`` (commit a530af5) on that layout gave
+SIGNOFF PASS with 30 checks: setup +0.533 ns, hold +0.109 ns, drop 0.34% on
+VDD (4.12 mV) and 0.29% on VSS (3.51 mV). The own checks on it all pass.

@@ -321,3 +321,13 @@ On the layouts of commit e6b8467, with sign-off's extraction of both levels
 ``u_regs.cfg_ack_q[3]`` to ``u_regs.host_rdata[7]`` (the top's own, which
 sign-off reads at +0.028 ns), and hold +0.045 ns at the fast corner. The
 failing cases were rejected again.
+
+On the layouts of commit a530af5 (the top's repair extracting with the kit's
+cut resistance), with sign-off's extraction of both levels
+(``channel_signoff_7`` and ``top_signoff_8``), all six sessions pass: setup
++0.594 ns in func and mbist at the slow corner, and hold +0.000 ns (met by
+under 1 ps) at the fast corner from ``smp_i[1]`` to
+``u_front_end.port_x[0][1]``. That input's budget counts from the mean clock
+arrival of all registers here, partitions included (1.091 ns), where the
+top's own registers' mean is 1.283 ns; the top's sign-off reads hold +0.109
+ns at worst. The failing cases were rejected again.

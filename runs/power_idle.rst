@@ -194,3 +194,6 @@ On the layouts of commit e6b8467 (the top with its supply bridges and 304
 spare groups) the check gives 152.19 mW at full load and 22.10 mW idle,
 14.52%, and the failing cases are rejected again. The top's own cells take
 19.7 mW of the idle figure.
+
+On the layouts of commit a530af5 the check again gives 14.52% (the same full
+load and idle figures to 0.1 mW), and the failing cases are rejected.

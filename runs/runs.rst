@@ -173,6 +173,20 @@ count.
      - 1,643 tracks
      - 0
      - PASS: 30 checks (setup +0.028 ns, hold +0.084 ns, drop 0.34% VDD and 0.29% VSS, DRC without the extra rules, LVS, levels)
+   * - ``top_signoff_7``
+     - ``cda_top``
+     - 7f34923
+     - +0.59 / +0.32
+     - 1,643 tracks
+     - 0
+     - stopped in DRC after ``electrical`` failed one slew (a dump SRAM's ``A_BIST_REN``, 0.696 ns against 0.595 ns); 26 checks passed (setup +0.533 ns, hold +0.109 ns, drop 0.34% and 0.29%)
+   * - ``top_signoff_8``
+     - ``cda_top``
+     - a530af5
+     - +0.59 / +0.32
+     - 1,643 tracks
+     - 0
+     - PASS: 30 checks (setup +0.533 ns, hold +0.109 ns, drop 0.34% VDD and 0.29% VSS, DRC without the extra rules, LVS, levels)
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,

@@ -22,16 +22,16 @@ cda_top,bench_idle_end_ns,338906
 cda_top,bench_idle_start_ns,22226
 cda_top,bench_workload_end_ns,2.76911e+06
 cda_top,bench_workload_start_ns,612187
-cda_top,cell_area_um2,401365
+cda_top,cell_area_um2,413641
 cda_top,core_area_um2,8.90742e+06
 cda_top,die_area_um2,8.95254e+06
 cda_top,excepted_endpoints,2600
 cda_top,exceptions,15
-cda_top,hold_slack_ns,0.084386
+cda_top,hold_slack_ns,0.108715
 cda_top,max_delays_ns,13.0425
 cda_top,period_ns,8.695
-cda_top,power_mw,112.855
-cda_top,setup_slack_ns,0.028126
+cda_top,power_mw,112.872
+cda_top,setup_slack_ns,0.532548
 cda_top,synth_cells,15435
 cda_top,timed_endpoints,22226
-cda_top,wire_length_um,2.92934e+06
+cda_top,wire_length_um,2.94692e+06
