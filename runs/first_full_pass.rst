@@ -218,11 +218,11 @@ path. Each partition's 19.4 mA leaves over the TopMetal2 straps that cross
 it to the TopMetal1 straps in the channels beside it, down those straps to
 y = 359.1 um (26.3 mA in the one at x = 3601.6 um) and through the Metal1 to
 TopMetal1 stacks into the spine's Metal1 rails, which carry it on to the
-next spine strap. The grid step cuts the
-spine's TopMetal1 straps at the partitions' halo (they end at y = 359.7 um
-on VSS and 356.0 um on VDD, against the partitions' edge at 370.4 um), and the
-channel straps start there too, so the only joins between the partitions'
-row and the six feed points on the spine's TopMetal2 were those rail stacks.
+next spine strap. The grid step cuts the spine's TopMetal1 straps at the
+partitions' halo (they end at y = 359.7 um on VSS and 356.0 um on VDD,
+against the partitions' edge at 370.4 um), and the channel straps start
+there too, so the only joins between the partitions' row and the six feed
+points on the spine's TopMetal2 were those rail stacks.
 The TopVia2 count was not the question: the straps over the partitions were
 well joined to the partitions' pins, but not to the spine.
 
@@ -238,7 +238,10 @@ router's check, one per bridge: the partition's view blocked all of
 TopMetal1, and each bridge touched that blockage on the edge. The view now
 blocks TopMetal1 except a notch of one spacing (1.64 um) round each such
 pin's end, 1.64 um deep; routing then closed with no violations. The top's
-flow slack at the final stage is +0.57 ns setup and +0.33 ns hold.
+flow slack at the final stage is +0.57 ns setup and +0.33 ns hold. As a
+quick look before the whole run, the drop scripts that ``top_signoff_4`` had
+written were run by hand on the new layout (0.35% and 0.30%); the figures
+below are the whole runs'.
 
 ``top_signoff_5`` (commit cb73373) read 0.36% on VDD (4.29 mV) and 0.30% on
 VSS (3.57 mV) and passed 26 other checks, among them LVS, routing, timing
