@@ -99,6 +99,17 @@ proc load_design {checkpoint} {
   set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
 }
 
+# A level that sets input_hold_extra repairs hold on the listed inputs as if
+# their data came that much earlier than the SDC's minimum input delay. Only
+# the repair reads it; the SDC and sign-off keep the specification's budget.
+proc widen_input_hold {} {
+  if {![info exists ::input_hold_extra]} {
+    return
+  }
+  set_input_delay {*}[at_mean_arrival $::input_hold_clock] -min [expr {-$::input_hold_extra}] \
+    [get_ports $::input_hold_ports]
+}
+
 # The platform's RC script gives the cut layers a tenth of the resistance that
 # the kit's technology LEF gives them (2 ohms a Via1 cut against 20), for its
 # wire estimates, and the database keeps that value, so extraction would read

@@ -125,6 +125,7 @@ report_clock_latency -include_internal_latency >> $::env(REPORTS)/4_1_cts_skew.r
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+widen_input_hold
 repair_timing -hold -hold_margin $hold_margin
 
 # SPARE GROUPS

@@ -56,6 +56,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $repair_limit_margin -cap_margin $repair_limit_margin
 repair_timing -setup -setup_margin $routed_setup_margin
+widen_input_hold
 repair_timing -hold -hold_margin $hold_margin
 # Hold repair can leave a small buffer driving a long wire, after the repair
 # of slews and loads has run. A level that sets repair_design_after_hold

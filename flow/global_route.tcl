@@ -18,6 +18,7 @@ estimate_parasitics -global_routing
 repair_antennas $antenna_cell -ratio_margin 30
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+widen_input_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

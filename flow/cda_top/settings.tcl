@@ -74,6 +74,14 @@ set cts_max_skew 0.15
 set setup_margin 0.30                 ;# sign-off reads the routed wires about 0.2 ns slower than the flow
 set hold_margin 0.10                  ;# SRAM inputs need it at the fast corner
 
+# Flat timing counts the sample inputs from the mean clock arrival of every
+# register, the partitions' included, which lies 0.19 ns ahead of the top's
+# own registers at the fast corner. The sample port registers are repaired
+# for that and a further 0.06 ns.
+set input_hold_clock clk
+set input_hold_ports {smp_valid smp_i[*] smp_q[*]}
+set input_hold_extra 0.25
+
 # ROUTING
 set layer_adjustments {Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.1 TopMetal1 0.1}
 set antenna_cell sg13g2_antennanp
