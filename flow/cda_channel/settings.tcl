@@ -90,6 +90,11 @@ set cts_max_skew 0.15
 set setup_margin 0.30                 ;# sign-off reads the routed wires about 0.2 ns slower than the flow
 set hold_margin 0.15                  ;# SRAM inputs need it at the fast corner
 
+# ROUTED REPAIR
+# Sign-off reads the cuts with the kit's 20 ohms (Via1 to Via4), where the
+# platform's RC script leaves 2.
+set kit_cut_resistance 1
+
 # ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
