@@ -38,6 +38,14 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Power and drop are read over the workload run's tracking window, from the
+# timed start of all four channels to their third dump, which is the peak
+# workload of the specification. The configuration and readback before and
+# after it, with the channels parked, would otherwise take a third of the run.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
