@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each looking for one kind of fault and showing each
-with a failing case. A second reading of the plan added cases R2-1 to R2-6. The
+with a failing case. A second reading of the plan added cases R2-1 to R2-6.
+The top's work clock gate, added after the RTL freeze for idle power, was
+reviewed from the requirements, the plan and the change alone, which gave
+W-1 to W-4. The
 table keeps each finding, the fix and the test or run that covers it. Runs are
 the testbench's ``+test=`` names.
 
@@ -161,3 +164,41 @@ the testbench's ``+test=`` names.
        record is granted in turn while the channel stays parked.
      - ``park``: channel 3 parked 20 cycles after a common dump; its record is
        read while it is parked and after the restart no stale record appears.
+   * - W-1
+     - The work clock stopped one edge after the eighth slot's results were
+       written, so a collector ``dump_ready`` never rose and a registered slot
+       strobe was seen twice.
+     - high
+     - The gate stays open for two edges after the last busy cycle, the store's
+       slot and completion strobes are decoded from state, and ``dump_ready``
+       comes from the store's complete bits.
+     - ``park``: last channel parked with the eighth record of a bank waiting,
+       ``dump_ready`` and ``IRQ_STATUS`` read with the gate closed. Assertions
+       ``a_work_stored`` and ``a_work_analysis``.
+   * - W-2
+     - A release or ``IRQ_STATUS`` clear written with the gate closed left
+       ``dump_ready`` and ``irq`` high, and an ``IRQ_MASK`` write never raised
+       ``irq``.
+     - high
+     - ``IRQ_STATUS``, ``IRQ_MASK``, ``STORE_STATUS``, the ``dump_ready`` and
+       ``irq`` registers and all that feeds them stay on the ungated clock. The
+       plan lists the gated flops.
+     - ``regs``: release, clear and mask writes while every channel is parked.
+       Assertion ``a_work_stored``.
+   * - W-3
+     - With ``ch_irq`` pin registers on the work clock, ``IRQ_STATUS`` bits
+       [5:2] stayed set after ``CH_STATUS`` was cleared, or were never set by a
+       ``CH_IRQ_MASK`` write, while every channel was parked.
+     - high
+     - The four ``ch_irq`` pin registers stay on the ungated clock.
+     - ``regs``: ``CH_STATUS`` cleared and ``CH_IRQ_MASK`` written while every
+       channel is parked, ``IRQ_STATUS`` and ``irq`` checked. No assertion,
+       since the registers are not gated.
+   * - W-4
+     - Memory BIST from the TAP with every channel parked never reported the
+       partitions' results, because their start and status registers were on
+       the work clock.
+     - medium
+     - The ``mbist_start``, ``mbist_done`` and ``mbist_fail`` registers stay on
+       the ungated clock, and the top's ``bist_active`` holds the gate open.
+     - ``mbist``: BIST with every channel parked, ``MBIST_STATUS`` bits [4:1].

@@ -325,6 +325,26 @@ end keeps running, and the ``bc_*`` pins hold their last values, which no
 parked channel uses. A set ``CH_ENABLE`` bit opens the gate in the next cycle,
 well before the first sample that a starting channel uses.
 
+The dump collector, the analysis unit and the pilot phase route have a gate of
+their own. It closes only while the broadcast gate is closed, those units have
+no work and memory BIST is not running, and it opens in the cycle after a
+``CH_ENABLE`` bit is set or a stored slot waits for analysis. What the host
+sees does not change:
+
+* A register read or write while the gate is closed completes with the same
+  data and ``reg_ack`` timing. ``IRQ_STATUS``, ``IRQ_MASK``, ``STORE_STATUS``,
+  ``dump_ready``, ``irq`` and the ``ch_irq`` inputs stay on the ungated clock,
+  so a release, a clearing write or a mask write takes effect as the register
+  table gives it.
+* The first record after a direct or timed enable is collected and stamped as
+  before, because the gate is open from the cycle after ``CH_ENABLE`` is set,
+  long before the channel's first ``ep_in``.
+* A record waiting in a partition or in the collector when the last channel
+  parks is collected, stored and analysed, and its bank completes with
+  ``dump_ready`` and ``IRQ_STATUS`` bit 0 as usual, before the gate closes.
+* Memory BIST through the TAP while every channel is parked runs and reports in
+  ``MBIST_STATUS`` as before.
+
 Channel enable and timed start
 ------------------------------
 

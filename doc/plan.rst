@@ -162,6 +162,81 @@ At the top the broadcast pipeline is gated when every channel reports
 ``ch_parked``. It is not gated on the enables alone, because a channel that is
 parking may still be sending its record and binning samples.
 
+A second gate at the top, ``u_work_gate``, is placed beside the clock root and
+clocks the dump collector, the analysis unit and the pilot phase route. These
+have nothing to do while every channel is parked, and they took 6.4 mW of the
+22.1 mW idle figure when they ran on the ungated clock. The gate's enable is::
+
+    work = run || busy || busy_d1 || busy_d2 || bist_active
+
+Here ``run`` is the broadcast gate's enable, from the same registers, and
+``busy`` is the OR of the three units' requests in the table below.
+``busy_d1`` and ``busy_d2`` are ``busy`` delayed by one and two cycles on the
+ungated clock, so the units get two more edges after their last busy cycle
+and settle before the clock stops. ``bist_active`` is the top's BIST engine
+state, which holds the gate open for a whole memory BIST run. Every term is a
+flop output or an OR of flop outputs, so the enable has settled before the
+latch closes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Busy while
+   * - ``u_collector``
+     - its grant sequence is not idle, a request is pending, or a ``dmp_valid``,
+       ``dmp_ready`` or ``ep_in`` pin register is high
+   * - ``u_analysis``
+     - it is not idle, or the store has a slot waiting (``anl_pending``)
+   * - ``u_phase_route``
+     - a valid bit is high in any of its three stages
+
+The rule is that no flop behind the gate changes in a cycle in which ``work``
+is low. The requests cover the units' own state and the two inputs that start
+them (``ep_in`` and ``anl_pending``). A record's first word only arrives after
+a grant, while the collector is busy, and a phase word only leaves an unparked
+channel, while ``run`` is high, so ``dmp_valid`` and ``ph_out_valid`` need no
+term of their own. RTL assertions check on ``clk`` that, while ``work`` is
+low, the gated units get no ``ep_in``, ``dmp_valid``, ``ph_out_valid`` or
+``anl_pending`` and make no store access, slot strobe or analysis request.
+The store's slot and completion strobes are decoded from the units' state, not
+registered, so the store sees each of them exactly once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behind ``u_work_gate``
+     - On the ungated clock
+   * - every flop of ``u_collector``: the ``dmp_valid``, ``dmp_last``,
+       ``dmp_data`` and ``dmp_ready`` pin registers, stamps, requests, grant
+       sequence and slot registers
+     - every flop of the register block: ``IRQ_STATUS``, ``IRQ_MASK``, the
+       ``ch_irq`` pin registers, ``CYCLE``, ``CH_ENABLE`` and the timed start,
+       ``parked``, ``PILOT_SEL``, ``FE_CTRL``, the configuration bus and the
+       access sequence
+   * - every flop of ``u_analysis``, with its CORDIC
+     - the dump store: ``STORE_STATUS`` (complete bits, slot pointers, dropped
+       count), the arbiters, the read return and the SRAMs' own gate
+   * - every flop of ``u_phase_route``: the ``ph_out`` pin registers, the
+       middle stage and the ``ph_in`` pin registers
+     - the ``dump_ready`` register, fed from the store's complete bits, and the
+       ``irq`` register
+   * -
+     - the strobe route, with the ``ep_out`` and ``ep_in`` pin registers
+   * -
+     - the top's BIST engine, the partitions' ``mbist_start`` pin registers and
+       the ``mbist_done`` and ``mbist_fail`` receivers
+   * -
+     - the front end, register port, TAP, reset synchronizer and the two
+       ``busy`` delay flops
+
+No flop of the register block is gated. Each one either serves a host access,
+which the host can make at any time, or feeds ``irq`` or ``dump_ready``, which
+must follow a host write while the gate is closed. The gated flops keep their
+asynchronous reset. After a reset of ``clk`` with every channel parked,
+``CH_ENABLE`` is 0, the units are idle and no slot waits, so the gate stays
+closed.
+
 ``reg_clk`` and ``tck`` are asynchronous to ``clk``. Every crossing is a
 two-flop synchronizer or data held stable under a synchronized handshake.
 
@@ -169,9 +244,16 @@ Idle power
 ~~~~~~~~~~
 
 With every channel parked, the channel gates stop the trackers, the broadcast
-gate stops the spine pipeline, and only the clock trunk, the front end and the
-ungated branches switch. The limit of 15% of full load is measured by a project
-script from the idle and workload runs on the final netlist.
+gate stops the spine pipeline, the work gate stops the collector, analysis unit
+and phase route, and only the clock trunk, the front end, the register block,
+the store and the ungated branches switch. The limit of 15% of full load is
+measured by a project script from the idle and workload runs on the final
+netlist.
+
+The work gate was added after the first final layouts measured 14.52%, with
+the three units taking 6.4 mW of the 22.1 mW idle figure. Gating them is
+estimated to bring idle to about 10 to 11%, and the figure is measured again on
+the rebuilt layouts.
 
 Reset
 -----
