@@ -81,7 +81,8 @@
       "+test=integration",
       "+test=pilot_data",
       "+test=park",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=parked_top"
     ]
   },
   "spec": "doc/interface.rst",
