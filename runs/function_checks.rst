@@ -97,3 +97,96 @@ Survivors
 Not checked: the model's 5-cycle offset between the code generator and the
 mixer for code-rate changes (6 also passes every run), and overrun of a data
 channel's engine, which the model covers only in part.
+
+Cases for a clock gate on the top's idle units
+----------------------------------------------
+
+A clock gate is planned for the dump collector, the analysis unit, the pilot
+phase route and the register block's status logic, closed while every
+channel is parked and no channel is enabled. What the host sees must not
+change, so we added cases that look, through the ports alone, at the moments
+where such a gate could show. They pass on the present RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What is checked
+   * - parked_top (new, 1.5 s)
+     - Four channels dump together and park 20 cycles after the dump of their
+       second record, so three records still wait when the last park takes
+       effect. All eight records of bank 0 are stored in channel order,
+       stamped, analysed and equal to the model, the bank completes about
+       1,600 cycles after the park, and ``dump_ready``, ``irq`` and
+       ``IRQ_STATUS`` follow.
+   * - parked_top
+     - Channel 0 runs 300 cycles and parks without a record. The accesses
+       right after the read that first sees every channel parked clear
+       ``IRQ_STATUS`` bit 0 (``irq`` falls), write and read ``FE_CTRL``, and
+       read ``CYCLE`` and ``STORE_STATUS``.
+   * - parked_top
+     - 4,000 cycles later, with nothing running: ``FE_CTRL``, ``PILOT_SEL``,
+       ``CH_START_AT``, ``IRQ_MASK``, ``CYCLE`` advancing by the cycles
+       passed, a channel register, a code memory word, both waveform memories,
+       dump store words against the records read before, the bank release
+       through ``STORE_STATUS`` (``dump_ready`` falls) and ``IRQ_STATUS``.
+   * - parked_top
+     - All four park by a direct ``CH_ENABLE`` write just after the dump that
+       opens their first integration, during the first of four withdrawn
+       grants, and stay parked for 30,000 cycles with nothing stored. Then
+       channel 0 and channel 1, a data channel whose pilot (channel 2) stays
+       parked, are enabled by a direct write with the samples held across
+       it. Their first two records are dumps 1 and 2, equal to the model,
+       in channel order from slot 0 of bank 1, which shows that the withdrawn
+       grants ran to their end. After another 30,000 idle cycles channel 3
+       starts by a timed start, and its first records are checked the same way.
+   * - mbist (extended, 1.2 s)
+     - Channel 0 tracks and dumps, every channel parks and the store is
+       drained, then BIST runs from the TAP (every engine done, no fail, the
+       channel engines' 15,371 cycles), ``STORE_STATUS`` is unchanged, and
+       channel 0 tracks again with records from dump 1 equal to the model.
+
+The model now also reports the dumps of each channel's current run, the
+opening dump included, which the bench uses to check that a park lands a set
+number of cycles after a dump.
+
+Each new case was run on a scratch copy of the RTL with a gate fault, and
+none of these copies was kept. The bench stops at the first failed check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First failed check
+   * - collector, analysis and phase route clocked by a gate whose enable is
+       the broadcast gate's alone (closes too early)
+     - parked_top
+     - ``last park: bank 0 completes with every channel parked``: got
+       ``0x40``, expected ``0x5``
+   * - a collector request cleared when the last channel parks
+     - parked_top
+     - the same check: got ``0x50``
+   * - collector gated on its own work, with the strobe term one cycle late
+       (opens too late)
+     - parked_top
+     - the same check: got ``0x0``
+   * - ``IRQ_STATUS`` clocked by a gate that opens for events and running
+       channels only
+     - parked_top
+     - ``first access: IRQ_STATUS bit 0 cleared by the first write after the
+       park``: got ``0x1``, expected ``0x0``
+   * - the top's BIST engine behind the early gate
+     - mbist
+     - ``finding 3: every engine reports done``: got ``0x1e``, the BIST from
+       reset that comes before the new case
+
+With the new cases the function checks read 99.1% of lines, 98.6% of
+branches, 29 of 30 mutants and 19 of 20 in control logic, with the two
+survivors listed above. All ten runs take 27.7 s of simulation together.
+
+Not checked: the first-record cases alone on a faulty copy, since every
+fault that breaks them stops the run earlier at the waiting-records check,
+and the BIST case after the park alone, for the same reason. Scan shift
+through gated flops and a reset with the gate closed are left to the
+gate-level checks.
