@@ -2,7 +2,7 @@ Function checks on RTL: testbench and mutants
 =============================================
 
 ``signoff run signoff/cda_top.toml --only lock,design,bench,mutants`` on the RTL
-at ``NUM_TAPS`` 16, the command that CI runs. The testbench has nine runs and
+at ``NUM_TAPS`` 16, the command that CI runs. The testbench has ten runs and
 compares every record, waveform bin and phase word it reads with the reference
 model.
 
@@ -57,6 +57,9 @@ Results
      - pass
    * - mbist
      - 0.6
+     - pass
+   * - parked_top (added later, below)
+     - 1.5
      - pass
 
 Mutants: 26 of 30 drawn over all modules and 15 of 20 in control logic were
