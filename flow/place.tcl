@@ -13,6 +13,76 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 estimate_parasitics -placement
 repair_design
 
+# ROOT CLOCK GATES
+# The gates named in root_clock_gates, and every clock gate that one of them
+# drives, are fixed in a cluster in the lowest rows beside the clock pin. The
+# tree builder moves clock gates that are not fixed towards their registers,
+# which puts the root of each gated tree far into the core.
+if {[info exists root_clock_gates] && [llength $root_clock_gates] > 0} {
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm $clock_port] getNet]
+  set roots {}
+  foreach inst [$block getInsts] {
+    foreach pattern $root_clock_gates {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set pin [$inst findITerm CLK]
+      if {$pin eq "NULL" || [$inst findITerm GCLK] eq "NULL" || [[$pin getNet] getName] ne [$clock_net getName]} {
+        error "[$inst getName] is not a clock gate on $clock_port"
+      }
+      lappend roots $inst
+    }
+  }
+  if {[llength $roots] == 0} {
+    error "no clock gate matches $root_clock_gates"
+  }
+  set gates $roots
+  foreach root $roots {
+    foreach pin [[[$root findITerm GCLK] getNet] getITerms] {
+      set inst [$pin getInst]
+      if {[[$pin getMTerm] getName] eq "CLK" && [[$inst getMaster] getName] eq [[$root getMaster] getName]} {
+        lappend gates $inst
+      }
+    }
+  }
+
+  set box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $pin_x && [$row_box xMax] > $pin_x} {
+      lappend rows [list [$row_box yMin] $row]
+    }
+  }
+  set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+
+  # Square cluster, the roots first in the middle of the lowest row, the
+  # others to either side and in the rows above.
+  set columns [expr {int(ceil(sqrt([llength $gates])))}]
+  set width [[[lindex $gates 0] getMaster] getWidth]
+  set index 0
+  foreach gate $gates {
+    set row [lindex $rows [expr {$index / $columns}]]
+    set column [expr {$index % $columns}]
+    set offset [expr {($column + 1) / 2 * ($column % 2 ? 1 : -1)}]
+    set site [[$row getSite] getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set x [expr {$pin_x - $width / 2 + $offset * $width}]
+    set x [expr {$row_x + round(double($x - $row_x) / $site) * $site}]
+    $gate setOrient [$row getOrient]
+    $gate setLocation $x $row_y
+    $gate setPlacementStatus FIRM
+    lassign [[$gate findITerm CLK] getAvgXY] found clock_x clock_y
+    puts [format "root clock gate %s at %.2f %.2f, %.1f um from %s" [$gate getName] \
+      [expr {$x / 1000.0}] [expr {$row_y / 1000.0}] \
+      [expr {(abs($clock_x - $pin_x) + abs($clock_y - $pin_y)) / 1000.0}] $clock_port]
+    incr index
+  }
+}
+
 # LEGALIZE
 detailed_placement
 global_connect
