@@ -2,14 +2,17 @@ set design $::env(DESIGN)
 source $::env(FLOW_DIR)/$design/settings.tcl
 
 # LIMITS
-# These follow the requirements, not the flow settings, and are set after
-# them so that a setting of the same name cannot loosen a check.
+# These follow the requirements and the plan, not the flow settings, and are
+# set after them so that a setting of the same name cannot loosen a check.
 set utilization_limit 0.52
 set channel_limit 40.0                ;# um, least gap between macros and the most between partitions
 set spare_prefix spare_
 set spare_limit 100.0                 ;# um from any logic cell to a complete spare group
 set decap_limit 0.03                  ;# of the logic cell area
 set decap_square 100.0                ;# um, side of a square of the decap spread grid
+set root_gate_distance_limit 50.0     ;# um, Manhattan from the clock pin to a root gate's clock input
+set root_gate_insertion_limit 0.30    ;# ns, clock arrival at a root gate at the slow corner
+set follower_insertion_limit 0.80     ;# ns, the same at the clock gates behind it
 
 # The pin edges come from the requirements, the layers from the flow settings.
 set pin_edges {
@@ -508,6 +511,225 @@ result pins [expr {[llength $off_edge] + [llength $off_layer] + [llength $in_cor
     $pins [llength $off_edge] [examples $off_edge] [llength $off_layer] [examples $off_layer] \
     [llength $in_corner] $pin_corner_keepout [examples $in_corner] \
     [llength $off_grid] [um $grid] [examples $off_grid]]
+
+# ROOT CLOCK GATES
+# The gates that root_clock_gates names and the clock gates they drive, found
+# in the built tree by following clock buffers back from each gate. Insertion
+# is timed at the slow corner and hold at the fast one, both from the level's
+# extracted parasitics (SPEF, else the DEF's namesake). Hold is reported for
+# the registers behind each gate and no other root gate, and only reported,
+# since sign-off judges it.
+proc passes_clock {inst} {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+# The port or the gate output that drives a clock pin through buffers.
+proc clock_source {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![passes_clock $inst]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getSigType] ni {POWER GROUND}} {
+        set iterm $candidate
+      }
+    }
+  }
+}
+
+proc is_clock_gate {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] ne "NULL"}]
+}
+
+# Register clock pins behind a gate, through buffers and other gates but not
+# through the root gates in stop.
+proc gated_sinks {gate stop} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst getName] in $stop} {
+        continue
+      } elseif {[is_clock_gate $inst]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[passes_clock $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+set gate_patterns [expr {[info exists root_clock_gates] ? $root_clock_gates : {}}]
+if {[llength $gate_patterns] == 0} {
+  result root-gates 1 "$design lists no root clock gates"
+} else {
+  set roots {}
+  foreach inst [$block getInsts] {
+    foreach pattern $gate_patterns {
+      if {[string match $pattern [$inst getName]] && [is_clock_gate $inst]} {
+        lappend roots $inst
+      }
+    }
+  }
+  set gates {}
+  set stray {}
+  foreach root $roots {
+    set source [clock_source [$root findITerm CLK]]
+    if {$source ne $clock_port} {
+      lappend stray "[$root getName] fed from [expr {$source eq {} ? {nothing} : $source}]"
+    }
+    lappend gates $root
+  }
+  set root_outputs [lmap root $roots {format %s/GCLK [$root getName]}]
+  foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst] && $inst ni $gates && [clock_source [$inst findITerm CLK]] in $root_outputs} {
+      lappend gates $inst
+    }
+  }
+  if {[llength $roots] == 0} {
+    error "no clock gate in $::env(DEF) matches $gate_patterns"
+  }
+
+  # TIMING
+  set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $::env(DEF)].spef"}]
+  if {![file readable $spef]} {
+    error "cannot read the parasitics $spef"
+  }
+  array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+  array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
+    foreach master $macro_masters {
+      read_liberty -corner $corner $sram_dir/lib/${master}_$sram_corner($corner).lib
+    }
+  }
+  set ::clock_tree_built 1
+  read_sdc sdc/$design.sdc
+  set_propagated_clock [all_clocks]
+  sta::redirect_string_begin
+  read_spef $spef
+  set messages [string trim [sta::redirect_string_end]]
+  if {$messages ne ""} {
+    error "the parasitics $spef do not fit the layout: [lindex [split $messages \n] 0]"
+  }
+
+  set pin_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+  set stop [lmap gate $gates {$gate getName}]
+  set rows {}
+  set far {}
+  set late {}
+  set farthest 0.0
+  set latest 0.0
+  foreach gate $gates {
+    set name [$gate getName]
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    if {!$found} {
+      error "$name has no placed clock pin"
+    }
+    set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+
+    with_output_to_variable arrivals [list report_arrival -scene slow [sta_pin [$gate findITerm CLK]]]
+    if {![regexp {\(clk \^\) r [0-9.]+:([0-9.]+)} $arrivals -> insertion]} {
+      error "no clock arrival at $name/CLK: $arrivals"
+    }
+
+    set endpoints {}
+    set sinks [gated_sinks $gate $stop]
+    foreach sink $sinks {
+      foreach iterm [[$sink getInst] getITerms] {
+        if {$iterm ne $sink && [$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
+          lappend endpoints [sta_pin $iterm]
+        }
+      }
+    }
+    set hold "-"
+    set endpoint "none"
+    if {[llength $endpoints] > 0} {
+      foreach path [find_timing_paths -path_delay min -scene fast -to $endpoints -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$hold eq "-" || $slack < $hold} {
+          set hold $slack
+          set endpoint [get_full_name [get_property $path endpoint]]
+        }
+      }
+    }
+
+    if {$distance > $root_gate_distance_limit} {
+      lappend far $name
+    }
+    set limit [expr {$gate in $roots ? $root_gate_insertion_limit : $follower_insertion_limit}]
+    if {$insertion > $limit} {
+      lappend late $name
+    }
+    set farthest [expr {max($farthest, $distance)}]
+    set latest [expr {max($latest, $insertion)}]
+    if {$hold ne "-"} {
+      set hold [format %+.3f $hold]
+    }
+    lappend rows [format "      %-44s %7.1f um %6.3f ns %5d sinks  hold %s ns at %s" $name $distance \
+      $insertion [llength $sinks] $hold $endpoint]
+  }
+  result root-gates [expr {[llength $far] + [llength $late] + [llength $stray] == 0}] \
+    [format "%d gates, farthest %.1f um from %s (limit %.0f um), latest insertion %.3f ns at slow\
+(limits %.2f ns at the roots and %.2f ns behind them), %d beyond the distance%s, %d beyond the insertion%s,\
+%d not fed from %s%s" \
+      [llength $gates] $farthest $clock_port $root_gate_distance_limit $latest $root_gate_insertion_limit \
+      $follower_insertion_limit \
+      [llength $far] [examples $far] [llength $late] [examples $late] [llength $stray] $clock_port [examples $stray]]
+  puts [format "      %-44s %10s %9s %11s  %s" gate "from pin" insertion "" "worst hold at fast, endpoint"]
+  foreach row $rows {
+    puts $row
+  }
+  puts "      parasitics $spef at both corners"
+}
 
 if {$faults > 0} {
   puts "layout check: $faults failed"
