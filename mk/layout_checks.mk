@@ -39,7 +39,26 @@ check-layout-bad: $(LAYOUT_BAD_DEF)
 	  grep -q "^FAIL  $$item:" $(LAYOUT_BAD)/$$item.rpt || exit 1; \
 	done
 	grep -qE "^FAIL  pins: .* 1 off their edge.* 1 on a wrong layer.* 1 within .* 1 off the" $(LAYOUT_BAD)/pins.rpt
+	$(MAKE) --no-print-directory check-layout-bad-rootgates
 .PHONY: check-layout-bad
+
+# The root gates are the partition's, so their case starts from its final
+# layout and reads its parasitics, which still fit since no net changes.
+LAYOUT_ROOT_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=cda_channel SPEF=$(basename $(LAYOUT_DEF_cda_channel)).spef
+
+check-layout-bad-rootgates: $(LAYOUT_DEF_cda_channel)
+	@mkdir -p $(LAYOUT_BAD)
+	$(LAYOUT_ROOT_ENV) DEF=$(LAYOUT_DEF_cda_channel) $(OPENROAD) scripts/check_layout.tcl \
+	  > $(LAYOUT_BAD)/rootgates_base.rpt 2>&1 || true
+	$(LAYOUT_ROOT_ENV) DEF=$(LAYOUT_DEF_cda_channel) BAD_DEF=$(LAYOUT_BAD)/rootgates.def \
+	  $(OPENROAD) tests/cases/layout_bad_rootgates.tcl > $(LAYOUT_BAD)/rootgates.log 2>&1
+	! $(LAYOUT_ROOT_ENV) DEF=$(LAYOUT_BAD)/rootgates.def $(OPENROAD) scripts/check_layout.tcl \
+	  > $(LAYOUT_BAD)/rootgates.rpt 2>&1
+	grep -E "^(pass|FAIL)  root-gates:" $(LAYOUT_BAD)/rootgates_base.rpt $(LAYOUT_BAD)/rootgates.rpt
+	grep -q "^pass  root-gates:" $(LAYOUT_BAD)/rootgates_base.rpt
+	grep -qE "^FAIL  root-gates: .* 1 beyond the distance" $(LAYOUT_BAD)/rootgates.rpt
+	test "$$(grep -c '^FAIL' $(LAYOUT_BAD)/rootgates.rpt)" -eq 1
+.PHONY: check-layout-bad-rootgates
 
 # KIT LAYOUT OFF THE GRID
 # Stands in for sign-off's drc item metal1_pin_Offgrid at the top, which
