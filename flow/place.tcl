@@ -14,34 +14,34 @@ estimate_parasitics -placement
 repair_design
 
 # ROOT CLOCK GATES
-# The gates named in root_clock_gates, and every clock gate that one of them
-# drives, are fixed in a cluster in the lowest rows beside the clock pin. The
-# tree builder moves clock gates that are not fixed towards their registers,
-# which puts the root of each gated tree far into the core.
+# The clock gates on the clock port's net that root_clock_gates names, and
+# every clock gate that one of them drives, are fixed in a cluster in the
+# lowest rows beside the clock pin. The tree builder moves clock gates that are
+# not fixed towards their registers, which puts the root of each gated tree far
+# into the core and leaves a long trunk that runs while the gates are closed.
 if {[info exists root_clock_gates] && [llength $root_clock_gates] > 0} {
   set block [ord::get_db_block]
   set clock_net [[$block findBTerm $clock_port] getNet]
   set roots {}
-  foreach inst [$block getInsts] {
+  foreach pin [$clock_net getITerms] {
+    set inst [$pin getInst]
+    if {[[$pin getMTerm] getName] ne "CLK" || [$inst findITerm GCLK] eq "NULL"} {
+      continue
+    }
     foreach pattern $root_clock_gates {
-      if {![string match $pattern [$inst getName]]} {
-        continue
+      if {[string match $pattern [$inst getName]] && $inst ni $roots} {
+        lappend roots $inst
       }
-      set pin [$inst findITerm CLK]
-      if {$pin eq "NULL" || [$inst findITerm GCLK] eq "NULL" || [[$pin getNet] getName] ne [$clock_net getName]} {
-        error "[$inst getName] is not a clock gate on $clock_port"
-      }
-      lappend roots $inst
     }
   }
   if {[llength $roots] == 0} {
-    error "no clock gate matches $root_clock_gates"
+    error "no clock gate on $clock_port matches $root_clock_gates"
   }
   set gates $roots
   foreach root $roots {
     foreach pin [[[$root findITerm GCLK] getNet] getITerms] {
       set inst [$pin getInst]
-      if {[[$pin getMTerm] getName] eq "CLK" && [[$inst getMaster] getName] eq [[$root getMaster] getName]} {
+      if {[[$pin getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] ne "NULL" && $inst ni $gates} {
         lappend gates $inst
       }
     }

@@ -85,7 +85,7 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8                ;# Liberty's fanout limit binds the leaves
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.15
-set root_clock_gates {u_gate_channel.u_cell}   ;# with the clock gates behind it, fixed beside the clock pin
+set root_clock_gates {*}              ;# every gate on clk and those behind them, fixed beside the clock pin
 
 # TIMING REPAIR
 set setup_margin 0.30                 ;# sign-off reads the routed wires about 0.2 ns slower than the flow
