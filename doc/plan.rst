@@ -158,19 +158,23 @@ the four partition clock pins with equal delay. Inside each partition:
 * All gates are ``sg13g2_slgcp_1`` behind one wrapper, with the test enable on
   ``scan_en``.
 
-The channel gate and the gates that it drives are fixed in a cluster in the
-lowest rows beside the clock pin before the tree is built, so every gated tree
-starts at the pin and the trunk ahead of it is short. The layout check holds
-them to these bounds:
+Every clock gate on the clock pin's net, and the gates behind the channel
+gate, are fixed in a cluster in the lowest rows beside the clock pin before the
+tree is built, so the part of the tree that runs in a parked channel starts
+at the pin and stays short. The layout check holds the gates to these bounds:
 
 * Each gate's clock input lies within 50 um of the clock pin (Manhattan). At
-  32 taps the seven gates fill a cluster of three by three, which reaches about
-  25 um, while a gate left by the placer in the core lies several hundred
+  32 taps the sixteen gates fill a cluster of four by four, which reaches about
+  35 um, while a gate left by the placer in the core lies several hundred
   microns away.
 * The clock arrives at the channel gate within 0.30 ns at the slow corner,
   which is the root buffer and the trunk with one buffer stage to spare.
 * It arrives at the gates behind the channel gate within 0.80 ns, which adds
   the channel gate (about 0.22 ns) and two stages of its tree.
+* It arrives at the other gates on the clock pin within 1.20 ns. The tree
+  builder delays these on purpose to balance their short trees against the
+  others, up to the registers' latency (about 1.6 ns) less the gate and one
+  stage of its own tree (about 0.4 ns).
 
 At the top the broadcast pipeline is gated when every channel reports
 ``ch_parked``. It is not gated on the enables alone, because a channel that is

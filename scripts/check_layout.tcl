@@ -11,8 +11,9 @@ set spare_limit 100.0                 ;# um from any logic cell to a complete sp
 set decap_limit 0.03                  ;# of the logic cell area
 set decap_square 100.0                ;# um, side of a square of the decap spread grid
 set root_gate_distance_limit 50.0     ;# um, Manhattan from the clock pin to a root gate's clock input
-set root_gate_insertion_limit 0.30    ;# ns, clock arrival at a root gate at the slow corner
-set follower_insertion_limit 0.80     ;# ns, the same at the clock gates behind it
+set root_gate_insertion_limit 0.30    ;# ns, clock arrival at the slow corner at a gate on the clock pin with gates behind it
+set follower_insertion_limit 0.80     ;# ns, the same at the gates behind it
+set branch_gate_insertion_limit 1.20  ;# ns, the same at the other gates on the clock pin
 
 # The pin edges come from the requirements, the layers from the flow settings.
 set pin_edges {
@@ -513,8 +514,9 @@ result pins [expr {[llength $off_edge] + [llength $off_layer] + [llength $in_cor
     [llength $off_grid] [um $grid] [examples $off_grid]]
 
 # ROOT CLOCK GATES
-# The gates that root_clock_gates names and the clock gates they drive, found
-# in the built tree by following clock buffers back from each gate. Insertion
+# The clock gates on the clock port that root_clock_gates names and the clock
+# gates they drive, found in the built tree by following clock buffers back
+# from each gate. Insertion
 # is timed at the slow corner and hold at the fast one, both from the level's
 # extracted parasitics (SPEF, else the DEF's namesake). Hold is reported for
 # the registers behind each gate and no other root gate, and only reported,
@@ -610,29 +612,30 @@ if {[llength $gate_patterns] == 0} {
 } else {
   set roots {}
   foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst] || [clock_source [$inst findITerm CLK]] ne $clock_port} {
+      continue
+    }
     foreach pattern $gate_patterns {
-      if {[string match $pattern [$inst getName]] && [is_clock_gate $inst]} {
+      if {[string match $pattern [$inst getName]] && $inst ni $roots} {
         lappend roots $inst
       }
     }
   }
-  set gates {}
-  set stray {}
-  foreach root $roots {
-    set source [clock_source [$root findITerm CLK]]
-    if {$source ne $clock_port} {
-      lappend stray "[$root getName] fed from [expr {$source eq {} ? {nothing} : $source}]"
-    }
-    lappend gates $root
-  }
+  set gates $roots
   set root_outputs [lmap root $roots {format %s/GCLK [$root getName]}]
+  set leading {}
   foreach inst [$block getInsts] {
-    if {[is_clock_gate $inst] && $inst ni $gates && [clock_source [$inst findITerm CLK]] in $root_outputs} {
+    if {![is_clock_gate $inst] || $inst in $gates} {
+      continue
+    }
+    set source [clock_source [$inst findITerm CLK]]
+    if {$source in $root_outputs} {
       lappend gates $inst
+      lappend leading [file dirname $source]
     }
   }
   if {[llength $roots] == 0} {
-    error "no clock gate in $::env(DEF) matches $gate_patterns"
+    error "no clock gate on $clock_port in $::env(DEF) matches $gate_patterns"
   }
 
   # TIMING
@@ -705,7 +708,13 @@ if {[llength $gate_patterns] == 0} {
     if {$distance > $root_gate_distance_limit} {
       lappend far $name
     }
-    set limit [expr {$gate in $roots ? $root_gate_insertion_limit : $follower_insertion_limit}]
+    if {$name in $leading} {
+      set limit $root_gate_insertion_limit
+    } elseif {$gate in $roots} {
+      set limit $branch_gate_insertion_limit
+    } else {
+      set limit $follower_insertion_limit
+    }
     if {$insertion > $limit} {
       lappend late $name
     }
@@ -717,13 +726,14 @@ if {[llength $gate_patterns] == 0} {
     lappend rows [format "      %-44s %7.1f um %6.3f ns %5d sinks  hold %s ns at %s" $name $distance \
       $insertion [llength $sinks] $hold $endpoint]
   }
-  result root-gates [expr {[llength $far] + [llength $late] + [llength $stray] == 0}] \
-    [format "%d gates, farthest %.1f um from %s (limit %.0f um), latest insertion %.3f ns at slow\
-(limits %.2f ns at the roots and %.2f ns behind them), %d beyond the distance%s, %d beyond the insertion%s,\
-%d not fed from %s%s" \
-      [llength $gates] $farthest $clock_port $root_gate_distance_limit $latest $root_gate_insertion_limit \
-      $follower_insertion_limit \
-      [llength $far] [examples $far] [llength $late] [examples $late] [llength $stray] $clock_port [examples $stray]]
+  result root-gates [expr {[llength $far] + [llength $late] == 0}] \
+    [format "%d gates on %s and %d behind them, farthest %.1f um from the pin (limit %.0f um), latest\
+insertion %.3f ns at slow (limits %.2f ns at gates that lead others, %.2f ns behind them and %.2f ns\
+at the rest), %d beyond the distance%s, %d beyond the insertion%s" \
+      [llength $roots] $clock_port [expr {[llength $gates] - [llength $roots]}] $farthest \
+      $root_gate_distance_limit $latest $root_gate_insertion_limit $follower_insertion_limit \
+      $branch_gate_insertion_limit \
+      [llength $far] [examples $far] [llength $late] [examples $late]]
   puts [format "      %-44s %10s %9s %11s  %s" gate "from pin" insertion "" "worst hold at fast, endpoint"]
   foreach row $rows {
     puts $row

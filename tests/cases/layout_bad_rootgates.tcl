@@ -6,10 +6,14 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 
 # GATE LEFT IN THE CORE
-# The first root gate goes back to the middle of the core, where the placer
-# had put it. Its wires and parasitics stay as they were.
+# The first clock gate that root_clock_gates names goes to the middle of the
+# core, as the placer would leave it. Its wires and parasitics stay as they
+# were.
 set gate ""
 foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm GCLK] eq "NULL"} {
+    continue
+  }
   foreach pattern $root_clock_gates {
     if {$gate eq "" && [string match $pattern [$inst getName]]} {
       set gate $inst
@@ -17,7 +21,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$gate eq ""} {
-  error "no instance matches $root_clock_gates"
+  error "no clock gate matches $root_clock_gates"
 }
 set x [expr {([$core xMin] + [$core xMax]) / 2}]
 set y [expr {([$core yMin] + [$core yMax]) / 2}]
