@@ -20,7 +20,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pins_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
   -offset [expr {$strap_tm1_pitch / 4}] -extend_to_boundary
+add_pdn_stripe -grid core -layer Metal5 -width $strap_m5_width -pitch $strap_m5_pitch \
+  -offset $strap_m5_offset -number_of_straps $strap_m5_pairs -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # The SRAM supply pins run upright on Metal4 and only Metal5 is free above

@@ -44,6 +44,18 @@ set strap_tm1_pitch 75.6
 set sram_strap_width 2.0
 set sram_strap_pitch 25.2             ;# puts VDD straps across both the periphery and the array pins
 
+# Metal5 runs horizontally here, as the rails and the signal tracks do, so a
+# strap costs only the tracks under it and its spacing, about 5 of the 63
+# between two straps (the router finds 6% fewer Metal5 tracks). The drop is
+# met by TopMetal1 alone, so the tracks set the width. Each strap lies midway
+# between two rails, 1.07 um from either, because the grid builder leaves a
+# rail without vias where a strap of its own net covers it (PDN-0179).
+set strap_m5_width 1.2
+set strap_m5_pitch 52.92              ;# 14 rows, VDD and VSS 7 rows apart
+set strap_m5_offset 13.23             ;# first strap centred at y = 17.01, between the rails at 15.12 and 18.9
+set strap_m5_pairs 25                 ;# last at y = 1313.55; one more, at the mouth of the
+                                      ;# pocket between the north SRAMs, cuts the pocket's rails off
+
 # TOPMETAL2 FILL
 # The partition has no TopMetal2 of its own, but the kit's global density rule
 # (TM2.c, 25% at least) holds for it alone. The top's 6 um TopMetal2 straps
