@@ -155,7 +155,14 @@ runs/cda_top_bridges.png: $(BUILD)/cda_top/6_final.odb $(FLOW_DIR)/image.tcl
 	FLOW_DIR=$(FLOW_DIR) DESIGN=cda_top DEF=$(BUILD)/cda_top/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  IMAGE_AREA="1190 310 1350 400" $(OPENROAD) $(FLOW_DIR)/image.tcl
 
-final-images: runs/cda_channel_final.png runs/cda_top_final.png runs/cda_top_bridges.png
+# The partition's grid where the logic meets the code SRAM, drawn from the grid
+# stage so that no signal wire hides it: the logic's Metal5 straps, the SRAM's
+# own Metal5 grid and the TopMetal1 straps over both.
+runs/cda_channel_grid.png: $(BUILD)/cda_channel/2_3_pdn.odb $(FLOW_DIR)/image.tcl
+	FLOW_DIR=$(FLOW_DIR) DESIGN=cda_channel DEF=$(BUILD)/cda_channel/2_3_pdn.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  IMAGE_AREA="640 1180 900 1340" $(OPENROAD) $(FLOW_DIR)/image.tcl
+
+final-images: runs/cda_channel_final.png runs/cda_top_final.png runs/cda_top_bridges.png runs/cda_channel_grid.png
 .PHONY: final-images
 
 # CONTINUOUS INTEGRATION
