@@ -111,13 +111,13 @@ decap and fill).
   grid. Signals route on Metal2 to Metal5 (Metal1 holds the cell pins and
   rails), and the supply pins are on TopMetal1.
 * The grid is the Metal1 rails with vertical TopMetal1 straps over the whole
-  core, joined by via stacks, and horizontal Metal5 straps over each SRAM that
-  cross its upright Metal4 supply pins and join the TopMetal1 straps. Metal5
-  straps across the logic area (2 um at a 50.4 um pitch, joined only to
-  TopMetal1) were tried and left out of the first layout, because the grid
-  builder then failed to close the Metal1 rails between them (PDN-0179). The
-  requirement's Metal5 partition grid is therefore met over the SRAMs only, and
-  the IR drop figures of the routed layout decide whether the logic needs more.
+  core, joined by via stacks, and horizontal Metal5 straps over the logic and
+  over each SRAM, all joined to the TopMetal1 straps. Over an SRAM the Metal5
+  straps cross its upright Metal4 supply pins. Over the logic a VDD and a VSS
+  strap of 1.2 um run every 52.92 um (14 rows), each midway between two rails.
+  Metal5 runs parallel to the rails, so the straps meet the rails only through
+  the TopMetal1 straps. A strap over a rail of its own net leaves that rail
+  without vias, and the grid builder then stops with PDN-0179.
 
 Top
 ~~~
