@@ -172,9 +172,10 @@ the testbench's ``+test=`` names.
      - The gate stays open for two edges after the last busy cycle, the store's
        slot and completion strobes are decoded from state, and ``dump_ready``
        comes from the store's complete bits.
-     - ``park``: last channel parked with the eighth record of a bank waiting,
-       ``dump_ready`` and ``IRQ_STATUS`` read with the gate closed. Assertions
-       ``a_work_stored`` and ``a_work_analysis``.
+     - ``parked_top``: four channels park 20 cycles after a common dump with
+       three records waiting, and bank 0 completes about 1,600 cycles after
+       the last park with ``dump_ready``, ``irq`` and ``IRQ_STATUS``.
+       Assertions ``a_work_stored`` and ``a_work_analysis``.
    * - W-2
      - A release or ``IRQ_STATUS`` clear written with the gate closed left
        ``dump_ready`` and ``irq`` high, and an ``IRQ_MASK`` write never raised
@@ -183,17 +184,22 @@ the testbench's ``+test=`` names.
      - ``IRQ_STATUS``, ``IRQ_MASK``, ``STORE_STATUS``, the ``dump_ready`` and
        ``irq`` registers and all that feeds them stay on the ungated clock. The
        plan lists the gated flops.
-     - ``regs``: release, clear and mask writes while every channel is parked.
-       Assertion ``a_work_stored``.
+     - ``parked_top``: ``IRQ_MASK`` masks, unmasks and masks again a pending
+       ``IRQ_STATUS`` bit 3 with every channel parked, and ``irq`` changes
+       once within each write. The first ``IRQ_STATUS`` clear after a park and
+       a bank release 4,000 cycles into a parked spell lower ``irq`` and
+       ``dump_ready``. Assertion ``a_work_stored``.
    * - W-3
      - With ``ch_irq`` pin registers on the work clock, ``IRQ_STATUS`` bits
        [5:2] stayed set after ``CH_STATUS`` was cleared, or were never set by a
        ``CH_IRQ_MASK`` write, while every channel was parked.
      - high
      - The four ``ch_irq`` pin registers stay on the ungated clock.
-     - ``regs``: ``CH_STATUS`` cleared and ``CH_IRQ_MASK`` written while every
-       channel is parked, ``IRQ_STATUS`` and ``irq`` checked. No assertion,
-       since the registers are not gated.
+     - ``parked_top``: a missed-pilot interrupt of data channel 1 is pending
+       when the last channel parks. With every channel parked it is masked
+       and cleared, a ``CH_IRQ_MASK`` write sets ``IRQ_STATUS`` bit 3 and
+       ``irq`` again, and ``CH_STATUS`` then ``IRQ_STATUS`` clear both. No
+       assertion, since the registers are not gated.
    * - W-4
      - Memory BIST from the TAP with every channel parked never reported the
        partitions' results, because their start and status registers were on
@@ -201,4 +207,6 @@ the testbench's ``+test=`` names.
      - medium
      - The ``mbist_start``, ``mbist_done`` and ``mbist_fail`` registers stay on
        the ungated clock, and the top's ``bist_active`` holds the gate open.
-     - ``mbist``: BIST with every channel parked, ``MBIST_STATUS`` bits [4:1].
+     - ``mbist``: BIST with every channel parked from reset, ``MBIST_STATUS``
+       bits [4:1], and again after channel 0 has tracked and parked, with
+       ``STORE_STATUS`` unchanged and tracking from dump 1 afterwards.
