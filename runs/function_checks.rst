@@ -193,3 +193,129 @@ fault that breaks them stops the run earlier at the waiting-records check,
 and the BIST case after the park alone, for the same reason. Scan shift
 through gated flops and a reset with the gate closed are left to the
 gate-level checks.
+
+Work gate cases, second set
+---------------------------
+
+We added port-level cases for findings W-2 and W-3 of the design review and a
+case for a host read against the analysis unit's result writes, and we ran
+scratch faults that show the first-record and BIST-after-park cases failing on
+their own. The runs are still the ten above. The new gate cases come at the
+end of ``parked_top``, after the others, so that the earlier cases keep their
+timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What is checked
+   * - parked_top
+     - Data channel 1, whose pilot is parked, has flagged its missed pilot
+       word. Its ``CH_IRQ_MASK`` bit 0 is set while channel 3 runs for 300
+       cycles, so ``IRQ_STATUS`` bit 3 is pending when channel 3 parks last.
+       2,000 cycles later ``CH_IRQ_MASK`` masks it off, and ``IRQ_MASK`` is
+       written 0x37, 0x3F, 0x37 and 0x3F over the pending bit.
+   * - parked_top
+     - With every channel still parked, ``IRQ_STATUS`` bit 3 is cleared, a
+       ``CH_IRQ_MASK`` write sets it and ``irq`` again, a clear of
+       ``IRQ_STATUS`` alone leaves it set, and ``CH_STATUS`` then
+       ``IRQ_STATUS`` clear it.
+   * - collisions (at the end)
+     - Channel 0 dumps every 341 chips for 72 records. For record n the host
+       reads the record's bank back to back, one read every 50.5 cycles, from
+       150 + n to 1,400 cycles after the dump, so the reads take 72 different
+       offsets against the slot's result writes. Header, dump number and code
+       power of each slot are then read and compared with the model.
+
+For each mask and clear write the bench requires ``irq`` to change exactly
+once, at a ``clk`` cycle between the start of the write and its end, and to
+hold for 200 cycles. ``irq`` is the registered AND of ``IRQ_STATUS`` and
+``IRQ_MASK``, so it follows the register within the handshake.
+
+Result on the present RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cda_top.toml --only design,bench``: 14 of 15 bench items
+pass, ``parked_top`` and ``mbist`` among them, and ``collisions`` fails at the
+new case, on the 33rd record::
+
+    result write: code power of channel 0 dump 33 (bank 0 slot 2, stamp 362625)
+    is 0x0, model 0x47a2575cd, host reads from 182 cycles after its dump
+
+The squarer clears its sum in every cycle outside the squaring state, the
+first write cycle included. When a host read of the same bank takes that
+cycle, the arbiter refuses the analysis, and the retried write stores 0. The
+case stays in as the failing case for the fix. On a scratch copy whose squarer
+holds its sum in the write state, all 72 records pass, and ``collisions`` then
+takes 10.3 s instead of 2.7 s.
+
+Failing demonstrations
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each fault was made in a scratch copy of the RTL, outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First failed check
+   * - work gate without the ``run`` term
+     - all ten
+     - none in nine runs. In ``regs`` the RTL assertion ``a_work_route``
+       stops the run first, on a phase word sent while the gate is closed.
+   * - gate stuck closed, except for BIST, after its first closed spell of
+       25,000 cycles
+     - parked_top
+     - ``bench: fewer than 2 records of channels 0011 within 16000 cycles``,
+       the direct enable after the long spell
+   * - the same from the second such spell
+     - parked_top
+     - ``bench: fewer than 2 records of channels 1000 within 16000 cycles``,
+       the timed start of channel 3
+   * - work gate without the ``bist_active`` term
+     - mbist
+     - none
+   * - the store's slot pointers cleared while BIST runs
+     - mbist
+     - ``mbist after park: STORE_STATUS as before the test``: got ``0x0``,
+       expected ``0x20``
+   * - ``ch_irq`` pin registers on the work clock
+     - parked_top
+     - ``channel irq: IRQ_STATUS bit 3 cleared after CH_IRQ_MASK masked it``:
+       ``irq`` changed 0 times during the write
+   * - ``IRQ_MASK`` bits [5:2] seen by ``irq`` through a copy on the work clock
+     - parked_top
+     - ``mask while parked: IRQ_MASK bit 3 cleared``: ``irq`` changed 0 times
+       during the write
+
+With the stuck-gate faults the RTL assertion ``a_work_collector`` fired
+first, so the four work gate assertions were removed from those two copies.
+
+Without ``run`` the gate still opens in time for every record, because the
+``ep_in`` pin registers are on the ungated strobe route and open the gate
+through the collector's busy term. Only a phase word sent while the gate is
+closed is lost, and we did not run ``regs`` on that copy without the
+assertions, so whether a bench check there sees it is open. Without
+``bist_active`` nothing changes at the ports, because no unit behind the gate
+takes part in memory BIST. The
+store, the BIST engines and their pin registers are all ungated. The
+after-park BIST case therefore answers only faults in ungated logic, such as
+the slot pointer fault above.
+
+Not checked
+~~~~~~~~~~~
+
+* A collector write in the analysis unit's first result write cycle, since
+  one channel alone never gives one.
+* Why ``first records: channel 0 before channel 1, since channel 3 was served
+  last by the withdrawn grants`` failed on the present RTL when the IRQ_MASK
+  case ran 2,000 cycles after ``bank_at_last_park``. That moved the timed
+  start ahead of the withdrawn grants to cycle 34,173, and the check failed.
+  With that start at cycle 34,187, or at 31,059 as in the present order, it
+  passes. We moved the new cases to the end of the run and left the cause
+  open.
+* Mutants and coverage with the new cases. ``--only bench,mutants,coverage``
+  stops both at the failing ``collisions`` run (``with no mutant on, run
+  test=collisions of cda_tb does not pass``), so the figures earlier in this
+  record are still those of the bench before this set.
