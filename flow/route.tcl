@@ -13,8 +13,20 @@ filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS)/5_2_route_drc.rpt \
-  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+# A call that ends with violations is followed by another, which goes on from
+# its wires; at the top, shorts over the dump SRAMs were left after the first.
+set drc_report $::env(REPORTS)/5_2_route_drc.rpt
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route -output_drc $drc_report \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+  set file [open $drc_report]
+  set markers [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  puts "detailed route call $call: $markers violations"
+  if {$markers == 0} {
+    break
+  }
+}
 
 global_connect
 check_placement

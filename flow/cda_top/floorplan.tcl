@@ -137,6 +137,26 @@ set spine_top [expr {$partition_y / 1000.0 - $macro_halo}]
 set sram_west [expr {$west_x / 1000.0 - $macro_halo}]
 set sram_east [expr {$east_x / 1000.0 + $sram_width + $macro_halo}]
 
+# ANALYSIS REGION
+# The analysis unit talks only to the store's arbiter, and its datapath's
+# own wires filled the strip above the dump SRAMs, which is the spine's only
+# way past them. An exclusive region keeps it east of the SRAMs.
+set east_region [odb::dbRegion_create $block analysis_east]
+$east_region setRegionType EXCLUSIVE
+odb::dbBox_create $east_region [um $sram_east] [$core yMin] \
+  [um [expr {$sram_east + $analysis_region_width}]] [expr {$partition_y - [um $macro_halo]}]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match $analysis_cells [$inst getName]]} {
+    $east_region addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  error "no cell matches $analysis_cells"
+}
+puts "analysis region: $members cells east of x [format %.1f $sram_east] um"
+
 place_pin -pin_name $clock_port -layer [lindex $pin_layers_vertical 0] \
   -location [list [expr {$middle / 1000.0}] 0] -force_to_die_boundary
 

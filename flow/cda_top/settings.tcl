@@ -17,6 +17,8 @@ set spine_clearance 160.0             ;# the spine buses pass the dump SRAMs abo
 set dump_sram_cells {RM_IHPSG13_1P_512x64_*}
 set dump_sram_gap 80.0                ;# the clock and reset pins enter between the two SRAMs
 set macro_halo 10.0
+set analysis_cells {u_analysis.*}
+set analysis_region_width 600.0      ;# um east of the dump SRAMs
 
 # PINS
 set pin_layers_vertical {Metal2 Metal4}
