@@ -35,18 +35,25 @@ if {$spef ne ""} {
 }
 
 # LIBRARIES
-# Typical corner. The top sees each partition as a black box, whose cells are
-# counted in the partition's session from its netlist.
+# Typical corner unless POWER_CORNER names the slow one, where leakage is
+# highest. The top sees each partition as a black box, whose cells are counted
+# in the partition's session from its netlist.
+array set corner_suffix {typ typ_1p20V_25C slow slow_1p08V_125C}
+set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "typ"}]
+if {![info exists corner_suffix($corner)]} {
+  fail "unknown power corner $corner"
+}
+set suffix $corner_suffix($corner)
 array set macro_masters {
   cda_channel {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
   cda_top     {RM_IHPSG13_1P_512x64_c2_bm_bist}
 }
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $platform_dir/lib/sg13g2_stdcell_$suffix.lib
 foreach master $macro_masters($level) {
   read_lef $sram_dir/lef/$master.lef
-  read_liberty $sram_dir/lib/${master}_typ_1p20V_25C.lib
+  read_liberty $sram_dir/lib/${master}_$suffix.lib
 }
 if {$level eq "cda_top"} {
   need_file $::env(PARTITION_LEF)
