@@ -144,4 +144,15 @@ ifneq ($(POWER_CHANNEL_SPEF),)
 endif
 	@echo "power-idle-bad: every bad input failed as it must"
 
-.PHONY: power-idle power-idle-bad
+# The same activity at the slow corner (1.08 V, 125 C), where leakage is
+# highest. The limit is the typical corner's; this figure is reported beside it.
+POWER_SLOW_DIR := $(POWER_DIR)/slow
+power-idle-slow: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif $(POWER_COPIES) scripts/power_idle.tcl
+	$(call power_level,$(POWER_SLOW_DIR),cda_channel,$(POWER_DIR)/full.saif,$(POWER_DIR)/idle.saif,\
+	  $(POWER_CHANNEL_SCOPES),$(POWER_CHANNEL_SETTINGS) POWER_CORNER=slow)
+	$(call power_level,$(POWER_SLOW_DIR),cda_top,$(POWER_DIR)/full.saif,$(POWER_DIR)/idle.saif,cda_power_tb/dut,\
+	  SPEF=$(if $(POWER_TOP_SPEF),$(POWER_INPUTS)/cda_top.spef) PARTITION_LEF=$(POWER_CHANNEL_LEF) \
+	  PARTITION_LIB=$(BUILD)/cda_channel/views/cda_channel_slow_1p08V_125C.lib \
+	  PARTITION_RESULT=$(POWER_SLOW_DIR)/cda_channel.txt POWER_CORNER=slow)
+
+.PHONY: power-idle power-idle-bad power-idle-slow
