@@ -6,7 +6,7 @@ requirements and the plan, each looking for one kind of fault and showing each
 with a failing case. A second reading of the plan added cases R2-1 to R2-6.
 The top's work clock gate, added after the RTL freeze for idle power, was
 reviewed from the requirements, the plan and the change alone, which gave
-W-1 to W-4. The
+W-1 to W-4. A-1 is a fault found by reading the RTL at that change. The
 table keeps each finding, the fix and the test or run that covers it. Runs are
 the testbench's ``+test=`` names.
 
@@ -210,3 +210,14 @@ the testbench's ``+test=`` names.
      - ``mbist``: BIST with every channel parked from reset, ``MBIST_STATUS``
        bits [4:1], and again after channel 0 has tracked and parked, with
        ``STORE_STATUS`` unchanged and tracking from dump 1 afterwards.
+   * - A-1
+     - A host read of the dump store in the cycle in which the analysis unit
+       first asked to write a slot's code power made the arbiter refuse that
+       write, and the squarer's sum was cleared in that cycle, so the retried
+       write stored 0 (channel 0, dump 33). Found by reading the RTL after
+       the work gate's change, not by the review.
+     - medium
+     - The squarer keeps its sum through the result writes.
+     - ``collisions``: the host reads each of 72 records' bank back to back
+       from 150 + n to 1,400 cycles after its dump, and every code power word
+       is compared with the model.
