@@ -238,6 +238,221 @@ signoff-excerpts:
 	} > runs/signoff/own_checks.txt
 .PHONY: signoff-excerpts
 
+# HAND-OFF VIEWS
+# What chip integration reads, for both levels, into build/handoff/<level>:
+# the filled GDS, the abstract with its read-back check, the timing views, the
+# netlists, the parasitics and constraints, the timing reports of every mode
+# and corner, and the drop, fill, spare and decap reports. Every step reads
+# only the level's final layout, its views and the sign-off's drop results.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := cda_channel cda_top
+HANDOFF_MODES := func shift mbist
+HANDOFF_CORNERS := slow typ fast
+comma := ,
+CORNER_NAME_slow := slow_1p08V_125C
+CORNER_NAME_typ := typ_1p20V_25C
+CORNER_NAME_fast := fast_1p32V_m40C
+CAP_SCALE_slow := 1.12
+CAP_SCALE_typ := 1.0
+CAP_SCALE_fast := 0.88
+
+handoff_env = FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) RESULTS=$(BUILD)/$(1)
+
+# The tools' own first line gives way to one that names the project's
+# generator, in the format's comment syntax.
+define with_header
+{ echo '$(3)'; sed '1{/generated-by/d}' $(1); } > $(2)
+endef
+
+# Sign-off's extraction of the level at the corner where sign-off ran on this
+# layout, else the flow's own extraction with the capacitance scaled as
+# sign-off reads that corner.
+handoff_signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(CORNER_NAME_$(2)).spef
+handoff_same_layout = cmp -s $(BUILD)/signoff/$(1)/layout/final.def $(BUILD)/$(1)/6_final.def
+
+define handoff_level
+$(HANDOFF)/$(1)/gds/$(1).gds: $(BUILD)/$(1)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/netlist/$(1).v $(HANDOFF)/$(1)/netlist/$(1)_pg.v &: $(BUILD)/$(1)/6_final.odb $(FLOW_DIR)/handoff_views.tcl
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	$(call handoff_env,$(1)) VIEW=netlist TARGET=$(HANDOFF)/$(1)/netlist/$(1).v \
+	  TARGET_PG=$(HANDOFF)/$(1)/netlist/$(1)_pg.v $(PNR_RUN) $(FLOW_DIR)/handoff_views.tcl \
+	  > $(BUILD)/$(1)/logs/handoff_netlist.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/handoff_netlist.log; false)
+
+$(HANDOFF)/$(1)/lef/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
+	@mkdir -p $$(@D)
+	$$(call with_header,$$<,$$@,# $(1) abstract from $(BUILD)/$(1)/6_final.odb$$(comma) written by make handoff)
+
+$(HANDOFF)/$(1)/reports/$(1)_lef_check.rpt: $(HANDOFF)/$(1)/lef/$(1).lef $(BUILD)/$(1)/6_final.def scripts/handoff_lef_check.tcl
+	@mkdir -p $$(@D)
+	FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) LEF=$$< DEF=$(BUILD)/$(1)/6_final.def REPORT=$$@.tmp \
+	  $(OPENROAD) scripts/handoff_lef_check.tcl > $$@.tmp 2>&1 || (cat $$@.tmp; false)
+	grep -E '^(pass|FAIL|LEF check)' $$@.tmp > $$@
+	mv $$@_test.v $(HANDOFF)/$(1)/reports/$(1)_lef_check_test.v
+	rm $$@.tmp
+	cat $$@
+
+$(HANDOFF)/$(1)/reports/$(1)_spares.rpt $(HANDOFF)/$(1)/reports/$(1)_decap.rpt &: $(BUILD)/$(1)/6_final.def \
+    scripts/handoff_layout.tcl
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) DEF=$(BUILD)/$(1)/6_final.def SPARE_REPORT=$(HANDOFF)/$(1)/reports/$(1)_spares.rpt \
+	  DECAP_REPORT=$(HANDOFF)/$(1)/reports/$(1)_decap.rpt $(OPENROAD) scripts/handoff_layout.tcl \
+	  > $(BUILD)/$(1)/logs/handoff_layout.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/handoff_layout.log; false)
+	head -2 $(HANDOFF)/$(1)/reports/$(1)_spares.rpt | tail -1
+	sed -n 2p $(HANDOFF)/$(1)/reports/$(1)_decap.rpt
+
+$(HANDOFF)/$(1)/reports/$(1)_fill.rpt: $(HANDOFF)/$(1)/gds/$(1).gds scripts/handoff_fill.py
+	@mkdir -p $$(@D)
+	$(PYTHON_EXE) scripts/handoff_fill.py $$< --report $$@ --threads $(THREADS) > /dev/null
+	tail -1 $$@
+
+# The drop results must be of this layout: sign-off keeps the DEF that it read.
+$(HANDOFF)/$(1)/reports/$(1)_ir_summary.txt: $(BUILD)/signoff/$(1)/ir/VDD.voltage.csv \
+    $(BUILD)/signoff/$(1)/ir/VSS.voltage.csv $(BUILD)/$(1)/6_final.def scripts/handoff_ir.py
+	@mkdir -p $$(@D)
+	$(call handoff_same_layout,$(1)) || { echo "$(1): sign-off's drop was run on another layout"; exit 1; }
+	for net in VDD VSS; do cp $(BUILD)/signoff/$(1)/ir/$$$$net.log $(HANDOFF)/$(1)/reports/$(1)_$$$$net.log; done
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/handoff_ir.py $(BUILD)/signoff/$(1)/ir --design $(1) \
+	  --out $(HANDOFF)/$(1)/reports > /dev/null
+	grep -E '^V(DD|SS): solver' $$@
+
+HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/gds/$(1).gds $(HANDOFF)/$(1)/netlist/$(1).v $(HANDOFF)/$(1)/netlist/$(1)_pg.v \
+  $(HANDOFF)/$(1)/lef/$(1).lef $(HANDOFF)/$(1)/reports/$(1)_lef_check.rpt \
+  $(HANDOFF)/$(1)/reports/$(1)_spares.rpt $(HANDOFF)/$(1)/reports/$(1)_decap.rpt \
+  $(HANDOFF)/$(1)/reports/$(1)_fill.rpt $(HANDOFF)/$(1)/reports/$(1)_ir_summary.txt
+endef
+
+define handoff_corner
+$(HANDOFF)/$(1)/spef/$(1)_$(CORNER_NAME_$(2)).spef: $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final.def \
+    $(wildcard $(call handoff_signoff_spef,$(1),$(2))) scripts/spef_scale.py
+	@mkdir -p $$(@D)
+	if test -f $(call handoff_signoff_spef,$(1),$(2)) && $(call handoff_same_layout,$(1)); then \
+	  cp $(call handoff_signoff_spef,$(1),$(2)) $$@; \
+	  echo "$$(@F): sign-off's extraction ($(call handoff_signoff_spef,$(1),$(2)))" > $$(basename $$@).source.txt; \
+	else \
+	  $(PYTHON_EXE) scripts/spef_scale.py $(BUILD)/$(1)/6_final.spef $(CAP_SCALE_$(2)) $$@; \
+	  echo "$$(@F): the flow's extraction ($(BUILD)/$(1)/6_final.spef), capacitance times $(CAP_SCALE_$(2))" \
+	    > $$(basename $$@).source.txt; \
+	fi
+	cat $$(basename $$@).source.txt
+
+HANDOFF_FILES_$(1) += $(HANDOFF)/$(1)/spef/$(1)_$(CORNER_NAME_$(2)).spef \
+  $(HANDOFF)/$(1)/lib/$(1)_$(CORNER_NAME_$(2)).lib
+endef
+
+define handoff_mode
+$(HANDOFF)/$(1)/sdc/$(1)_$(2).sdc: sdc/$(1).sdc
+	@mkdir -p $$(@D)
+	{ echo "# $(1) constraints of mode $(2), written by make handoff from sdc/$(1).sdc with the mode set"; \
+	  echo "set ::env(SIGNOFF_MODE) $(2)"; echo; cat $$<; } > $$@
+
+HANDOFF_FILES_$(1) += $(HANDOFF)/$(1)/sdc/$(1)_$(2).sdc $(HANDOFF)/$(1)/sdc/$(1)_$(2)_resolved.sdc
+endef
+
+# One session a mode and corner, with that corner's parasitics. The slow
+# session also writes the mode's constraints as the timer resolved them.
+define handoff_timing
+$(HANDOFF)/$(1)/timing/$(2)_$(CORNER_NAME_$(3)).summary.rpt: $(BUILD)/$(1)/6_final.odb \
+    $(HANDOFF)/$(1)/sdc/$(1)_$(2).sdc $(HANDOFF)/$(1)/spef/$(1)_$(CORNER_NAME_$(3)).spef $(FLOW_DIR)/handoff_timing.tcl \
+    $(if $(filter cda_top,$(1)),$(BUILD)/cda_channel/views/cda_channel_$(CORNER_NAME_$(3)).lib)
+	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+	$(call handoff_env,$(1)) SIGNOFF_MODE=$(2) CORNER=$(3) SDC=$(HANDOFF)/$(1)/sdc/$(1)_$(2).sdc \
+	  SPEF=$(HANDOFF)/$(1)/spef/$(1)_$(CORNER_NAME_$(3)).spef REPORT_DIR=$$(@D) \
+	  RESOLVED_SDC=$(HANDOFF)/$(1)/sdc/$(1)_$(2)_resolved.sdc $(PNR_RUN) $(FLOW_DIR)/handoff_timing.tcl \
+	  > $(BUILD)/$(1)/logs/handoff_$(2)_$(3).log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/handoff_$(2)_$(3).log; false)
+	grep -E '^worst slack' $$@ | paste -sd' ' | sed 's/^/$(1) $(2) $(3): /'
+
+HANDOFF_FILES_$(1) += $(HANDOFF)/$(1)/timing/$(2)_$(CORNER_NAME_$(3)).summary.rpt
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(HANDOFF)/$(level)/sdc/$(level)_$(mode)_resolved.sdc: \
+    $(HANDOFF)/$(level)/timing/$(mode)_$(CORNER_NAME_slow).summary.rpt ; @test -f $$@)))
+
+# The partition's views are those that the top was built and signed with.
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/cda_channel/lib/cda_channel_$(CORNER_NAME_$(corner)).lib: \
+  $(BUILD)/cda_channel/views/cda_channel_$(CORNER_NAME_$(corner)).lib ; \
+  @mkdir -p $$(@D) && $$(call with_header,$$<,$$@,/* cda_channel timing view at $(CORNER_NAME_$(corner)) from \
+$(BUILD)/cda_channel/6_final.odb$$(comma) written by flow/views.tcl and make handoff */)))
+
+# The top's abstract and timing views, written as the partition's are, one
+# corner a session, with the corner's parasitics.
+$(BUILD)/cda_top/views/cda_top.lef: $(BUILD)/cda_top/6_final.odb $(FLOW_DIR)/handoff_views.tcl
+	@mkdir -p $(@D) $(BUILD)/cda_top/logs
+	$(call handoff_env,cda_top) VIEW=lef TARGET=$@ $(PNR_RUN) $(FLOW_DIR)/handoff_views.tcl \
+	  > $(BUILD)/cda_top/logs/views_lef.log 2>&1 || (tail -20 $(BUILD)/cda_top/logs/views_lef.log; false)
+
+define top_view
+$(BUILD)/cda_top/views/cda_top_$(CORNER_NAME_$(1)).lib: $(BUILD)/cda_top/6_final.odb sdc/cda_top.sdc \
+    $(HANDOFF)/cda_top/spef/cda_top_$(CORNER_NAME_$(1)).spef \
+    $(BUILD)/cda_channel/views/cda_channel_$(CORNER_NAME_$(1)).lib $(FLOW_DIR)/handoff_views.tcl
+	@mkdir -p $$(@D) $(BUILD)/cda_top/logs
+	$(call handoff_env,cda_top) VIEW=lib CORNER=$(1) SDC=sdc/cda_top.sdc \
+	  SPEF=$(HANDOFF)/cda_top/spef/cda_top_$(CORNER_NAME_$(1)).spef TARGET=$$@ $(PNR_RUN) $(FLOW_DIR)/handoff_views.tcl \
+	  > $(BUILD)/cda_top/logs/views_$(1).log 2>&1 || (tail -20 $(BUILD)/cda_top/logs/views_$(1).log; false)
+
+$(HANDOFF)/cda_top/lib/cda_top_$(CORNER_NAME_$(1)).lib: $(BUILD)/cda_top/views/cda_top_$(CORNER_NAME_$(1)).lib
+	@mkdir -p $$(@D)
+	$$(call with_header,$$<,$$@,/* cda_top timing view at $(CORNER_NAME_$(1)) from $(BUILD)/cda_top/6_final.odb$$(comma) \
+written by flow/handoff_views.tcl and make handoff */)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view,$(corner))))
+
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_FILES_$(level)))
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
+	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) --commit $$(git rev-parse --short HEAD) --expect $(HANDOFF_FILES)
+
+handoff: $(HANDOFF)/MANIFEST.txt
+.PHONY: handoff
+
+# Each damaged input must fail its check: an abstract with one fault of each
+# kind, a GDS without its Metal3 fill, and a manifest missing one file.
+HANDOFF_BAD := $(HANDOFF)_bad
+HANDOFF_LEF_FAULTS := pins outline obstructions supplies
+
+handoff-bad: $(HANDOFF)/cda_top/lef/cda_top.lef $(HANDOFF)/cda_channel/gds/cda_channel.gds $(HANDOFF)/MANIFEST.txt
+	@mkdir -p $(HANDOFF_BAD)
+	$(PYTHON_EXE) tests/cases/lef_bad.py $(HANDOFF)/cda_top/lef/cda_top.lef $(HANDOFF_BAD)
+	for item in $(HANDOFF_LEF_FAULTS); do \
+	  ! FLOW_DIR=$(FLOW_DIR) DESIGN=cda_top LEF=$(HANDOFF_BAD)/$$item.lef DEF=$(BUILD)/cda_top/6_final.def \
+	    REPORT=$(HANDOFF_BAD)/$$item.rpt $(OPENROAD) scripts/handoff_lef_check.tcl > $(HANDOFF_BAD)/$$item.rpt 2>&1 || exit 1; \
+	  grep -E "^FAIL  $$item:" $(HANDOFF_BAD)/$$item.rpt || exit 1; \
+	done
+	$(PYTHON_EXE) tests/cases/fill_bad.py $(HANDOFF)/cda_channel/gds/cda_channel.gds $(HANDOFF_BAD)/cda_channel.gds
+	$(PYTHON_EXE) scripts/handoff_fill.py $(HANDOFF_BAD)/cda_channel.gds --report $(HANDOFF_BAD)/fill.rpt \
+	  --threads $(THREADS) > /dev/null
+	grep -E '^Metal3 .* FAIL$$' $(HANDOFF_BAD)/fill.rpt
+	grep -E '^density of cda_channel: FAIL' $(HANDOFF_BAD)/fill.rpt
+	rm -rf $(HANDOFF_BAD)/manifest && cp -r $(HANDOFF)/cda_channel/reports $(HANDOFF_BAD)/manifest
+	! $(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF_BAD)/manifest \
+	  --expect $(HANDOFF_BAD)/manifest/cda_channel_fill.rpt $(HANDOFF_BAD)/manifest/cda_channel_absent.rpt \
+	  > $(HANDOFF_BAD)/manifest.log 2>&1
+	grep -E '^FAIL  missing or empty: .*cda_channel_absent.rpt' $(HANDOFF_BAD)/manifest.log
+.PHONY: handoff-bad
+
+# COMMITTED VIEWS
+# The abstracts, timing views and constraints of both levels, as make handoff
+# wrote them with their header lines, for a checkout that has no build.
+VIEWS_DIR ?= views
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/lef/$(level).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/lib/$(level)_$(CORNER_NAME_$(corner)).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/sdc/$(level)_$(mode).sdc))
+
+handoff-views: $(HANDOFF_VIEWS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF_VIEWS) $(VIEWS_DIR)/
+	head -qn1 $(addprefix $(VIEWS_DIR)/,$(notdir $(HANDOFF_VIEWS)))
+.PHONY: handoff-views
+
 # PARTITION VIEWS
 # Each corner's timing view is written in a session of its own, since with both
 # corners loaded the fast view would take the slow clock-to-output times.
