@@ -1,0 +1,508 @@
+Code-domain analyzer: integration notes
+=======================================
+
+The analyzer is delivered as one hard block, ``cda_top``, in IHP SG13G2. It
+holds four copies of the hardened channel partition ``cda_channel`` and the
+two dump SRAMs, and runs on one main clock of 115 MHz with a register port
+and a test access port on clocks of their own. These notes give what chip
+integration needs to place, connect, time and test the block. What is seen at
+the ports and registers is specified in the interface specification, and the
+structure in the plan.
+
+Figures below come from the files that ``make handoff`` writes into
+``build/handoff/`` (named here without that prefix) on the layouts of runs
+``channel_signoff_7`` and ``top_signoff_8``, unless another source is named.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Core (um)
+     - Placed inside
+   * - ``cda_top``
+     - 4,784.64 x 1,871.10
+     - 4,779.8 x 1,863.5
+     - ``u_chan0`` to ``u_chan3`` at x = 2.40, 1,207.36, 2,412.32 and
+       3,617.28 um, y = 370.44 um, unrotated, 40 um apart; the dump SRAMs at
+       the south edge, mirrored
+   * - ``cda_channel``
+     - 1,164.96 x 1,496.88
+     - 1,160.2 x 1,489.3
+     - code SRAM and I waveform SRAM along the north edge, Q waveform SRAM in
+       the south-west corner
+
+The outlines are those of the abstracts (``cda_top/lef/cda_top.lef``,
+``cda_channel/lef/cda_channel.lef``). The block is a rectangle with every
+signal pin on its south and west edges.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Grid
+     - Pins
+     - Blocked in the abstract
+   * - ``cda_top``
+     - Metal2 to TopMetal1
+     - Metal5, TopMetal1, TopMetal2
+     - signals on Metal2 to Metal5, supplies on TopMetal2
+     - Metal1 to TopMetal2 over the whole outline
+   * - ``cda_channel``
+     - Metal2 to Metal5
+     - Metal5 (over the SRAMs), TopMetal1
+     - signals on Metal2 and Metal4, supplies on TopMetal1
+     - Metal1 to Metal5 whole, TopMetal1 but for a notch round each south
+       supply pin, TopMetal2 in the bands of its own fill
+
+Nothing of the chip may be routed over ``cda_top``. Its TopMetal2 straps run
+east to west at a 100 um pitch, 6 um wide, and the chip grid joins them only
+at the taps given below.
+
+Pins
+----
+
+Every input is budgeted for a ``sg13g2_buf_4`` driver and every output for a
+10 fF load. A budget is the delay outside the block, counted from the clock
+edge as it reaches the block's own registers (their mean arrival), not from
+the ``clk`` pin. Minimum delays are 0 ns throughout, so hold is met inside the
+block for any outside delay of 0 ns or more. Input and output budgets in
+``func`` and ``mbist`` are the same, since both run ``clk`` at 115 MHz, and
+in ``shift`` ``clk`` runs at 25 MHz.
+
+.. list-table:: Pins of ``cda_top``
+   :header-rows: 1
+
+   * - Ports
+     - Edge, layer, place (um)
+     - Clock
+     - Budget in ``func`` and ``mbist``
+     - Budget in ``shift``
+   * - ``smp_valid``, ``smp_i[11:0]``, ``smp_q[11:0]``
+     - west, Metal3 and Metal5, y 186 to 260
+     - ``clk``
+     - input 3.9 ns
+     - input 12.0 ns
+   * - ``dump_ready``, ``irq``
+     - south, Metal2 at x 3,227 and Metal4 at x 1,557
+     - ``clk``
+     - output 4.3 ns
+     - output 12.0 ns
+   * - ``clk``
+     - south, Metal2, x 2,392
+     -
+     -
+     -
+   * - ``rst_n``
+     - south, Metal4, x 3,227
+     - asynchronous
+     - at most 8.695 ns to every register it reaches
+     - the same
+   * - ``reg_clk``, ``reg_rst_n``
+     - south, Metal2, x 1,524 and 1,547
+     -
+     -
+     -
+   * - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
+     - south, Metal2 and Metal4, x 1,497 to 1,554
+     - ``reg_clk``
+     - input 16 ns
+     - input 16 ns
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - south, Metal2 and Metal4, x 1,513 to 1,558
+     - ``reg_clk``
+     - output 16 ns
+     - output 16 ns
+   * - ``tck``, ``trst_n``
+     - south, Metal2, x 3,284 and 3,280
+     -
+     -
+     -
+   * - ``tms``, ``tdi``
+     - south, Metal2, x 3,296 and 3,283
+     - ``tck``
+     - input 15 ns
+     - input 15 ns
+   * - ``tdo``
+     - south, Metal2, x 3,302
+     - ``tck``, falling edge
+     - output 15 ns
+     - output 15 ns
+   * - ``test_mode``, ``scan_en``
+     - south, Metal2 and Metal4, x 3,228
+     - static
+     - held at 0
+     - held at 1
+   * - ``scan_in[7:0]``
+     - south, Metal2 and Metal4, x 21 to 1,035
+     - ``clk``
+     - input 2.61 ns
+     - input 12.0 ns
+   * - ``scan_out[7:0]``
+     - south, Metal2, x 3,352 to 3,362
+     - ``clk``
+     - output 2.61 ns
+     - output 12.0 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - south, with the scan ports above
+     - ``reg_clk``
+     - 12.0 ns
+     - 12.0 ns
+
+The sample, event and register port budgets are the specification's. The test
+ports have none there and are held to 30% of their clock's period. The pin
+places are the centres of the pin shapes in the abstract, rounded to 1 um.
+
+The partition's 261 signal pins lie on its south edge on Metal2 and Metal4,
+between x = 716 and 1,033 um of its own frame, with ``clk`` at x = 875 um.
+Every one is registered on both sides of the boundary, so each side takes half
+of the ``clk`` period (4.35 ns in ``func`` and ``mbist``, 20 ns in ``shift``).
+The partition's supply pins are upright TopMetal1 straps that reach its south
+edge, where the top joins each by a TopMetal1 bridge to the spine.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Drives
+   * - ``clk``
+     - port ``clk``
+     - 115 MHz in ``func`` and ``mbist``, 25 MHz in ``shift``
+     - the front end, broadcast pipeline, dump collector and store,
+       analysis unit, the clock side of the register crossing, the top's BIST
+       engine and the four partitions
+   * - ``reg_clk``
+     - port ``reg_clk``
+     - 25 MHz, asynchronous to ``clk``
+     - the register port's own side and scan chain 8
+   * - ``tck``
+     - port ``tck``
+     - 20 MHz, asynchronous to both
+     - the TAP, which is not scanned
+
+Each crossing between the clocks is a two-flop synchronizer or data held
+under a synchronized handshake, and is bounded in the constraints by one
+``clk`` period without a hold check. The chip need not relate the three
+clocks.
+
+The block builds its own trees. The chip delivers each clock to its pin, and
+the block's budgets count from the registers' mean arrival, so the insertion
+delay below is already inside them. In the ``clk`` tree of the top, the
+partitions' clock pins are reached early, at 0.80 to 0.88 ns at the slow
+corner, so that the partitions' own trees (1.84 to 2.02 ns) bring their
+registers level with the top's.
+
+.. list-table:: Insertion delay (late arrival at the register clock pins, ns), ``func``
+   :header-rows: 1
+
+   * - Level and clock
+     - Slow
+     - Fast
+     - Worst slew at slow
+   * - ``cda_top`` ``clk``, top registers
+     - 2.85 to 3.20
+     - 1.23 to 1.44
+     - 0.252 (tree buffer input)
+   * - ``cda_top`` ``reg_clk``
+     - 0.51 to 0.52
+     - 0.21 to 0.22
+     - 0.087
+   * - ``cda_top`` ``tck``
+     - 0.55 (``tdo`` flop on the falling edge 25.0 ns later)
+     - 0.23
+     - 0.161
+   * - ``cda_channel`` ``clk``, from its own pin
+     - 1.84 to 2.02
+     - 0.76 to 0.86
+     - 0.171 (channel gate input)
+
+The figures are from ``cda_top/timing/func_*.clock_tree.rpt`` and
+``cda_channel/timing/func_*.clock_tree.rpt``, which also list each branch.
+
+Gated and ungated branches
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside a partition the channel gate ``u_gate_channel`` sits near the root and
+feeds the tap bank, engine and waveform input gates, and the ungated branch
+keeps the pin registers behind gates of their own (``u_gate_cfg_pins``,
+``u_gate_track_pins``, ``u_gate_dump_pins``, ``u_gate_phase_pins``), the
+configuration registers, the SRAM clock pins with their host path and the
+BIST engine. Every gate is a ``sg13g2_slgcp_1`` with its test enable on
+``scan_en``, so in ``shift`` every branch runs.
+
+The partition's pin registers are all on the ungated branch. Its clock
+tree report lists 7 input and 3 output registers at the root and the rest
+behind the pin gates, the register block's gate or the BIST engine's gate. The
+only port paths into or out of the channel gate's branch are the scan ports,
+whose first and last flops of a chain may sit anywhere.
+
+Timing views
+------------
+
+Each level has a Liberty view at the slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -40 C) corners, written from the routed layout with
+its parasitics in one session a corner, because with several corners loaded
+the fast view takes the slow clock-to-output times. The views are written from
+the layout constraints without their driving cells and without a mode, so
+``test_mode`` and ``scan_en`` are free and the scan paths are in the arcs.
+
+* Every arc starts or ends at the ``clk`` pin (``reg_clk`` or ``tck`` for
+  their ports), with the clock tree's insertion delay inside it. A
+  clock-to-output arc is the pin register's clock arrival, its clock-to-Q and
+  the wire to the pin. A setup or hold arc is the wire from the pin to the
+  pin register, less that register's clock arrival.
+* The clock pin carries its pulse-width checks and capacitance.
+* A gated branch appears only through the scan ports, since the channel gate's
+  branch holds no other port register. The gates open in ``shift``, so those
+  arcs hold in every mode.
+* The view writer leaves out path exceptions given with ``-through`` or
+  ``-to``, so a view can be tighter than the block.
+
+The partition's views are those that the top was built and signed with
+(``flow/views.tcl``), read with the flow's own extraction of the partition.
+The top's views (``flow/handoff_views.tcl``) read sign-off's extraction at
+each corner.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n``
+     - every ``clk`` register, the partitions through their own
+       synchronizers; the register port's own side and the TAP keep running
+     - 8 ``clk`` cycles
+   * - ``reg_rst_n``
+     - the register port's own side; the channels keep tracking
+     - 4 ``reg_clk`` cycles
+   * - ``trst_n``
+     - the TAP and its data registers; a running memory BIST goes on
+     - 2 ``tck`` cycles
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own clock, which ``test_mode`` bypasses. The clocks must
+run during a reset, except that ``trst_n`` needs none. The interface
+specification defines what each reset does alone, so no release order is
+required. At power-up we assert all three together and release ``rst_n``
+first. A register access to a ``clk`` resource may be refused for up to 3
+``reg_clk`` cycles after ``rst_n`` rises (``PORT_STATUS.refused``), so the
+host starts accessing no earlier than that.
+
+Supply
+------
+
+``VDD`` (1.2 V) and ``VSS`` are the only supplies, and the SRAMs' array supply
+joins ``VDD`` inside the block. The chip grid feeds each rail through six
+TopMetal2 taps on the spine, on the block's own straps:
+
+.. list-table:: Taps in the frame of ``cda_top`` (um)
+   :header-rows: 1
+
+   * - Rail
+     - y
+     - x
+   * - ``VDD``
+     - 178.78
+     - 398.72, 1,196.16, 1,993.60, 2,791.04, 3,588.48, 4,385.92
+   * - ``VSS``
+     - 228.78
+     - 398.72, 1,196.16, 1,993.60, 2,791.04, 3,588.48, 4,385.92
+
+The current per rail at 1.25 times the peak workload is
+
+    I = 1.25 x (4 x P_channel + P_top) / 1.2 V
+
+where ``P_channel`` is 35.15 mW, the partition's power over the workload's
+tracking window in its own sign-off run, and ``P_top`` is the top's own cells
+over the same window. **To be filled:** ``P_top``, and so I, from the closure
+run of the top, whose sign-off configuration now counts each partition at
+45 mW. Over the whole workload run the top's own cells drew 19.9 mW
+(``top_signoff_8``), which would give about 167 mA, but that figure includes
+the parked start and end of the run and is not the peak.
+
+The drop in ``cda_top/reports/cda_top_ir_summary.txt`` is that of
+``top_signoff_8``: 4.12 mV (0.34%) on ``VDD`` and 3.51 mV (0.29%) on ``VSS``,
+with the partitions at their whole-run power of 23.2 mW each. The partition's
+own drop is 0.67 mV (0.06%). The budget is 0.8% of the supply at each level.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Path
+     - Flops
+   * - 0 to 7
+     - ``clk``
+     - ``scan_in[k]``, chain k of ``u_chan0`` to ``u_chan3`` (624 flops
+       each, 625 in chain 7), a lockup latch after each partition, the top's
+       segment (341 or 342 flops), ``scan_out[k]``
+     - 2,837 to 2,842
+   * - 8
+     - ``reg_clk``
+     - ``scan_in[8]``, the register port's own side, ``scan_out[8]``
+     - 126
+
+The lockup latches are ``sg13g2_dllrq_1``, open while ``clk`` is low, so the
+next partition's first flop takes the data whatever the skew between them.
+For shift, ``test_mode`` and ``scan_en`` are held at 1 and ``clk`` and
+``reg_clk`` run at 25 MHz with ``tck`` idle, which loads the longest chain in
+2,842 cycles (114 us). For capture ``scan_en`` falls and ``test_mode`` stays
+at 1, which bypasses the reset synchronizers so that the resets are
+controlled from their pins. The chains are stitched by place
+(``flow/scan_stitch.tcl``) and listed in ``build/<level>/scan_chains.txt``.
+The TAP is not scanned.
+
+Memory BIST
+-----------
+
+The 14 SRAMs are tested through the TAP at the ``clk`` rate with every
+channel parked. The TAP's 4-bit instruction register holds ``IDCODE``
+(``0x1``, reading ``0x1CDA_0001``), ``MBIST_CTRL`` (``0x8``), ``MBIST_STATUS``
+(``0x9``) and ``BYPASS`` (``0xF`` and every other code).
+
+#. Reset the TAP (``trst_n`` or five ``tck`` cycles with ``tms`` high).
+#. Load ``MBIST_CTRL`` into the instruction register and shift a 1 through
+   its one-bit data register. Update-DR starts every engine.
+#. Wait at least 15,371 ``clk`` cycles (134 us at 115 MHz), the longest
+   engine's run. The top's own engine takes 10,251 cycles.
+#. Load ``MBIST_STATUS`` and shift out its 10 bits: bits 4 to 0 are done and
+   bits 9 to 5 fail, each for the top engine and channels 0 to 3 in that
+   order.
+#. The test passes when every done bit is 1 and every fail bit is 0.
+
+A test leaves every word at 0, so the code memories must be loaded again, and
+both dump banks are undefined afterwards. The interface specification
+(section Test access and memory BIST) gives the engines' order and timing.
+
+Register port
+-------------
+
+The host reaches every register and memory of the block over a four-phase
+request and acknowledge handshake on ``reg_clk``, with a 16-bit word address
+and 32-bit data. One access is outstanding at a time, and its time depends on
+the resource, so the host waits for ``reg_ack``. The protocol and the
+register map are in the interface specification (sections Register port
+protocol and Register map).
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels from their final layouts into
+``build/handoff/<level>/`` and writes ``build/handoff/MANIFEST.txt``, which
+lists every file with its size and, where a rebuild gives the same bytes, its
+sha256. It took under 3 minutes here, with one layout session at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``gds/``
+     - the level's ``6_final.gds``: filled (metal, active and the partition's
+       TopMetal2), with the kit's cells and SRAMs, and at the top the
+       partitions' GDS, merged in
+   * - ``lef/``
+     - the abstract
+   * - ``lib/``
+     - the timing views at the three corners
+   * - ``netlist/``
+     - the routed netlist without supply pins, and with them (``*_pg.v``)
+   * - ``spef/``
+     - parasitics at each corner, with a note of their source
+   * - ``sdc/``
+     - the constraints of each mode (``func``, ``shift``, ``mbist``), and the
+       same as the timer resolved them on the layout (``*_resolved.sdc``)
+   * - ``timing/``
+     - for each mode and corner: setup and hold by path group, the worst paths
+       of each group, and the clock tree by clock and branch
+   * - ``reports/``
+     - the abstract's read-back check, the drop summary and maps of both
+       rails, density, spare groups, decap by region of rows
+
+The parasitics are sign-off's extraction when sign-off ran on exactly this
+layout (its copy of the DEF equals the level's), and otherwise the flow's own
+extraction with the capacitance scaled as sign-off reads each corner (1.12
+slow, 1.0 typical, 0.88 fast). The drop reports need sign-off's drop results
+of this layout and fail without them.
+
+The project's constraints take the mode from ``SIGNOFF_MODE``, so each copy in
+``sdc/`` sets it in its second line, and they source the sign-off command's
+helper for the registers' mean clock arrival. A tool without that helper reads
+the ``*_resolved.sdc`` files, in which each port delay names its reference
+register pin.
+
+The checks:
+
+* The abstract is read into a fresh session with the kit's technology LEF and
+  must match the layout's die and every one of its pins with its direction
+  and use, carry its supplies on the expected layer and block every layer from
+  Metal1 to that one. One instance of it is then placed in a small test
+  floorplan and its supply pins connected.
+* The density report holds every metal, active and poly layer to the kit's
+  global and window rules.
+* The manifest fails on any expected file that is missing or empty, or on a
+  file it cannot describe.
+* ``make handoff-bad`` feeds each check a damaged input and fails unless each
+  check rejects it: four abstracts with one fault each, a GDS without its
+  Metal3 fill and a manifest missing one file.
+
+``make handoff-views`` copies the abstracts, timing views and constraints of
+both levels into ``views/`` for a checkout without a build. Each starts with a
+line naming what wrote it.
+
+Open items and known weaknesses
+-------------------------------
+
+* Flat hold at the fast corner is +0.000 ns from ``smp_i`` to the front end's
+  port registers, because flat timing counts the sample inputs from the mean
+  clock of every register, the partitions' included. The top's own timing
+  reads +0.109 ns (``cda_top/timing/func_fast_1p32V_m40C.summary.rpt``), so a
+  chip that delivers the samples with less than 0 ns of outside delay has no
+  margin.
+* The partition's flow extraction, from which its timing views are written,
+  reads the via cuts at the platform's 2 ohms against the kit's 20. Its
+  sign-off setup margin of +1.26 ns covers the difference, and the layout was
+  left as signed.
+* The drop figures above were taken with each partition at 23.2 mW, its
+  whole-run power. A drop run at the present 45 mW per partition has not been
+  made.
+* The partition's root clock gates are placed by the placer, not pinned near
+  the clock root, and the SRAM clock pins arrive before their capture
+  registers (1.84 against 1.87 to 1.95 ns on the code memory's branch at the
+  slow corner).
+* The final layouts hold standard cells that stand on no row of their DEF:
+  132 in the partition (at y = 1,288.98 um) and 1,427 at the top (1,410 at
+  y = 359.10 um, below the partitions). Sign-off's placement check passes
+  them. The cause has not been looked into.
+* Decap is 128.8% of the standard-cell area in the partition and 226.3% at
+  the top, but two of the top's regions of rows, the channels between
+  partitions, hold 85 and 64 um2 of cells and no decap.
+* Idle power has 0.48 points of margin against the 15% limit, because the
+  top's collector, analysis unit, phase route and register block keep their
+  clocks while every channel is parked.
+* Behaviour: a data channel gets no strobe for 9 to 13 samples after its
+  pilot's last sample at a park, and while a parked data channel's record
+  waits for its grant a dump of its running pilot moves the header stamp.
+  The reference model covers a data channel's engine overrun only in part.
+* The block is signed off level by level on layouts built step by step. A
+  single ``make signoff`` from a clean checkout has not been run.
