@@ -8,6 +8,18 @@ check_constrained $::env(REPORTS)/3_3_unconstrained.rpt
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
+# A level that sets keep_port_nets keeps every signal port's own net as the
+# buffer left it. At the top, timing repair on the reset's long paths to the
+# partitions took the rst_n port buffer out, which sign-off fails.
+if {[info exists keep_port_nets] && $keep_port_nets} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] ne $clock_port && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
 # REPAIR
 # This also gives scan_en and the resets their buffer trees.
 estimate_parasitics -placement

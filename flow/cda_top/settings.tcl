@@ -21,6 +21,7 @@ set analysis_cells {u_analysis.*}
 set analysis_region_width 600.0      ;# um east of the dump SRAMs
 
 # PINS
+set keep_port_nets 1
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3 Metal5}
 set clock_port clk
