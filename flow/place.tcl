@@ -11,10 +11,17 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 # A level that sets keep_port_nets keeps every signal port's own net as the
 # buffer left it. At the top, timing repair on the reset's long paths to the
 # partitions took the rst_n port buffer out, which sign-off fails.
+# Clock ports are left to the tree builder.
 if {[info exists keep_port_nets] && $keep_port_nets} {
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getName] ne $clock_port && [$net getSigType] eq "SIGNAL"} {
+    if {[$bterm getName] ni $clock_sources && [$net getSigType] eq "SIGNAL"} {
       $net setDoNotTouch 1
     }
   }
