@@ -6,7 +6,8 @@ requirements and the plan, each looking for one kind of fault and showing each
 with a failing case. A second reading of the plan added cases R2-1 to R2-6.
 The top's work clock gate, added after the RTL freeze for idle power, was
 reviewed from the requirements, the plan and the change alone, which gave
-W-1 to W-4. A-1 is a fault found by reading the RTL at that change. The
+W-1 to W-4. A-1 is a fault found by reading the RTL at that change, and C-1
+to C-5 are the layout changes made for margin after the first sign-off. The
 table keeps each finding, the fix and the test or run that covers it. Runs are
 the testbench's ``+test=`` names.
 
@@ -221,3 +222,49 @@ the testbench's ``+test=`` names.
      - ``collisions``: the host reads each of 72 records' bank back to back
        from 150 + n to 1,400 cycles after its dump, and every code power word
        is compared with the model.
+   * - C-1
+     - The partition grid had Metal5 straps over the SRAMs only. Straps over
+       the logic stopped the grid builder (PDN-0179): Metal5 runs parallel to
+       the rails, and a strap over a rail of its own net left that rail with
+       no via stack.
+     - medium
+     - Straps of 1.2 um every 52.92 um for each net, midway between two rails
+       and joined to TopMetal1; the rails keep their stacks to TopMetal1.
+     - ``runs/partition_grid.rst``; ``channel_signoff_8`` (grid, ir, drc,
+       lvs).
+   * - C-2
+     - The partition's channel, bank, engine and waveform gates stood 640 to
+       1,380 um from the clock pin, so each gated tree began deep in the core;
+       with only those gates pinned, the trunk to the ungated gates grew and a
+       parked channel took 24% more power.
+     - medium
+     - Every clock gate on ``clk`` and the gates behind the channel gate are
+       fixed beside the clock pin before the tree is built; the layout check
+       bounds their distance and arrival.
+     - ``make check-layout-cda_channel`` (root-gates) and its failing case in
+       ``make check-layout-bad``; ``runs/root_clock_gates.rst``.
+   * - C-3
+     - Flat hold from ``smp_i`` to the front end's port registers was
+       +0.000 ns at the fast corner, because flat timing counts the inputs from
+       the mean clock of every register, 0.19 ns ahead of the top's own.
+     - medium
+     - The top's hold repair pads the sample inputs for 0.25 ns more.
+     - ``make flat-timing``: +0.25 ns on those paths
+       (``runs/flat_timing.rst``).
+   * - C-4
+     - The partition's flow extracted the cuts at the platform's 2 ohms where
+       sign-off reads the kit's 20.
+     - low
+     - Its routed repair and final extraction take the technology LEF's
+       values.
+     - ``channel_signoff_8`` slack against the flow's final report.
+   * - C-5
+     - With the work gate, the placer put the analysis unit in the strip
+       above the dump SRAMs, and global routing overflowed (1,805 nets across
+       1,734 tracks); timing repair also removed the ``rst_n`` port buffer.
+     - high
+     - An exclusive region east of the SRAMs for the analysis unit, a further
+       detailed routing call while violations remain, and the signal ports'
+       own nets kept as the port buffers left them.
+     - ``top_signoff_9`` (routing, electrical ``port_buffers``, clocks);
+       ``runs/closure_margin.rst``.

@@ -342,6 +342,11 @@ IR drop
 
 2% at 1.25 times the peak power is 1.6% at the workload's power, which sign-off
 measures. It is split as 0.8% in the top's grid and 0.8% in each partition's.
+Sign-off reads power over the workload run's tracking window (all four
+channels at 10.23 Mcps with waveform accumulation), the peak workload. The
+top counts each partition at 1.25 times its peak power, and the drop at 1.25
+times the top's whole load is taken as 1.25 times the drop of that run, since
+static drop is linear in the load current.
 
 Decisions from the second review of the plan
 --------------------------------------------

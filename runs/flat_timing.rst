@@ -331,3 +331,25 @@ under 1 ps) at the fast corner from ``smp_i[1]`` to
 arrival of all registers here, partitions included (1.091 ns), where the
 top's own registers' mean is 1.283 ns; the top's sign-off reads hold +0.109
 ns at worst. The failing cases were rejected again.
+
+On the layouts of commit 3671673, with sign-off's extraction of both levels
+(``channel_signoff_8`` and ``top_signoff_9``), all six sessions pass: setup
++0.480 ns in func and mbist at the slow corner, and hold +0.108 ns at the fast
+corner, on the TAP's status synchronizer (``tck``). The worst ``clk`` hold is
++0.124 ns, and the sample inputs now have +0.25 ns (``smp_q[1]`` to
+``u_front_end.port_x[1][1]``, through the port buffer, which repair has made a
+``sg13g2_dlygate4sd3_1``, and one more delay cell). The failing cases of
+``make flat-timing-bad`` were rejected again.
+
+The input references differ by 0.19 ns for this reason. Both runs count a port
+budget from the mean clock arrival at the registers, but sign-off at the top
+sees only the top's 2,764 registers (mean 1.206 ns at the fast corner in the
+flat run's clock table), while flat timing sees every register, and 19,972 of
+the 22,736 are the partitions'. Their clock arrives 0.10 to 0.19 ns ahead of
+the top's (mean 1.01 to 1.10 ns by partition). The top's tree balances the
+partitions' clock pins against the latency that their timing views give, and
+at the fast corner that leaves their registers ahead; we did not trace it
+further. The flat reference is therefore 1.01 ns. The
+top's hold repair now pads the sample inputs as if their data came 0.25 ns
+early (``input_hold_extra``), which covers that difference with 0.06 ns to
+spare, and sign-off's own reading of these paths rises by the same amount.

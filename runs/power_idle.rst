@@ -197,3 +197,43 @@ spare groups) the check gives 152.19 mW at full load and 22.10 mW idle,
 
 On the layouts of commit a530af5 the check again gives 14.52% (the same full
 load and idle figures to 0.1 mW), and the failing cases are rejected.
+
+With the work gate and the partition's root gates
+-------------------------------------------------
+
+The record above showed the top's collector, analysis unit and pilot phase
+route clocked while every channel was parked. They now run behind the top's
+work gate (``doc/plan.rst``, clocking), and the partition's clock gates stand
+beside its clock pin (``runs/root_clock_gates.rst``). On the routed layouts of
+commit 3671673 (``make power-idle`` and ``make power-idle-slow``, the same
+activity read at the slow corner's Liberty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Full load, cells
+     - Idle, cells
+     - Idle / full
+     - Parked partition
+     - Top's own cells, idle
+   * - typical (1.2 V, 25 C), the limit's corner
+     - 157.56 mW
+     - 13.14 mW
+     - 8.34% (passes)
+     - 0.507 mW
+     - 11.11 mW
+   * - slow (1.08 V, 125 C)
+     - 127.65 mW
+     - 10.57 mW
+     - 8.28%
+     - 0.403 mW
+     - 8.96 mW
+
+The ratio fell from 14.52% to 8.34%, below the review's estimate of 9.6 to
+10.3%, because the partition's root gates also took 0.08 mW off each parked
+channel. Leakage is highest at the slow corner, but the cells' dynamic power
+falls with the lower supply more than leakage rises, so the ratio is nearly the
+same there. The failing cases of ``make power-idle-bad`` were rejected on these
+layouts. The top's idle figure is now mostly its clock trunk, the front end,
+the register block and the store's ungated logic.
