@@ -10,8 +10,9 @@ the ports and registers is specified in the interface specification, and the
 structure in the plan.
 
 Figures below come from the files that ``make handoff`` writes into
-``build/handoff/`` (named here without that prefix) on the layouts of runs
-``channel_signoff_7`` and ``top_signoff_8``, unless another source is named.
+``build/handoff/`` (named here without that prefix) on the layouts of commit
+3671673 (runs ``channel_signoff_8`` and ``top_signoff_10``), unless another
+source is named.
 
 Outline
 -------
@@ -328,18 +329,17 @@ The current per rail at 1.25 times the peak workload is
 
     I = 1.25 x (4 x P_channel + P_top) / 1.2 V
 
-where ``P_channel`` is 35.15 mW, the partition's power over the workload's
-tracking window in its own sign-off run, and ``P_top`` is the top's own cells
-over the same window. **To be filled:** ``P_top``, and so I, from the closure
-run of the top, whose sign-off configuration now counts each partition at
-45 mW. Over the whole workload run the top's own cells drew 19.9 mW
-(``top_signoff_8``), which would give about 167 mA, but that figure includes
-the parked start and end of the run and is not the peak.
+where ``P_channel`` is 35.91 mW, the partition's power over the workload's
+tracking window in ``channel_signoff_8``, and ``P_top`` is the top's own cells
+over the same window, 23.2 mW in ``top_signoff_10`` (203.2 mW in all, less
+4 x 45 mW for the partitions). That gives about 174 mA on each rail.
 
 The drop in ``cda_top/reports/cda_top_ir_summary.txt`` is that of
-``top_signoff_8``: 4.12 mV (0.34%) on ``VDD`` and 3.51 mV (0.29%) on ``VSS``,
-with the partitions at their whole-run power of 23.2 mW each. The partition's
-own drop is 0.67 mV (0.06%). The budget is 0.8% of the supply at each level.
+``top_signoff_10``, with each partition at 45 mW: 7.69 mV (0.64%) on ``VDD``
+and 6.32 mV (0.53%) on ``VSS``. The partition's own drop at its peak is
+1.02 mV (0.085%) on ``VDD`` and 0.64 mV (0.054%) on ``VSS``. At 1.25 times the
+peak workload the two levels together stay under 0.91% (``runs/closure_margin.rst``),
+against 2%.
 
 Scan
 ----
@@ -473,33 +473,18 @@ line naming what wrote it.
 Open items and known weaknesses
 -------------------------------
 
-* Flat hold at the fast corner is +0.000 ns from ``smp_i`` to the front end's
-  port registers, because flat timing counts the sample inputs from the mean
-  clock of every register, the partitions' included. The top's own timing
-  reads +0.109 ns (``cda_top/timing/func_fast_1p32V_m40C.summary.rpt``), so a
-  chip that delivers the samples with less than 0 ns of outside delay has no
-  margin.
-* The partition's flow extraction, from which its timing views are written,
-  reads the via cuts at the platform's 2 ohms against the kit's 20. Its
-  sign-off setup margin of +1.26 ns covers the difference, and the layout was
-  left as signed.
-* The drop figures above were taken with each partition at 23.2 mW, its
-  whole-run power. A drop run at the present 45 mW per partition has not been
-  made.
-* The partition's root clock gates are placed by the placer, not pinned near
-  the clock root, and the SRAM clock pins arrive before their capture
-  registers (1.84 against 1.87 to 1.95 ns on the code memory's branch at the
-  slow corner).
-* The final layouts hold standard cells that stand on no row of their DEF:
-  132 in the partition (at y = 1,288.98 um) and 1,427 at the top (1,410 at
-  y = 359.10 um, below the partitions). Sign-off's placement check passes
-  them. The cause has not been looked into.
-* Decap is 128.8% of the standard-cell area in the partition and 226.3% at
-  the top, but two of the top's regions of rows, the channels between
-  partitions, hold 85 and 64 um2 of cells and no decap.
-* Idle power has 0.48 points of margin against the 15% limit, because the
-  top's collector, analysis unit, phase route and register block keep their
-  clocks while every channel is parked.
+* The partition's Metal5 straps reach its Metal1 rails through the TopMetal1
+  straps and the rails' via stacks, not by Metal1 to Metal5 vias of their own,
+  since Metal5 runs parallel to the rails (``runs/partition_grid.rst``).
+* The top's own clock gates (work and broadcast) are placed by the placer; only
+  the partition's are fixed beside its clock pin.
+* Decap is 126.2% of the standard-cell area in the partition and 227.5% at
+  the top, but the rows in the three channels between partitions hold 64, 71
+  and 127 um2 of cells and no decap.
+* The decap report counts cells outside every row (134 in the partition, 1,433
+  at the top). A count over the rows of the final DEFs, by each cell's origin
+  and width, finds none at either level, so the report's own row test is
+  suspect; it is to be mended with the hand-off work.
 * Behaviour: a data channel gets no strobe for 9 to 13 samples after its
   pilot's last sample at a park, and while a parked data channel's record
   waits for its grant a dump of its running pilot moves the header stamp.

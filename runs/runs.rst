@@ -187,7 +187,57 @@ count.
      - 1,643 tracks
      - 0
      - PASS: 30 checks (setup +0.533 ns, hold +0.109 ns, drop 0.34% VDD and 0.29% VSS, DRC without the extra rules, LVS, levels)
+   * - ``top_workgate_1``
+     - ``cda_top``
+     - 531b31f
+     - not reached
+     - 5.5% of the die over capacity, 1,805 nets across 1,734 tracks
+     - not reached
+     - global route failed: the analysis unit's datapath in the strip above the dump SRAMs (``closure_margin.rst``)
+   * - ``top_workgate_2``
+     - ``cda_top``
+     - b166121
+     - routed, extraction stopped
+     - 3.2% of the die over capacity
+     - 29
+     - 29 shorts over the east dump SRAM after one detailed routing call
+   * - ``top_quick_3``
+     - ``cda_top``
+     - c255b59
+     - +0.60 / +0.33
+     - 3.2% of the die over capacity
+     - 0
+     - slack, electrical and clocks only: ``rst_n`` without a port buffer (setup +0.539 ns, hold +0.108 ns)
+   * - ``top_quick_4``
+     - ``cda_top``
+     - cd5ddf5
+     - +0.50 / +0.32
+     - 2.9% of the die over capacity
+     - 0
+     - slack, electrical and clocks only: ``reg_clk`` and ``tck`` without a tree
+   * - ``channel_signoff_8``
+     - ``cda_channel``
+     - 3671673
+     - +1.27 / +0.45
+     - 20 tracks
+     - 0
+     - PASS: 29 checks (setup +1.300 ns, hold +0.147 ns, power 35.91 mW at the peak workload, drop 0.085% VDD and 0.054% VSS, die 1,743,805 um2)
+   * - ``top_signoff_9``
+     - ``cda_top``
+     - 3671673
+     - +0.50 / +0.32
+     - 2,204 tracks, no edge short
+     - 0
+     - FAIL on ``drc`` and ``lvs`` alone: started before the partition's run had passed, so the partition was not taken as signed (2,048 off-grid pin markers of the kit's SRAMs inside it); 28 checks passed (setup +0.464 ns, hold +0.108 ns, drop 0.64% VDD and 0.53% VSS at 45 mW a partition)
+   * - ``top_signoff_10``
+     - ``cda_top``
+     - 3671673
+     - +0.50 / +0.32
+     - 2,204 tracks, no edge short
+     - 0
+     - PASS: 30 checks (setup +0.464 ns, hold +0.108 ns, power 203.2 mW with the partitions at 45 mW, drop 0.64% VDD and 0.53% VSS, DRC without the extra rules, LVS, levels, die 8,952,540 um2)
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
-``gatesim.rst``, ``layout_checks.rst``, ``power_idle.rst``, ``coverage.rst``.
+``gatesim.rst``, ``layout_checks.rst``, ``power_idle.rst``, ``coverage.rst``,
+``partition_grid.rst``, ``root_clock_gates.rst``, ``closure_margin.rst``.

@@ -4,34 +4,34 @@ cda_channel,bench_idle_end_ns,338906
 cda_channel,bench_idle_start_ns,22226
 cda_channel,bench_workload_end_ns,2.76911e+06
 cda_channel,bench_workload_start_ns,612187
-cda_channel,cell_area_um2,606458
+cda_channel,cell_area_um2,612180
 cda_channel,core_area_um2,1.72785e+06
 cda_channel,die_area_um2,1.74381e+06
 cda_channel,excepted_endpoints,9998
 cda_channel,exceptions,6
-cda_channel,hold_slack_ns,0.140461
+cda_channel,hold_slack_ns,0.146961
 cda_channel,max_delays_ns,4.3475
 cda_channel,period_ns,8.695
-cda_channel,power_mw,23.2413
-cda_channel,setup_slack_ns,1.25786
+cda_channel,power_mw,35.9077
+cda_channel,setup_slack_ns,1.30028
 cda_channel,synth_cells,26576
 cda_channel,timed_endpoints,46493
-cda_channel,wire_length_um,1.97907e+06
+cda_channel,wire_length_um,2.00648e+06
 cda_top,bench_dump_interval_cycles,115000
 cda_top,bench_idle_end_ns,338906
 cda_top,bench_idle_start_ns,22226
 cda_top,bench_workload_end_ns,2.76911e+06
 cda_top,bench_workload_start_ns,612187
-cda_top,cell_area_um2,413641
+cda_top,cell_area_um2,411217
 cda_top,core_area_um2,8.90742e+06
 cda_top,die_area_um2,8.95254e+06
-cda_top,excepted_endpoints,2600
+cda_top,excepted_endpoints,2604
 cda_top,exceptions,15
-cda_top,hold_slack_ns,0.108715
+cda_top,hold_slack_ns,0.108139
 cda_top,max_delays_ns,13.0425
 cda_top,period_ns,8.695
-cda_top,power_mw,112.872
-cda_top,setup_slack_ns,0.532548
-cda_top,synth_cells,15435
-cda_top,timed_endpoints,22226
-cda_top,wire_length_um,2.94692e+06
+cda_top,power_mw,203.183
+cda_top,setup_slack_ns,0.464301
+cda_top,synth_cells,15545
+cda_top,timed_endpoints,22247
+cda_top,wire_length_um,2.97911e+06
