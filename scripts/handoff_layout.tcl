@@ -180,7 +180,7 @@ foreach row $rows {
 }
 
 proc region_of {inst} {
-  lassign [$inst getOrigin] x y
+  lassign [$inst getLocation] x y
   set index 0
   foreach region $::regions {
     lassign $region x0 x1 y0 y1
@@ -199,7 +199,7 @@ set outside_rows {}
 foreach inst [concat $logic $spares $decaps] {
   if {[region_of $inst] < 0} {
     incr outside
-    dict incr outside_rows [format %.2f [um [lindex [$inst getOrigin] 1]]]
+    dict incr outside_rows [format %.2f [um [lindex [$inst getLocation] 1]]]
   }
 }
 foreach inst [concat $logic $spares] {
