@@ -478,13 +478,6 @@ Open items and known weaknesses
   since Metal5 runs parallel to the rails (``runs/partition_grid.rst``).
 * The top's own clock gates (work and broadcast) are placed by the placer; only
   the partition's are fixed beside its clock pin.
-* Decap is 126.2% of the standard-cell area in the partition and 227.5% at
-  the top, but the rows in the three channels between partitions hold 64, 71
-  and 127 um2 of cells and no decap.
-* The decap report counts cells outside every row (134 in the partition, 1,433
-  at the top). A count over the rows of the final DEFs, by each cell's origin
-  and width, finds none at either level, so the report's own row test is
-  suspect; it is to be mended with the hand-off work.
 * Behaviour: a data channel gets no strobe for 9 to 13 samples after its
   pilot's last sample at a park, and while a parked data channel's record
   waits for its grant a dump of its running pilot moves the header stamp.

@@ -172,6 +172,10 @@ Not checked
   counted at 45 mW; only the run's figures are given.
 * A single ``make signoff`` from a clean checkout was not run; the levels were
   built and signed in one checkout, level by level.
-* The hand-off notes had reported standard cells on no row in both final
-  DEFs. A count over the rows of the final DEFs of these layouts, origin and
-  width, finds none at either level, so the item was dropped.
+* The hand-off decap report had counted standard cells on no row (134 in the
+  partition, 1,433 at the top) and cells in the channels between partitions.
+  It tested each cell's origin, which for a cell in a flipped row lies at the
+  row's top edge. It now tests the cell's placed corner and finds none, as a
+  count over the rows of the final DEFs does (``make handoff`` on these
+  layouts: decap 125.9% of the cell area in the partition and 224.8% at the
+  top, no region below 115.8%).
