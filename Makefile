@@ -198,7 +198,7 @@ SIGNOFF_JOBS ?= 8
 OWN_CHECKS := check-layout-cda_channel check-layout-cda_top check-layout-bad gatesim gatesim-bad \
   flat-timing flat-timing-bad power-idle power-idle-bad check-kit-offgrid check-kit-offgrid-bad
 
-signoff-layouts: cda_channel-gds cda_channel-views cda_top-gds final-images
+signoff-layouts: cda_channel-gds cda_channel-views cda_top-gds final-images views-built
 .PHONY: signoff-layouts
 
 signoff-cda_channel: signoff-layouts
@@ -391,19 +391,26 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/cda_channel/lib/cda_channe
 $(BUILD)/cda_channel/6_final.odb$$(comma) written by flow/views.tcl and make handoff */)))
 
 # The top's abstract and timing views, written as the partition's are, one
-# corner a session, with the corner's parasitics.
+# corner a session. Each corner's view takes the flow's extraction with the
+# capacitance scaled as sign-off reads that corner, not sign-off's own
+# extraction: the views are built ahead of sign-off, which holds the committed
+# copies equal to them.
 $(BUILD)/cda_top/views/cda_top.lef: $(BUILD)/cda_top/6_final.odb $(FLOW_DIR)/handoff_views.tcl
 	@mkdir -p $(@D) $(BUILD)/cda_top/logs
 	$(call handoff_env,cda_top) VIEW=lef TARGET=$@ $(PNR_RUN) $(FLOW_DIR)/handoff_views.tcl \
 	  > $(BUILD)/cda_top/logs/views_lef.log 2>&1 || (tail -20 $(BUILD)/cda_top/logs/views_lef.log; false)
 
 define top_view
+$(BUILD)/cda_top/views/cda_top_$(CORNER_NAME_$(1)).spef: $(BUILD)/cda_top/6_final.spef scripts/spef_scale.py
+	@mkdir -p $$(@D)
+	$(PYTHON_EXE) scripts/spef_scale.py $$< $(CAP_SCALE_$(1)) $$@
+
 $(BUILD)/cda_top/views/cda_top_$(CORNER_NAME_$(1)).lib: $(BUILD)/cda_top/6_final.odb sdc/cda_top.sdc \
-    $(HANDOFF)/cda_top/spef/cda_top_$(CORNER_NAME_$(1)).spef \
+    $(BUILD)/cda_top/views/cda_top_$(CORNER_NAME_$(1)).spef \
     $(BUILD)/cda_channel/views/cda_channel_$(CORNER_NAME_$(1)).lib $(FLOW_DIR)/handoff_views.tcl
 	@mkdir -p $$(@D) $(BUILD)/cda_top/logs
 	$(call handoff_env,cda_top) VIEW=lib CORNER=$(1) SDC=sdc/cda_top.sdc \
-	  SPEF=$(HANDOFF)/cda_top/spef/cda_top_$(CORNER_NAME_$(1)).spef TARGET=$$@ $(PNR_RUN) $(FLOW_DIR)/handoff_views.tcl \
+	  SPEF=$(BUILD)/cda_top/views/cda_top_$(CORNER_NAME_$(1)).spef TARGET=$$@ $(PNR_RUN) $(FLOW_DIR)/handoff_views.tcl \
 	  > $(BUILD)/cda_top/logs/views_$(1).log 2>&1 || (tail -20 $(BUILD)/cda_top/logs/views_$(1).log; false)
 
 $(HANDOFF)/cda_top/lib/cda_top_$(CORNER_NAME_$(1)).lib: $(BUILD)/cda_top/views/cda_top_$(CORNER_NAME_$(1)).lib
@@ -453,6 +460,11 @@ VIEWS_DIR ?= views
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/lef/$(level).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/lib/$(level)_$(CORNER_NAME_$(corner)).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/sdc/$(level)_$(mode).sdc))
+
+# Sign-off holds the committed copies equal to these ([[rebuilt]] in both
+# configurations), so make signoff builds them ahead of its runs.
+views-built: $(HANDOFF_VIEWS)
+.PHONY: views-built
 
 handoff-views: $(HANDOFF_VIEWS)
 	@mkdir -p $(VIEWS_DIR)

@@ -68,3 +68,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# HAND-OFF VIEWS
+# The committed abstract, timing views and constraints of each mode equal
+# those that make signoff builds from this layout ahead of the run
+# (make views-built; make handoff-views copies them into views/).
+
+[[rebuilt]]
+committed = "views/cda_channel.lef"
+built = "build/handoff/cda_channel/lef/cda_channel.lef"
+
+[[rebuilt]]
+committed = "views/cda_channel_slow_1p08V_125C.lib"
+built = "build/handoff/cda_channel/lib/cda_channel_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/cda_channel_typ_1p20V_25C.lib"
+built = "build/handoff/cda_channel/lib/cda_channel_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/cda_channel_fast_1p32V_m40C.lib"
+built = "build/handoff/cda_channel/lib/cda_channel_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/cda_channel_func.sdc"
+built = "build/handoff/cda_channel/sdc/cda_channel_func.sdc"
+
+[[rebuilt]]
+committed = "views/cda_channel_shift.sdc"
+built = "build/handoff/cda_channel/sdc/cda_channel_shift.sdc"
+
+[[rebuilt]]
+committed = "views/cda_channel_mbist.sdc"
+built = "build/handoff/cda_channel/sdc/cda_channel_mbist.sdc"

@@ -126,3 +126,65 @@ hold = { scan_en = 0, "u_chan*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and lockup latches are added after the floorplan and stitched after global placement, which rewires the partitions' scan inputs from their ties to the chains"
+
+# HAND-OFF VIEWS
+# The committed abstract, timing views and constraints of each mode of both levels equal
+# those that make signoff builds from this layout ahead of the run
+# (make views-built; make handoff-views copies them into views/).
+# The partition's are those that this run reads for it.
+
+[[rebuilt]]
+committed = "views/cda_channel.lef"
+built = "build/handoff/cda_channel/lef/cda_channel.lef"
+
+[[rebuilt]]
+committed = "views/cda_channel_slow_1p08V_125C.lib"
+built = "build/handoff/cda_channel/lib/cda_channel_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/cda_channel_typ_1p20V_25C.lib"
+built = "build/handoff/cda_channel/lib/cda_channel_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/cda_channel_fast_1p32V_m40C.lib"
+built = "build/handoff/cda_channel/lib/cda_channel_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/cda_channel_func.sdc"
+built = "build/handoff/cda_channel/sdc/cda_channel_func.sdc"
+
+[[rebuilt]]
+committed = "views/cda_channel_shift.sdc"
+built = "build/handoff/cda_channel/sdc/cda_channel_shift.sdc"
+
+[[rebuilt]]
+committed = "views/cda_channel_mbist.sdc"
+built = "build/handoff/cda_channel/sdc/cda_channel_mbist.sdc"
+
+[[rebuilt]]
+committed = "views/cda_top.lef"
+built = "build/handoff/cda_top/lef/cda_top.lef"
+
+[[rebuilt]]
+committed = "views/cda_top_slow_1p08V_125C.lib"
+built = "build/handoff/cda_top/lib/cda_top_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/cda_top_typ_1p20V_25C.lib"
+built = "build/handoff/cda_top/lib/cda_top_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/cda_top_fast_1p32V_m40C.lib"
+built = "build/handoff/cda_top/lib/cda_top_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/cda_top_func.sdc"
+built = "build/handoff/cda_top/sdc/cda_top_func.sdc"
+
+[[rebuilt]]
+committed = "views/cda_top_shift.sdc"
+built = "build/handoff/cda_top/sdc/cda_top_shift.sdc"
+
+[[rebuilt]]
+committed = "views/cda_top_mbist.sdc"
+built = "build/handoff/cda_top/sdc/cda_top_mbist.sdc"
