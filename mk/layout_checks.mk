@@ -81,3 +81,26 @@ check-kit-offgrid-bad: $(BUILD)/cda_channel/6_final.gds
 	! $(call KIT_OFFGRID,$(LAYOUT_BAD)/offgrid.gds) > $(LAYOUT_BAD)/offgrid.rpt 2>&1
 	grep -E '^FAIL  cda_channel:' $(LAYOUT_BAD)/offgrid.rpt
 .PHONY: check-kit-offgrid check-kit-offgrid-bad
+
+# STRICT ANTENNA CHECK
+# The kit's deck with a diode counted only where it joins the net, on the
+# top's merged GDS (partitions inside) and on the partition's. About half an
+# hour for the top on four threads; not part of make signoff. The failing case
+# is the top's GDS without the antenna diodes of its top cell.
+ANTENNA_STRICT := $(LAYOUT_CHECKS)/antenna_strict
+
+antenna-strict: $(BUILD)/cda_top/6_final.gds $(BUILD)/cda_channel/6_final.gds
+	@mkdir -p $(ANTENNA_STRICT)
+	$(PYTHON_EXE) scripts/check_antenna_strict.py $(BUILD)/cda_channel/6_final.gds cda_channel \
+	  --out $(ANTENNA_STRICT) --threads $(THREADS) | tee $(ANTENNA_STRICT)/cda_channel.rpt; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON_EXE) scripts/check_antenna_strict.py $(BUILD)/cda_top/6_final.gds cda_top \
+	  --out $(ANTENNA_STRICT) --threads $(THREADS) | tee $(ANTENNA_STRICT)/cda_top.rpt; test $${PIPESTATUS[0]} -eq 0
+
+antenna-strict-bad: $(BUILD)/cda_top/6_final.gds
+	@mkdir -p $(LAYOUT_BAD)/antenna
+	$(PYTHON_EXE) tests/cases/gds_no_diodes.py $< $(LAYOUT_BAD)/antenna/cda_top.gds cda_top
+	! $(PYTHON_EXE) scripts/check_antenna_strict.py $(LAYOUT_BAD)/antenna/cda_top.gds cda_top \
+	  --out $(LAYOUT_BAD)/antenna --threads $(THREADS) > $(LAYOUT_BAD)/antenna/cda_top.rpt 2>&1
+	cat $(LAYOUT_BAD)/antenna/cda_top.rpt
+	grep -E '^FAIL  cda_top: antenna violations' $(LAYOUT_BAD)/antenna/cda_top.rpt
+.PHONY: antenna-strict antenna-strict-bad
