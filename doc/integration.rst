@@ -10,9 +10,9 @@ the ports and registers is specified in the interface specification, and the
 structure in the plan.
 
 Figures below come from the files that ``make handoff`` writes into
-``build/handoff/`` (named here without that prefix) on the layouts of commit
-3671673 (runs ``channel_signoff_8`` and ``top_signoff_10``), unless another
-source is named.
+``build/handoff/`` (named here without that prefix) on the release build of
+commit cbdd17e (sign-off runs ``channel_signoff_9`` and ``top_signoff_11``),
+unless another source is named. Its final DEFs equal those of commit 3671673.
 
 Outline
 -------
@@ -273,8 +273,11 @@ the layout constraints without their driving cells and without a mode, so
 
 The partition's views are those that the top was built and signed with
 (``flow/views.tcl``), read with the flow's own extraction of the partition.
-The top's views (``flow/handoff_views.tcl``) read sign-off's extraction at
-each corner.
+The top's views (``flow/handoff_views.tcl``) read the flow's extraction of the
+top with the capacitance scaled as sign-off reads each corner (1.12 slow, 1.0
+typical, 0.88 fast). Both are built ahead of the sign-off runs, which hold the
+committed copies in ``views/`` equal to them, so neither reads sign-off's own
+extraction; the timing reports in ``timing/`` do (see below).
 
 Resets
 ------
@@ -330,12 +333,12 @@ The current per rail at 1.25 times the peak workload is
     I = 1.25 x (4 x P_channel + P_top) / 1.2 V
 
 where ``P_channel`` is 35.91 mW, the partition's power over the workload's
-tracking window in ``channel_signoff_8``, and ``P_top`` is the top's own cells
-over the same window, 23.2 mW in ``top_signoff_10`` (203.2 mW in all, less
+tracking window in ``channel_signoff_9``, and ``P_top`` is the top's own cells
+over the same window, 23.2 mW in ``top_signoff_11`` (203.2 mW in all, less
 4 x 45 mW for the partitions). That gives about 174 mA on each rail.
 
 The drop in ``cda_top/reports/cda_top_ir_summary.txt`` is that of
-``top_signoff_10``, with each partition at 45 mW: 7.69 mV (0.64%) on ``VDD``
+``top_signoff_11``, with each partition at 45 mW: 7.69 mV (0.64%) on ``VDD``
 and 6.32 mV (0.53%) on ``VSS``. The partition's own drop at its peak is
 1.02 mV (0.085%) on ``VDD`` and 0.64 mV (0.054%) on ``VSS``. At 1.25 times the
 peak workload the two levels together stay under 0.91% (``runs/closure_margin.rst``),
@@ -466,9 +469,13 @@ The checks:
   check rejects it: four abstracts with one fault each, a GDS without its
   Metal3 fill and a manifest missing one file.
 
-``make handoff-views`` copies the abstracts, timing views and constraints of
-both levels into ``views/`` for a checkout without a build. Each starts with a
-line naming what wrote it.
+The abstracts, timing views and constraints of both levels are committed in
+``views/`` for a checkout without a build; ``make handoff-views`` copies them
+there from ``build/handoff/``. Each starts with a line naming what wrote it.
+Both sign-off configurations list them as rebuilt views (the partition's
+configuration its own seven files, the top's all fourteen), and
+``make signoff`` builds them ahead of its runs, so a whole sign-off run fails
+unless each committed view equals the one just built from the layout.
 
 Open items and known weaknesses
 -------------------------------
@@ -482,5 +489,8 @@ Open items and known weaknesses
   pilot's last sample at a park, and while a parked data channel's record
   waits for its grant a dump of its running pilot moves the header stamp.
   The reference model covers a data channel's engine overrun only in part.
-* The block is signed off level by level on layouts built step by step. A
-  single ``make signoff`` from a clean checkout has not been run.
+* In the partition's mutant draw, mutants 28 and 30 and the control mutants
+  92, 99 and 109 survive without a test (both draws are over their bars).
+* The bench's check that channel 0's first record comes before channel 1's
+  in ``parked_top`` once failed at another timed start, and its cause was not
+  found.

@@ -236,8 +236,37 @@ count.
      - 2,204 tracks, no edge short
      - 0
      - PASS: 30 checks (setup +0.464 ns, hold +0.108 ns, power 203.2 mW with the partitions at 45 mW, drop 0.64% VDD and 0.53% VSS, DRC without the extra rules, LVS, levels, die 8,952,540 um2)
+   * - ``channel_signoff_9``
+     - ``cda_channel``
+     - cbdd17e (release build)
+     - +1.27 / +0.45
+     - 20 tracks
+     - 0
+     - PASS: 31 checks, whole run of ``make signoff`` on a clean checkout (rebuilt views 7/7, record 20/20, setup +1.300 ns, hold +0.147 ns, power 35.91 mW, drop 0.085% VDD and 0.054% VSS)
+   * - ``top_signoff_11``
+     - ``cda_top``
+     - cbdd17e (release build)
+     - +0.50 / +0.32
+     - 2,204 tracks, no edge short
+     - 0
+     - PASS: 32 checks, whole run of ``make signoff`` (rebuilt views 14/14, levels, record 20/20, setup +0.464 ns, hold +0.108 ns, power 203.2 mW, drop 0.64% VDD and 0.53% VSS)
+   * - ``channel_release_1``
+     - ``cda_channel``
+     - cbdd17e (release build)
+     - as above
+     - as above
+     - 0
+     - PASS with ``--release``: 31 checks, figures equal to ``channel_signoff_9``; the kit's extra DRC rules left out, as the command does at a release of over 10,000 cells
+   * - ``top_release_1``
+     - ``cda_top``
+     - cbdd17e (release build)
+     - as above
+     - as above
+     - 0
+     - PASS with ``--release``: 32 checks, figures equal to ``top_signoff_11``, the partition black-boxed on ``channel_signoff_9``'s verdict
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
 ``gatesim.rst``, ``layout_checks.rst``, ``power_idle.rst``, ``coverage.rst``,
-``partition_grid.rst``, ``root_clock_gates.rst``, ``closure_margin.rst``.
+``partition_grid.rst``, ``root_clock_gates.rst``, ``closure_margin.rst``,
+``release_1_0.rst``.

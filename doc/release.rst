@@ -1,0 +1,101 @@
+Release 1.0
+===========
+
+Release 1.0 of the code-domain analyzer is commit cbdd17e: the hard block
+``cda_top`` in IHP SG13G2 at 115 MHz, with four copies of the hardened
+channel partition ``cda_channel`` and the two dump SRAMs. Both levels were
+built from the RTL by one ``make signoff`` on a clean checkout, signed off
+whole and then with the release bars (``signoff run --release``), and every
+own check passed on the same build. The runs are recorded in
+``runs/release_1_0.rst``.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Where
+   * - abstract (LEF) of each level
+     - ``views/``, committed, and ``build/handoff/<level>/lef/``
+   * - Liberty at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+       (1.32 V, -40 C)
+     - ``views/``, committed, and ``build/handoff/<level>/lib/``
+   * - constraints of the ``func``, ``shift`` and ``mbist`` modes
+     - ``views/``, committed, and ``build/handoff/<level>/sdc/``
+   * - filled, merged GDS
+     - ``build/handoff/<level>/gds/``
+   * - netlists without and with supply pins
+     - ``build/handoff/<level>/netlist/``
+   * - SPEF at each corner
+     - ``build/handoff/<level>/spef/``
+   * - timing reports of every mode and corner
+     - ``build/handoff/<level>/timing/``
+   * - IR, fill, spare-cell and decap reports
+     - ``build/handoff/<level>/reports/``
+
+``make handoff`` builds the whole set with a manifest of sizes and checksums.
+Sign-off holds the committed views equal to the ones built from the layout.
+The integration notes give the pins, clocks, resets, supplies, scan and BIST
+that chip integration needs.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cda_channel``
+     - ``cda_top``
+   * - setup slack, worst mode and corner
+     - +1.300 ns
+     - +0.464 ns
+   * - hold slack, worst mode and corner
+     - +0.147 ns
+     - +0.108 ns
+   * - flat timing across the hierarchy
+     -
+     - setup +0.480 ns, hold +0.108 ns
+   * - power at the peak workload
+     - 35.91 mW
+     - 203.2 mW, the partitions counted at 45 mW each
+   * - IR drop in the run, VDD and VSS
+     - 0.085%, 0.054%
+     - 0.64%, 0.53%
+   * - IR drop at 1.25 times the peak, VDD and VSS
+     - 0.106%, 0.067%
+     - 0.80%, 0.66%; with the partition's own 0.91% and 0.73%, against 2%
+   * - idle power against full load
+     -
+     - 8.34% at typical, 8.28% at slow, against 15%
+   * - die area
+     - 1,743,805 um2 (goal 1,750,000)
+     - 8,952,540 um2 (goal 8,960,000)
+   * - strict antenna deck
+     - no violation
+     - no violation
+
+Open items and known weaknesses
+-------------------------------
+
+* The partition's Metal5 straps reach its Metal1 rails only through the
+  TopMetal1 straps and the rails' own via stacks, since Metal5 runs parallel
+  to the rails.
+* The top's own root clock gates (work and broadcast) are left to the placer.
+* In the partition's mutant draw, mutants 28 and 30 and the control mutants
+  92, 99 and 109 survive without a test. Both draws are over their bars
+  (26 of 30 and 17 of 20 in the partition, 27 of 30 and 19 of 20 at the top).
+* A data channel gets no strobe for 9 to 13 samples after its pilot's last
+  sample at a park.
+* While a parked data channel's record waits for its grant, a dump of its
+  running pilot moves the header stamp.
+* The reference model covers a data channel's engine overrun only in part.
+* The bench's check that channel 0's first record comes before channel 1's
+  in ``parked_top`` once failed at another timed start, and its cause was not
+  found.
+* The release run of the partition leaves the kit's extra DRC rules out, as
+  the sign-off command does for a release of over 10,000 cells; the whole run
+  of the same build ran them and passed. The top's configuration leaves them
+  out in every run, for their time on the whole die.
