@@ -366,3 +366,129 @@ Mutant 25 is now caught in ``pilot_data``. The check still fails on its
 pending row for ``cda_channel:mutants``, which must now be removed. The three
 control survivors (92, 99, 109) were not looked at. The top's sign-off was
 not rerun with the new bench.
+
+Partition survivors 28, 30, 92, 99 and 109
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We wrote checks for the five survivors that the partition's draw left after
+e56d2a5, or looked for the reason that none can see them. Each check was first
+seen to fail on the mutant, put by hand into a copy of the RTL outside the
+repository, and to pass on the real RTL. The mutant check puts a partition
+mutant into the module, so all four channels carry it. Our copies for 30 and
+109 changed channel 0 alone, and the mutant check's runs failed with the same
+messages.
+
+* Mutant 30 stops the generator from hiding a mark set after the dump sample
+  from the record's code rate. Such a mark only comes in a data channel whose
+  own marks fall a few samples after its pilot's. ``pilot_data`` now runs
+  channel 0 as the data channel of channel 1 on a constant input, with a
+  64-chip memory code at four samples an eighth and channel 0 started
+  9 eighths behind, so that its own mark falls three samples after every dump
+  sample. A ``CODE_RATE`` write between dumps then has to show in the record
+  two dumps later, not one. On the mutant::
+
+    MISMATCH channel 0 dump 5 (bank 1 slot 1, stamp 171613) word 20: store 0x0000000040000001, model 0x0000000040000000
+
+* Mutant 28 sets bit 3 of the engine's held carrier phase at every dump. It
+  moves the pilot's phase word and the data channel's own phase by 8 of
+  65,536, so it only shows where the quarter choice lies within 8 of an
+  eighth of a turn. With the same error in both channels the two cancel, and
+  the first case (whose quarter check caught a copy with the mutant in
+  channel 0 alone) let the mutant check's version pass. A second case gives
+  only the pilot a carrier phase with bit 19 clear at the dump: the data
+  channel's carrier turns once in each 8,192-sample integration (a code of
+  1,024 chips at one eighth a sample) and its first dump comes 11 samples
+  after its start, so its phase at every dump is 11 times 2^19. The bench
+  reads the estimate and the pilot's phase word from the records, sets
+  ``PILOT_OFFSET`` so that the distance is ``0xE004``, and checks that the
+  estimate keeps its quarter. On the mutant::
+
+    MISMATCH channel 0 dump 5 (bank 0 slot 7, stamp 225909) word 21: store 0x00043fd9ffa03fd9, model 0x0004ffd9ffa0ffd9
+
+* Mutant 109 leaves the engine's dump pulse out of the reset. A ``rst_n``
+  that falls while the pulse is high then stops the channel clock with the
+  pulse still set, and the next clock the channel gets is memory BIST, which
+  runs the channel clock while the channel is parked. The engine then runs on
+  the cleared shadows. ``mbist`` now places ``rst_n`` 17 cycles after the port
+  cycle of one of channel 0's dump samples, which is its engine's dump cycle,
+  makes channel 0 a data channel with its loops closed, runs BIST and checks
+  ``CH_STATUS``, ``CARR_INT``, ``CODE_INT`` and ``irq``. On the mutant::
+
+    reset in a dump: CH_STATUS of channel 0 after BIST, with no dump since rst_n: got 0x1, expected 0x0
+
+  The 17 cycles were measured once by looking at the pulse in a copy of the
+  bench. If the latency changes, the case still passes but no longer cuts a
+  dump, so it must be measured again.
+
+Two survivors stay. Both arguments below are reasoning, not proofs, because
+the tool's proofs do not finish on the partition. We counted in a copy of the
+bench how often the ten runs reach each mutated condition in channel 0 (none
+reach either), and ran a case made for each in a copy of the bench on the
+real and the mutated RTL.
+
+* Mutant 92 keeps a take that was left in bank 1's copy register when the
+  channel clock stopped, so correlator 0 of that bank loads its shadow in the
+  start cycle. A take is only left there when a data channel gets its pilot's
+  dump in the last cycles before its park stops the clock. No record is
+  waiting then, because a take is made only when no record is waiting or
+  being sent, and the record of the cut take is dropped at start for every
+  correlator. The first dump after start makes no take, and the take of the
+  second loads every shadow in the same edge as the record toggle, before
+  the streamer or the engine reads one. Memory BIST in between runs the
+  channel clock and finishes the take on all correlators together, so the
+  start never sees it. We parked channel 0, the data channel of channel 1,
+  at 240 successive cycles against the pilot's 20-chip dumps. One park left
+  the take at start, and the 193 records of channel 0 (correlator 0 and the
+  dump number) were the same with and without the mutant.
+* Mutant 99 lets port B read a bin that the update one ahead of it still
+  holds in the fetch stage. That slot takes its base from the forwarded sum
+  in any case. Port A writes in the same cycle only an address other than the
+  slot's, since a match on the write stage still stops the read. The data
+  reaches the read register when that slot is in the add stage, where it is
+  not used, and every slot that does use the register made its own read. The
+  register also drives the BIST port, which the macro serves from its own
+  pins while BIST is enabled. Back-to-back hits on one bin need a chip rate
+  below 0.45 Mcps or a host access to the bin of the sample just ahead of it.
+  Channel 0 with waveform binning
+  at 0.2 Mcps for 30,000 samples made 4,736 such reads, none on the written
+  bin, and all 256 bins equalled the model with and without the mutant. We
+  did not add either case to the bench, because neither can fail.
+
+``signoff run signoff/cda_channel.toml --only bench,mutants`` before (593ea01)
+and after (50e0001), and the top's draw after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+     - Bar
+   * - Partition mutants over all modules
+     - 26 of 30 (86.7 %)
+     - 28 of 30 (93.3 %), 28 and 30 caught in ``pilot_data``
+     - 85 %
+   * - Partition mutants in control logic
+     - 17 of 20 (85 %)
+     - 18 of 20 (90 %), 109 caught in ``mbist``
+     - 70 %
+   * - Bench, ten runs together
+     - 24.0 s
+     - 26.5 s (``pilot_data`` 2.6 to 3.6 s, ``mbist`` 0.8 to 1.0 s)
+     - 40 s
+   * - Top mutants, all and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20 (survivors 2, 13, 25 and 105)
+     -
+   * - Top coverage, lines and branches
+     - 99.1 %, 98.6 %
+     - 99.09 %, 98.62 %
+     - 90 %
+
+The top's figures come from ``signoff run signoff/cda_top.toml --only
+bench,mutants,coverage`` on 50e0001, whose bench took 25.4 s. The bench times
+are the sign-off's ``rtl_simulation_s``. The machine was shared during every
+run, so they can move by a few seconds. The first
+``quarter_edge_and_late_mark`` check was committed before we found that the
+mutant check's version of mutant 28 passed it (26 to 27 of 30 on ea0050e), so
+its commit message claims more than it caught.
