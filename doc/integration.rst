@@ -489,8 +489,9 @@ Open items and known weaknesses
   pilot's last sample at a park, and while a parked data channel's record
   waits for its grant a dump of its running pilot moves the header stamp.
   The reference model covers a data channel's engine overrun only in part.
-* In the partition's mutant draw, mutants 28 and 30 and the control mutants
-  92, 99 and 109 survive without a test (both draws are over their bars).
+* In the partition's mutant draw, mutants 9, 19, 92 and 99 survive and are
+  argued unobservable at the ports by reasoning, not proof (both draws are
+  over their bars).
 * The bench's check that channel 0's first record comes before channel 1's
   in ``parked_top`` once failed at another timed start, and its cause was not
   found.

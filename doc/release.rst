@@ -84,9 +84,12 @@ Open items and known weaknesses
   TopMetal1 straps and the rails' own via stacks, since Metal5 runs parallel
   to the rails.
 * The top's own root clock gates (work and broadcast) are left to the placer.
-* In the partition's mutant draw, mutants 28 and 30 and the control mutants
-  92, 99 and 109 survive without a test. Both draws are over their bars
-  (26 of 30 and 17 of 20 in the partition, 27 of 30 and 19 of 20 at the top).
+* In the partition's mutant draw, the release runs left seven survivors
+  (26 of 30 and 17 of 20, over the bars; 27 of 30 and 19 of 20 at the top).
+  Bench cases added after the release catch mutants 28, 30 and 109; mutants
+  9, 19, 92 and 99 are argued unobservable at the ports by reasoning, not
+  proof. The bench is verification only, so the released design is the
+  same.
 * A data channel gets no strobe for 9 to 13 samples after its pilot's last
   sample at a park.
 * While a parked data channel's record waits for its grant, a dump of its
