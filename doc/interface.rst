@@ -985,9 +985,44 @@ filled, so a 512-word bank holds 8 records. Slot layout:
 
 Magnitudes are the CORDIC's ``x`` and are compared as unsigned numbers. Bits
 not named in the table are 0, and words past ``NUM_TAPS + 8`` in a slot are
-not written. The header's stamp is ``CYCLE`` in the latest cycle in which the
-channel's ``ep_in`` pin was high, up to the cycle in which the record's first
-word is on its ``dmp_valid`` pin.
+not written.
+
+Stamp. The header's stamp is ``CYCLE`` in the latest cycle t in which the
+channel's ``ep_in`` pin was high and its ``ch_parked`` pin was low in cycle
+t - 1, up to the cycle in which the record's first word is on its
+``dmp_valid`` pin. This is the condition that raises the channel's request
+(see Grants below), so the stamp and the request always follow the same
+strobes. The outcomes where a strobe and a park meet are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stamp of the record
+   * - A parked data channel's record waits for its grant while its running
+       pilot dumps once, or twice
+     - the data channel's own dump that made the record. The pilot's strobes
+       reach the parked channel's ``ep_in`` but raise no request and load no
+       stamp.
+   * - A channel's own ``ep_in`` in cycle t, with ``ch_parked`` rising at the
+       pin in cycle t - 1 or earlier
+     - that strobe neither requests nor stamps. With ``ch_parked`` rising in
+       cycle t or later, the strobe requests and stamps as usual.
+   * - A data channel unparks (``ch_parked`` low at the pin in cycle t - 1)
+       in the cycle t of its pilot's ``ep_in``
+     - the strobe requests and stamps. It is the channel's first dump after
+       the start and has no record, so its grant is withdrawn, and the
+       channel's first record carries the stamp of its next dump.
+   * - An unparked channel dumps a second time before its waiting record is
+       granted
+     - the second dump. Its record is lost (see the record format), the
+       request stays single, and the waiting record goes out with the second
+       dump's stamp.
+
+Release 1.0 loaded the stamp on every ``ep_in`` of the channel, parked or not.
+Its only difference at the ports is in the first case, where the record of a
+parked data channel carries the cycle of the pilot's latest dump before the
+grant. The other cases have the same outcome in both releases.
 
 Grants. The collector grants a channel only when that channel has had an
 ``ep_in`` while unparked since its previous grant, since only a dump makes a
