@@ -17,6 +17,7 @@ include mk/layout_checks.mk
 include tools/gatesim.mk
 include mk/flat_timing.mk
 include tools/power.mk
+include mk/eco.mk
 
 # STAGES
 # One checkpoint a stage, as a database and a DEF: the DEF is what the open
