@@ -106,3 +106,17 @@ tools-check:
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 .PHONY: tools-check
+
+# The patched RTL of release 1.1, synthesized as the top is, for the ECO's
+# equivalence check.
+$(BUILD)/eco/synth/1_synth.v: $(BUILD)/eco/design.json sdc/cda_top.sdc tools/synth.tcl \
+    $(wildcard $(CHANNEL_VIEWS)/cda_channel_$(SYNTH_CORNER).lib)
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $(@D)/files.f
+	$(SYNTH) tools/synth.tcl cda_top sdc/cda_top.sdc $(@D) $(@D)/files.f > $(@D)/synth.log 2>&1 \
+	  || (tail -20 $(@D)/synth.log; false)
+	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
+eco-synth: $(BUILD)/eco/synth/1_synth.v
+.PHONY: eco-synth
