@@ -1004,20 +1004,33 @@ strobes. The outcomes where a strobe and a park meet are these:
      - the data channel's own dump that made the record. The pilot's strobes
        reach the parked channel's ``ep_in`` but raise no request and load no
        stamp.
-   * - A channel's own ``ep_in`` in cycle t, with ``ch_parked`` rising at the
-       pin in cycle t - 1 or earlier
-     - that strobe neither requests nor stamps. With ``ch_parked`` rising in
-       cycle t or later, the strobe requests and stamps as usual.
+   * - A data channel parks while its pilot runs, and a pilot strobe reaches
+       it after its last sample but before ``ch_parked`` rises (7 to 11
+       cycles, from s + 5 on)
+     - that strobe requests and stamps, although the channel took no sample
+       for it and makes no record. A record still waiting goes out with the
+       cycle of that strobe, and otherwise the grant is withdrawn. A
+       channel's own strobes end at s + 4, so an own strobe always requests
+       and stamps.
    * - A data channel unparks (``ch_parked`` low at the pin in cycle t - 1)
        in the cycle t of its pilot's ``ep_in``
      - the strobe requests and stamps. It is the channel's first dump after
-       the start and has no record, so its grant is withdrawn, and the
-       channel's first record carries the stamp of its next dump.
+       the start and makes no record. Without a waiting record the grant is
+       withdrawn and the first record carries the stamp of its own dump. A
+       record that waited across the park and the start goes out with the
+       cycle of this strobe.
    * - An unparked channel dumps a second time before its waiting record is
        granted
      - the second dump. Its record is lost (see the record format), the
-       request stays single, and the waiting record goes out with the second
-       dump's stamp.
+       request stays single, and the waiting record goes out with the cycle
+       of the lost dump, one integration after the sums it holds.
+
+A record waits for its grant a few hundred cycles at most, so a second strobe
+can reach a channel with a waiting record only with integrations that short
+(13 chips at 10.23 Mcps, for example). At the 1 ms integrations of normal
+tracking none of these cases occurs. Where they do, the stamp names the latest
+requesting strobe, which in the last three cases is not the dump that made
+the record.
 
 Release 1.0 loaded the stamp on every ``ep_in`` of the channel, parked or not.
 Its only difference at the ports is in the first case, where the record of a
