@@ -264,7 +264,15 @@ CAP_SCALE_slow := 1.12
 CAP_SCALE_typ := 1.0
 CAP_SCALE_fast := 0.88
 
-handoff_env = FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) RESULTS=$(BUILD)/$(1)
+# The layout that each level's views are built from, and sign-off's whole run
+# of it. An ECO of the top names its own, for example
+# HANDOFF_FROM_cda_top=build/cda_top_eco SIGNOFF_RUN_cda_top=build/signoff/cda_top_eco.
+HANDOFF_FROM_cda_channel ?= $(BUILD)/cda_channel
+HANDOFF_FROM_cda_top ?= $(BUILD)/cda_top
+SIGNOFF_RUN_cda_channel ?= $(BUILD)/signoff/cda_channel
+SIGNOFF_RUN_cda_top ?= $(BUILD)/signoff/cda_top
+
+handoff_env = FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) RESULTS=$(HANDOFF_FROM_$(1))
 
 # The tools' own first line gives way to one that names the project's
 # generator, in the format's comment syntax.
@@ -275,39 +283,39 @@ endef
 # Sign-off's extraction of the level at the corner where sign-off ran on this
 # layout, else the flow's own extraction with the capacitance scaled as
 # sign-off reads that corner.
-handoff_signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(CORNER_NAME_$(2)).spef
-handoff_same_layout = cmp -s $(BUILD)/signoff/$(1)/layout/final.def $(BUILD)/$(1)/6_final.def
+handoff_signoff_spef = $(SIGNOFF_RUN_$(1))/parasitics/$(CORNER_NAME_$(2)).spef
+handoff_same_layout = cmp -s $(SIGNOFF_RUN_$(1))/layout/final.def $(HANDOFF_FROM_$(1))/6_final.def
 
 define handoff_level
-$(HANDOFF)/$(1)/gds/$(1).gds: $(BUILD)/$(1)/6_final.gds
+$(HANDOFF)/$(1)/gds/$(1).gds: $(HANDOFF_FROM_$(1))/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/netlist/$(1).v $(HANDOFF)/$(1)/netlist/$(1)_pg.v &: $(BUILD)/$(1)/6_final.odb $(FLOW_DIR)/handoff_views.tcl
-	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
+$(HANDOFF)/$(1)/netlist/$(1).v $(HANDOFF)/$(1)/netlist/$(1)_pg.v &: $(HANDOFF_FROM_$(1))/6_final.odb $(FLOW_DIR)/handoff_views.tcl
+	@mkdir -p $$(@D) $(HANDOFF_FROM_$(1))/logs
 	$(call handoff_env,$(1)) VIEW=netlist TARGET=$(HANDOFF)/$(1)/netlist/$(1).v \
 	  TARGET_PG=$(HANDOFF)/$(1)/netlist/$(1)_pg.v $(PNR_RUN) $(FLOW_DIR)/handoff_views.tcl \
-	  > $(BUILD)/$(1)/logs/handoff_netlist.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/handoff_netlist.log; false)
+	  > $(HANDOFF_FROM_$(1))/logs/handoff_netlist.log 2>&1 || (tail -20 $(HANDOFF_FROM_$(1))/logs/handoff_netlist.log; false)
 
-$(HANDOFF)/$(1)/lef/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
+$(HANDOFF)/$(1)/lef/$(1).lef: $(HANDOFF_FROM_$(1))/views/$(1).lef
 	@mkdir -p $$(@D)
-	$$(call with_header,$$<,$$@,# $(1) abstract from $(BUILD)/$(1)/6_final.odb$$(comma) written by make handoff)
+	$$(call with_header,$$<,$$@,# $(1) abstract from $(HANDOFF_FROM_$(1))/6_final.odb$$(comma) written by make handoff)
 
-$(HANDOFF)/$(1)/reports/$(1)_lef_check.rpt: $(HANDOFF)/$(1)/lef/$(1).lef $(BUILD)/$(1)/6_final.def scripts/handoff_lef_check.tcl
+$(HANDOFF)/$(1)/reports/$(1)_lef_check.rpt: $(HANDOFF)/$(1)/lef/$(1).lef $(HANDOFF_FROM_$(1))/6_final.def scripts/handoff_lef_check.tcl
 	@mkdir -p $$(@D)
-	FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) LEF=$$< DEF=$(BUILD)/$(1)/6_final.def REPORT=$$@.tmp \
+	FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) LEF=$$< DEF=$(HANDOFF_FROM_$(1))/6_final.def REPORT=$$@.tmp \
 	  $(OPENROAD) scripts/handoff_lef_check.tcl > $$@.tmp 2>&1 || (cat $$@.tmp; false)
 	grep -E '^(pass|FAIL|LEF check)' $$@.tmp > $$@
 	mv $$@_test.v $(HANDOFF)/$(1)/reports/$(1)_lef_check_test.v
 	rm $$@.tmp
 	cat $$@
 
-$(HANDOFF)/$(1)/reports/$(1)_spares.rpt $(HANDOFF)/$(1)/reports/$(1)_decap.rpt &: $(BUILD)/$(1)/6_final.def \
+$(HANDOFF)/$(1)/reports/$(1)_spares.rpt $(HANDOFF)/$(1)/reports/$(1)_decap.rpt &: $(HANDOFF_FROM_$(1))/6_final.def \
     scripts/handoff_layout.tcl
-	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
-	FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) DEF=$(BUILD)/$(1)/6_final.def SPARE_REPORT=$(HANDOFF)/$(1)/reports/$(1)_spares.rpt \
+	@mkdir -p $$(@D) $(HANDOFF_FROM_$(1))/logs
+	FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) DEF=$(HANDOFF_FROM_$(1))/6_final.def SPARE_REPORT=$(HANDOFF)/$(1)/reports/$(1)_spares.rpt \
 	  DECAP_REPORT=$(HANDOFF)/$(1)/reports/$(1)_decap.rpt $(OPENROAD) scripts/handoff_layout.tcl \
-	  > $(BUILD)/$(1)/logs/handoff_layout.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/handoff_layout.log; false)
+	  > $(HANDOFF_FROM_$(1))/logs/handoff_layout.log 2>&1 || (tail -20 $(HANDOFF_FROM_$(1))/logs/handoff_layout.log; false)
 	head -2 $(HANDOFF)/$(1)/reports/$(1)_spares.rpt | tail -1
 	sed -n 2p $(HANDOFF)/$(1)/reports/$(1)_decap.rpt
 
@@ -317,12 +325,12 @@ $(HANDOFF)/$(1)/reports/$(1)_fill.rpt: $(HANDOFF)/$(1)/gds/$(1).gds scripts/hand
 	tail -1 $$@
 
 # The drop results must be of this layout: sign-off keeps the DEF that it read.
-$(HANDOFF)/$(1)/reports/$(1)_ir_summary.txt: $(BUILD)/signoff/$(1)/ir/VDD.voltage.csv \
-    $(BUILD)/signoff/$(1)/ir/VSS.voltage.csv $(BUILD)/$(1)/6_final.def scripts/handoff_ir.py
+$(HANDOFF)/$(1)/reports/$(1)_ir_summary.txt: $(SIGNOFF_RUN_$(1))/ir/VDD.voltage.csv \
+    $(SIGNOFF_RUN_$(1))/ir/VSS.voltage.csv $(HANDOFF_FROM_$(1))/6_final.def scripts/handoff_ir.py
 	@mkdir -p $$(@D)
 	$(call handoff_same_layout,$(1)) || { echo "$(1): sign-off's drop was run on another layout"; exit 1; }
-	for net in VDD VSS; do cp $(BUILD)/signoff/$(1)/ir/$$$$net.log $(HANDOFF)/$(1)/reports/$(1)_$$$$net.log; done
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/handoff_ir.py $(BUILD)/signoff/$(1)/ir --design $(1) \
+	for net in VDD VSS; do cp $(SIGNOFF_RUN_$(1))/ir/$$$$net.log $(HANDOFF)/$(1)/reports/$(1)_$$$$net.log; done
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/handoff_ir.py $(SIGNOFF_RUN_$(1))/ir --design $(1) \
 	  --out $(HANDOFF)/$(1)/reports > /dev/null
 	grep -E '^V(DD|SS): solver' $$@
 
@@ -333,15 +341,15 @@ HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/gds/$(1).gds $(HANDOFF)/$(1)/netlist/$(1).
 endef
 
 define handoff_corner
-$(HANDOFF)/$(1)/spef/$(1)_$(CORNER_NAME_$(2)).spef: $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final.def \
+$(HANDOFF)/$(1)/spef/$(1)_$(CORNER_NAME_$(2)).spef: $(HANDOFF_FROM_$(1))/6_final.spef $(HANDOFF_FROM_$(1))/6_final.def \
     $(wildcard $(call handoff_signoff_spef,$(1),$(2))) scripts/spef_scale.py
 	@mkdir -p $$(@D)
 	if test -f $(call handoff_signoff_spef,$(1),$(2)) && $(call handoff_same_layout,$(1)); then \
 	  cp $(call handoff_signoff_spef,$(1),$(2)) $$@; \
 	  echo "$$(@F): sign-off's extraction ($(call handoff_signoff_spef,$(1),$(2)))" > $$(basename $$@).source.txt; \
 	else \
-	  $(PYTHON_EXE) scripts/spef_scale.py $(BUILD)/$(1)/6_final.spef $(CAP_SCALE_$(2)) $$@; \
-	  echo "$$(@F): the flow's extraction ($(BUILD)/$(1)/6_final.spef), capacitance times $(CAP_SCALE_$(2))" \
+	  $(PYTHON_EXE) scripts/spef_scale.py $(HANDOFF_FROM_$(1))/6_final.spef $(CAP_SCALE_$(2)) $$@; \
+	  echo "$$(@F): the flow's extraction ($(HANDOFF_FROM_$(1))/6_final.spef), capacitance times $(CAP_SCALE_$(2))" \
 	    > $$(basename $$@).source.txt; \
 	fi
 	cat $$(basename $$@).source.txt
@@ -350,26 +358,45 @@ HANDOFF_FILES_$(1) += $(HANDOFF)/$(1)/spef/$(1)_$(CORNER_NAME_$(2)).spef \
   $(HANDOFF)/$(1)/lib/$(1)_$(CORNER_NAME_$(2)).lib
 endef
 
-define handoff_mode
-$(HANDOFF)/$(1)/sdc/$(1)_$(2).sdc: sdc/$(1).sdc
+# The flow's extraction with the capacitance scaled as sign-off reads each
+# corner, for what is built ahead of sign-off.
+define flow_spef
+$(HANDOFF_FROM_$(1))/views/$(1)_$(CORNER_NAME_$(2)).spef: $(HANDOFF_FROM_$(1))/6_final.spef scripts/spef_scale.py
 	@mkdir -p $$(@D)
-	{ echo "# $(1) constraints of mode $(2), written by make handoff from sdc/$(1).sdc with the mode set"; \
-	  echo "set ::env(SIGNOFF_MODE) $(2)"; echo; cat $$<; } > $$@
-
-HANDOFF_FILES_$(1) += $(HANDOFF)/$(1)/sdc/$(1)_$(2).sdc $(HANDOFF)/$(1)/sdc/$(1)_$(2)_resolved.sdc
+	$(PYTHON_EXE) scripts/spef_scale.py $$< $(CAP_SCALE_$(2)) $$@
 endef
 
-# One session a mode and corner, with that corner's parasitics. The slow
-# session also writes the mode's constraints as the timer resolved them.
+# Each mode's constraints as plain SDC, written by the timer after it read the
+# project's constraints with the mode set, so every port delay names its
+# reference register. The session reads the flow's extraction at the slow and
+# fast corners, not sign-off's, so that the file is the same before and after
+# a sign-off run and can be held equal to the committed copy.
+define handoff_mode
+$(HANDOFF)/$(1)/sdc/$(1)_$(2).sdc: $(HANDOFF_FROM_$(1))/6_final.odb $(SDC_$(1)) $(FLOW_DIR)/handoff_sdc.tcl \
+    $(HANDOFF_FROM_$(1))/views/$(1)_$(CORNER_NAME_slow).spef $(HANDOFF_FROM_$(1))/views/$(1)_$(CORNER_NAME_fast).spef \
+    $(if $(filter cda_top,$(1)),$(foreach corner,slow fast,$(HANDOFF_FROM_cda_channel)/views/cda_channel_$(CORNER_NAME_$(corner)).lib))
+	@mkdir -p $$(@D) $(HANDOFF_FROM_$(1))/logs
+	$(call handoff_env,$(1)) SIGNOFF_MODE=$(2) CORNER=both SDC=$(SDC_$(1)) \
+	  SPEF_SLOW=$(HANDOFF_FROM_$(1))/views/$(1)_$(CORNER_NAME_slow).spef \
+	  SPEF_FAST=$(HANDOFF_FROM_$(1))/views/$(1)_$(CORNER_NAME_fast).spef \
+	  TARGET=$$@.tmp $(PNR_RUN) $(FLOW_DIR)/handoff_sdc.tcl \
+	  > $(HANDOFF_FROM_$(1))/logs/handoff_sdc_$(2).log 2>&1 || (tail -20 $(HANDOFF_FROM_$(1))/logs/handoff_sdc_$(2).log; false)
+	$$(call with_header,$$@.tmp,$$@,# $(1) constraints of mode $(2) from $(SDC_$(1)) on $(HANDOFF_FROM_$(1))/6_final.odb$$(comma) written by make handoff)
+	rm $$@.tmp
+
+HANDOFF_FILES_$(1) += $(HANDOFF)/$(1)/sdc/$(1)_$(2).sdc
+endef
+
+# One session a mode and corner, with that corner's parasitics and the
+# project's constraints read as sign-off reads them.
 define handoff_timing
-$(HANDOFF)/$(1)/timing/$(2)_$(CORNER_NAME_$(3)).summary.rpt: $(BUILD)/$(1)/6_final.odb \
-    $(HANDOFF)/$(1)/sdc/$(1)_$(2).sdc $(HANDOFF)/$(1)/spef/$(1)_$(CORNER_NAME_$(3)).spef $(FLOW_DIR)/handoff_timing.tcl \
-    $(if $(filter cda_top,$(1)),$(BUILD)/cda_channel/views/cda_channel_$(CORNER_NAME_$(3)).lib)
-	@mkdir -p $$(@D) $(BUILD)/$(1)/logs
-	$(call handoff_env,$(1)) SIGNOFF_MODE=$(2) CORNER=$(3) SDC=$(HANDOFF)/$(1)/sdc/$(1)_$(2).sdc \
-	  SPEF=$(HANDOFF)/$(1)/spef/$(1)_$(CORNER_NAME_$(3)).spef REPORT_DIR=$$(@D) \
-	  RESOLVED_SDC=$(HANDOFF)/$(1)/sdc/$(1)_$(2)_resolved.sdc $(PNR_RUN) $(FLOW_DIR)/handoff_timing.tcl \
-	  > $(BUILD)/$(1)/logs/handoff_$(2)_$(3).log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/handoff_$(2)_$(3).log; false)
+$(HANDOFF)/$(1)/timing/$(2)_$(CORNER_NAME_$(3)).summary.rpt: $(HANDOFF_FROM_$(1))/6_final.odb \
+    $(SDC_$(1)) $(HANDOFF)/$(1)/spef/$(1)_$(CORNER_NAME_$(3)).spef $(FLOW_DIR)/handoff_timing.tcl \
+    $(if $(filter cda_top,$(1)),$(HANDOFF_FROM_cda_channel)/views/cda_channel_$(CORNER_NAME_$(3)).lib)
+	@mkdir -p $$(@D) $(HANDOFF_FROM_$(1))/logs
+	$(call handoff_env,$(1)) SIGNOFF_MODE=$(2) CORNER=$(3) SDC=$(SDC_$(1)) \
+	  SPEF=$(HANDOFF)/$(1)/spef/$(1)_$(CORNER_NAME_$(3)).spef REPORT_DIR=$$(@D) $(PNR_RUN) $(FLOW_DIR)/handoff_timing.tcl \
+	  > $(HANDOFF_FROM_$(1))/logs/handoff_$(2)_$(3).log 2>&1 || (tail -20 $(HANDOFF_FROM_$(1))/logs/handoff_$(2)_$(3).log; false)
 	grep -E '^worst slack' $$@ | paste -sd' ' | sed 's/^/$(1) $(2) $(3): /'
 
 HANDOFF_FILES_$(1) += $(HANDOFF)/$(1)/timing/$(2)_$(CORNER_NAME_$(3)).summary.rpt
@@ -377,46 +404,39 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call flow_spef,$(level),$(corner)))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
 
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
-  $(eval $(HANDOFF)/$(level)/sdc/$(level)_$(mode)_resolved.sdc: \
-    $(HANDOFF)/$(level)/timing/$(mode)_$(CORNER_NAME_slow).summary.rpt ; @test -f $$@)))
-
 # The partition's views are those that the top was built and signed with.
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(HANDOFF)/cda_channel/lib/cda_channel_$(CORNER_NAME_$(corner)).lib: \
-  $(BUILD)/cda_channel/views/cda_channel_$(CORNER_NAME_$(corner)).lib ; \
+  $(HANDOFF_FROM_cda_channel)/views/cda_channel_$(CORNER_NAME_$(corner)).lib ; \
   @mkdir -p $$(@D) && $$(call with_header,$$<,$$@,/* cda_channel timing view at $(CORNER_NAME_$(corner)) from \
-$(BUILD)/cda_channel/6_final.odb$$(comma) written by flow/views.tcl and make handoff */)))
+$(HANDOFF_FROM_cda_channel)/6_final.odb$$(comma) written by flow/views.tcl and make handoff */)))
 
 # The top's abstract and timing views, written as the partition's are, one
 # corner a session. Each corner's view takes the flow's extraction with the
 # capacitance scaled as sign-off reads that corner, not sign-off's own
 # extraction: the views are built ahead of sign-off, which holds the committed
 # copies equal to them.
-$(BUILD)/cda_top/views/cda_top.lef: $(BUILD)/cda_top/6_final.odb $(FLOW_DIR)/handoff_views.tcl
-	@mkdir -p $(@D) $(BUILD)/cda_top/logs
+$(HANDOFF_FROM_cda_top)/views/cda_top.lef: $(HANDOFF_FROM_cda_top)/6_final.odb $(FLOW_DIR)/handoff_views.tcl
+	@mkdir -p $(@D) $(HANDOFF_FROM_cda_top)/logs
 	$(call handoff_env,cda_top) VIEW=lef TARGET=$@ $(PNR_RUN) $(FLOW_DIR)/handoff_views.tcl \
-	  > $(BUILD)/cda_top/logs/views_lef.log 2>&1 || (tail -20 $(BUILD)/cda_top/logs/views_lef.log; false)
+	  > $(HANDOFF_FROM_cda_top)/logs/views_lef.log 2>&1 || (tail -20 $(HANDOFF_FROM_cda_top)/logs/views_lef.log; false)
 
 define top_view
-$(BUILD)/cda_top/views/cda_top_$(CORNER_NAME_$(1)).spef: $(BUILD)/cda_top/6_final.spef scripts/spef_scale.py
-	@mkdir -p $$(@D)
-	$(PYTHON_EXE) scripts/spef_scale.py $$< $(CAP_SCALE_$(1)) $$@
-
-$(BUILD)/cda_top/views/cda_top_$(CORNER_NAME_$(1)).lib: $(BUILD)/cda_top/6_final.odb sdc/cda_top.sdc \
-    $(BUILD)/cda_top/views/cda_top_$(CORNER_NAME_$(1)).spef \
-    $(BUILD)/cda_channel/views/cda_channel_$(CORNER_NAME_$(1)).lib $(FLOW_DIR)/handoff_views.tcl
-	@mkdir -p $$(@D) $(BUILD)/cda_top/logs
+$(HANDOFF_FROM_cda_top)/views/cda_top_$(CORNER_NAME_$(1)).lib: $(HANDOFF_FROM_cda_top)/6_final.odb sdc/cda_top.sdc \
+    $(HANDOFF_FROM_cda_top)/views/cda_top_$(CORNER_NAME_$(1)).spef \
+    $(HANDOFF_FROM_cda_channel)/views/cda_channel_$(CORNER_NAME_$(1)).lib $(FLOW_DIR)/handoff_views.tcl
+	@mkdir -p $$(@D) $(HANDOFF_FROM_cda_top)/logs
 	$(call handoff_env,cda_top) VIEW=lib CORNER=$(1) SDC=sdc/cda_top.sdc \
-	  SPEF=$(BUILD)/cda_top/views/cda_top_$(CORNER_NAME_$(1)).spef TARGET=$$@ $(PNR_RUN) $(FLOW_DIR)/handoff_views.tcl \
-	  > $(BUILD)/cda_top/logs/views_$(1).log 2>&1 || (tail -20 $(BUILD)/cda_top/logs/views_$(1).log; false)
+	  SPEF=$(HANDOFF_FROM_cda_top)/views/cda_top_$(CORNER_NAME_$(1)).spef TARGET=$$@ $(PNR_RUN) $(FLOW_DIR)/handoff_views.tcl \
+	  > $(HANDOFF_FROM_cda_top)/logs/views_$(1).log 2>&1 || (tail -20 $(HANDOFF_FROM_cda_top)/logs/views_$(1).log; false)
 
-$(HANDOFF)/cda_top/lib/cda_top_$(CORNER_NAME_$(1)).lib: $(BUILD)/cda_top/views/cda_top_$(CORNER_NAME_$(1)).lib
+$(HANDOFF)/cda_top/lib/cda_top_$(CORNER_NAME_$(1)).lib: $(HANDOFF_FROM_cda_top)/views/cda_top_$(CORNER_NAME_$(1)).lib
 	@mkdir -p $$(@D)
-	$$(call with_header,$$<,$$@,/* cda_top timing view at $(CORNER_NAME_$(1)) from $(BUILD)/cda_top/6_final.odb$$(comma) \
+	$$(call with_header,$$<,$$@,/* cda_top timing view at $(CORNER_NAME_$(1)) from $(HANDOFF_FROM_cda_top)/6_final.odb$$(comma) \
 written by flow/handoff_views.tcl and make handoff */)
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view,$(corner))))
@@ -438,7 +458,7 @@ handoff-bad: $(HANDOFF)/cda_top/lef/cda_top.lef $(HANDOFF)/cda_channel/gds/cda_c
 	@mkdir -p $(HANDOFF_BAD)
 	$(PYTHON_EXE) tests/cases/lef_bad.py $(HANDOFF)/cda_top/lef/cda_top.lef $(HANDOFF_BAD)
 	for item in $(HANDOFF_LEF_FAULTS); do \
-	  ! FLOW_DIR=$(FLOW_DIR) DESIGN=cda_top LEF=$(HANDOFF_BAD)/$$item.lef DEF=$(BUILD)/cda_top/6_final.def \
+	  ! FLOW_DIR=$(FLOW_DIR) DESIGN=cda_top LEF=$(HANDOFF_BAD)/$$item.lef DEF=$(HANDOFF_FROM_cda_top)/6_final.def \
 	    REPORT=$(HANDOFF_BAD)/$$item.rpt $(OPENROAD) scripts/handoff_lef_check.tcl > $(HANDOFF_BAD)/$$item.rpt 2>&1 || exit 1; \
 	  grep -E "^FAIL  $$item:" $(HANDOFF_BAD)/$$item.rpt || exit 1; \
 	done

@@ -204,10 +204,4 @@ dict for {key count} $port_registers {
 }
 close $tree
 
-# RESOLVED CONSTRAINTS
-# Written once a mode, at the slow corner, for tools that lack the mean-arrival
-# helper that the project's constraints source.
-if {$corner eq "slow" && [info exists ::env(RESOLVED_SDC)]} {
-  write_sdc -no_timestamp $::env(RESOLVED_SDC)
-}
 puts "handoff timing $::env(DESIGN) $mode $cell_corner($corner): done"

@@ -21,9 +21,8 @@ CONTENTS = [
     ("*/netlist/*.v", "routed netlist without supply pins"),
     ("*/spef/*.source.txt", "where the corner's parasitics come from"),
     ("*/spef/*.spef", "parasitics of the routed level at one corner"),
-    ("*/sdc/*_resolved.sdc", "the mode's constraints as the timer read them on the final layout, port delays "
-                             "resolved to a reference pin"),
-    ("*/sdc/*.sdc", "the mode's constraints: the project's SDC with the mode set"),
+    ("*/sdc/*.sdc", "the mode's constraints as plain SDC, written by the timer on the final layout with every port "
+                    "delay against its reference register"),
     ("*/timing/*.summary.rpt", "setup and hold by path group, slew, capacitance and fanout"),
     ("*/timing/*.paths.rpt", "worst paths of every path group"),
     ("*/timing/*.clock_tree.rpt", "insertion delay, skew and slew by clock and branch, and the port registers' branches"),

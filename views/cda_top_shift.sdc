@@ -1,126 +1,470 @@
-# cda_top constraints of mode shift, written by make handoff from sdc/cda_top.sdc with the mode set
-set ::env(SIGNOFF_MODE) shift
-
-# Sign-off names the mode. The flow runs without one and leaves test_mode and
-# scan_en free, so that placement and repair also see the shift paths and the
-# reset bypass, which carries rst_n to every flop in shift mode.
-set mode flow
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set mode $::env(SIGNOFF_MODE)
-}
-
-# CLOCKS
-set clk_period 8.695
-if {$mode eq "shift"} {
-    set clk_period 40.0
-}
-create_clock -name clk -period $clk_period [get_ports clk]
-create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
-create_clock -name tck -period 50.0 [get_ports tck]
-set_clock_uncertainty -setup 0.26 [all_clocks]
-set_clock_uncertainty -hold 0.05 [all_clocks]
-
-# ON-CHIP VARIATION
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-
-# TEST CONTROLS
-if {$mode eq "shift"} {
-    # Scan shift: reset bypass and shift path selected
-    set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {$mode ne "flow"} {
-    # Functional and memory BIST: synchronizers in use, functional data path
-    set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
-} else {
-    # Layout flow: test_mode is static, so it times no path of its own, but
-    # both sides of the reset bypass that it selects stay timed
-    set_false_path -from [get_ports test_mode]
-}
-
-# DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
-set_max_fanout 8 [current_design]
-
-source /opt/signoff/sdc.tcl
-
-# SAMPLES AND EVENTS ON CLK
-set at_clk [at_mean_arrival clk]
-set sample_in 3.9
-set event_out 4.3
-if {$mode eq "shift"} {
-    set sample_in [expr {0.3 * $clk_period}]
-    set event_out [expr {0.3 * $clk_period}]
-}
-set sample_ports [get_ports {smp_valid smp_i[*] smp_q[*]}]
-set_input_delay {*}$at_clk -max $sample_in $sample_ports
-set_input_delay {*}$at_clk -min 0.0 $sample_ports
-set_output_delay {*}$at_clk -max $event_out [get_ports {dump_ready irq}]
-set_output_delay {*}$at_clk -min 0.0 [get_ports {dump_ready irq}]
-
-# SCAN ON CLK
-set clk_test_in [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set clk_test_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$at_clk -max [expr {0.3 * $clk_period}] $clk_test_in
-set_input_delay {*}$at_clk -min 0.0 $clk_test_in
-set_output_delay {*}$at_clk -max [expr {0.3 * $clk_period}] $clk_test_out
-set_output_delay {*}$at_clk -min 0.0 $clk_test_out
-
-# REGISTER PORT ON REG_CLK
-set at_reg [at_mean_arrival reg_clk]
-set reg_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set reg_out [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay {*}$at_reg -max 16.0 $reg_in
-set_input_delay {*}$at_reg -min 0.0 $reg_in
-set_output_delay {*}$at_reg -max 16.0 $reg_out
-set_output_delay {*}$at_reg -min 0.0 $reg_out
-
-# SCAN CHAIN 8 ON REG_CLK
-set_input_delay {*}$at_reg -max 12.0 [get_ports {scan_in[8]}]
-set_input_delay {*}$at_reg -min 0.0 [get_ports {scan_in[8]}]
-set_output_delay {*}$at_reg -max 12.0 [get_ports {scan_out[8]}]
-set_output_delay {*}$at_reg -min 0.0 [get_ports {scan_out[8]}]
-
-# TEST ACCESS PORT ON TCK
-set at_tck [at_mean_arrival tck]
-set_input_delay {*}$at_tck -max 15.0 [get_ports {tms tdi}]
-set_input_delay {*}$at_tck -min 0.0 [get_ports {tms tdi}]
-set_output_delay {*}$at_tck -max 15.0 [get_ports tdo]
-set_output_delay {*}$at_tck -min 0.0 [get_ports tdo]
-
-# RESETS
-# rst_n, reg_rst_n and trst_n are asynchronous. The first two are released by
-# synchronizers and the TAP needs none, so their paths get a bound of one clk
-# period instead of a clocked check.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n trst_n}]
-# The partitions take the other half of the reset's bound, since with the
-# synchronizers bypassed in shift mode rst_n runs on to every flop inside them.
-# The bound also holds the synchronized reset of the other modes.
-set_max_delay [expr {0.5 * 8.695}] -ignore_clock_latency \
-  -to [get_pins {u_chan0/rst_n u_chan1/rst_n u_chan2/rst_n u_chan3/rst_n}]
-# No hold check on the asynchronous resets for the same reason
-set_false_path -hold -from [get_ports {rst_n reg_rst_n trst_n}]
-
-# CLOCK CROSSINGS
-# The register port crosses to clk by a four-phase handshake through two-flop
-# synchronizers, with address and data held by the requesting side. Its paths
-# are bounded by one clk period instead of timed against an unrelated edge.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-# No hold check across the asynchronous register port crossing
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-# Acknowledge, read data and reset status return the same way, bounded alike
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-# No hold check on the return crossing to reg_clk
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-# The BIST start level from the TAP passes a two-flop synchronizer into clk
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-# No hold check on the BIST start crossing
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-# The BIST status passes two-flop synchronizers into tck
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
-# No hold check on the BIST status crossing
-set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+# cda_top constraints of mode shift from sdc/cda_top.sdc on build/cda_top/6_final.odb, written by make handoff
+# libraries: sg13g2_stdcell_slow_1p08V_125C.lib -corner slow, RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib -corner slow, cda_channel_slow_1p08V_125C.lib -corner slow, sg13g2_stdcell_fast_1p32V_m40C.lib -corner fast, RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib -corner fast, cda_channel_fast_1p32V_m40C.lib -corner fast
+###############################################################################
+# Created by write_sdc
+###############################################################################
+current_design cda_top
+###############################################################################
+# Timing Constraints
+###############################################################################
+create_clock -name clk -period 40.0000 [get_ports {clk}]
+set_clock_uncertainty -setup 0.2600 clk
+set_clock_uncertainty -hold 0.0500 clk
+set_propagated_clock [get_clocks {clk}]
+create_clock -name reg_clk -period 40.0000 [get_ports {reg_clk}]
+set_clock_uncertainty -setup 0.2600 reg_clk
+set_clock_uncertainty -hold 0.0500 reg_clk
+set_propagated_clock [get_clocks {reg_clk}]
+create_clock -name tck -period 50.0000 [get_ports {tck}]
+set_clock_uncertainty -setup 0.2600 tck
+set_clock_uncertainty -hold 0.0500 tck
+set_propagated_clock [get_clocks {tck}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[10]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[11]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[12]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[12]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[13]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[13]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[14]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[14]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[15]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[15]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[8]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[9]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_addr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_req}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_req}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_we}]
+set_input_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_we}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_en}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 12.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[0]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[10]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[11]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[1]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[2]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[3]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[4]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[5]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[6]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[7]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[8]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[9]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[0]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[10]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[11]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[1]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[2]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[3]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[4]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[5]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[6]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[7]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[8]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[9]}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_valid}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {smp_valid}]
+set_input_delay 0.0000 -clock [get_clocks {tck}] -min -add_delay -reference_pin [get_pins {u_tap.dr_shift[4]$_DFFE_PN0P_/CLK}] [get_ports {tdi}]
+set_input_delay 15.0000 -clock [get_clocks {tck}] -max -add_delay -reference_pin [get_pins {u_tap.dr_shift[4]$_DFFE_PN0P_/CLK}] [get_ports {tdi}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {test_mode}]
+set_input_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {test_mode}]
+set_input_delay 0.0000 -clock [get_clocks {tck}] -min -add_delay -reference_pin [get_pins {u_tap.dr_shift[4]$_DFFE_PN0P_/CLK}] [get_ports {tms}]
+set_input_delay 15.0000 -clock [get_clocks {tck}] -max -add_delay -reference_pin [get_pins {u_tap.dr_shift[4]$_DFFE_PN0P_/CLK}] [get_ports {tms}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {dump_ready}]
+set_output_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {dump_ready}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {irq}]
+set_output_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {irq}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_ack}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_ack}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 16.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 12.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_regs.host_rdata[25]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 12.0000 -clock [get_clocks {reg_clk}] -max -add_delay -reference_pin [get_pins {u_reg_port.cross_wdata[1]$_DFFE_PP_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {tck}] -min -add_delay -reference_pin [get_pins {u_tap.dr_shift[4]$_DFFE_PN0P_/CLK}] [get_ports {tdo}]
+set_output_delay 15.0000 -clock [get_clocks {tck}] -max -add_delay -reference_pin [get_pins {u_tap.dr_shift[4]$_DFFE_PN0P_/CLK}] [get_ports {tdo}]
+set_max_delay -ignore_clock_latency\
+    -from [get_clocks {clk}]\
+    -to [get_clocks {reg_clk}] 8.6950
+set_max_delay -ignore_clock_latency\
+    -from [get_clocks {clk}]\
+    -to [get_clocks {tck}] 8.6950
+set_max_delay -ignore_clock_latency\
+    -from [get_clocks {reg_clk}]\
+    -to [get_clocks {clk}] 8.6950
+set_max_delay -ignore_clock_latency\
+    -from [get_clocks {tck}]\
+    -to [get_clocks {clk}] 8.6950
+set_max_delay -ignore_clock_latency\
+    -from [list [get_ports {reg_rst_n}]\
+           [get_ports {rst_n}]\
+           [get_ports {trst_n}]] 8.6950
+set_max_delay -ignore_clock_latency\
+    -to [list [get_pins {u_chan0/rst_n}]\
+           [get_pins {u_chan1/rst_n}]\
+           [get_pins {u_chan2/rst_n}]\
+           [get_pins {u_chan3/rst_n}]] 4.3475
+set_false_path -hold\
+    -from [get_clocks {clk}]\
+    -to [list [get_clocks {reg_clk}]\
+           [get_clocks {tck}]]
+set_false_path -hold\
+    -from [list [get_clocks {reg_clk}]\
+           [get_clocks {tck}]]\
+    -to [get_clocks {clk}]
+set_false_path -hold\
+    -from [list [get_ports {reg_rst_n}]\
+           [get_ports {rst_n}]\
+           [get_ports {trst_n}]]
+###############################################################################
+# Environment
+###############################################################################
+set_load -pin_load 0.0100 [get_ports {dump_ready}]
+set_load -pin_load 0.0100 [get_ports {irq}]
+set_load -pin_load 0.0100 [get_ports {reg_ack}]
+set_load -pin_load 0.0100 [get_ports {tdo}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[31]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[30]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[29]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[28]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[27]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[26]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[25]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[24]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[23]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[22]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[21]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[20]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[19]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[18]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[17]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[16]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[15]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[14]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[13]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[12]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[11]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[10]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[9]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[8]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[7]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[6]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[5]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[4]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[3]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[2]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[1]}]
+set_load -pin_load 0.0100 [get_ports {reg_rdata[0]}]
+set_load -pin_load 0.0100 [get_ports {scan_out[8]}]
+set_load -pin_load 0.0100 [get_ports {scan_out[7]}]
+set_load -pin_load 0.0100 [get_ports {scan_out[6]}]
+set_load -pin_load 0.0100 [get_ports {scan_out[5]}]
+set_load -pin_load 0.0100 [get_ports {scan_out[4]}]
+set_load -pin_load 0.0100 [get_ports {scan_out[3]}]
+set_load -pin_load 0.0100 [get_ports {scan_out[2]}]
+set_load -pin_load 0.0100 [get_ports {scan_out[1]}]
+set_load -pin_load 0.0100 [get_ports {scan_out[0]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {clk}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_clk}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_req}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_rst_n}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_we}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {rst_n}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_en}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_valid}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {tck}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {tdi}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {test_mode}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {tms}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {trst_n}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_addr[15]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_addr[14]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_addr[13]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_addr[12]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_addr[11]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_addr[10]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_addr[9]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_addr[8]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_addr[7]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_addr[6]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_addr[5]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_addr[4]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_addr[3]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_addr[2]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_addr[1]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_addr[0]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[31]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[30]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[29]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[28]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[27]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[26]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[25]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[24]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[23]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[22]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[21]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[20]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[19]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[18]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[17]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[16]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[15]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[14]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[13]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[12]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[11]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[10]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[9]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[8]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[7]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[6]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[5]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[4]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[3]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[2]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[1]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_wdata[0]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[8]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[7]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[6]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[5]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[4]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[3]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[2]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[1]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[0]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_i[11]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_i[10]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_i[9]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_i[8]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_i[7]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_i[6]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_i[5]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_i[4]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_i[3]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_i[2]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_i[1]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_i[0]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_q[11]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_q[10]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_q[9]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_q[8]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_q[7]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_q[6]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_q[5]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_q[4]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_q[3]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_q[2]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_q[1]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_q[0]}]
+set_case_analysis 1 [get_ports {scan_en}]
+set_case_analysis 1 [get_ports {test_mode}]
+set_timing_derate -early 0.9500
+set_timing_derate -late 1.0500
+###############################################################################
+# Design Rules
+###############################################################################
+set_max_fanout 8.0000 [current_design]
