@@ -474,6 +474,77 @@ handoff-bad: $(HANDOFF)/cda_top/lef/cda_top.lef $(HANDOFF)/cda_channel/gds/cda_c
 	grep -E '^FAIL  missing or empty: .*cda_channel_absent.rpt' $(HANDOFF_BAD)/manifest.log
 .PHONY: handoff-bad
 
+# CONSTRAINT READ-BACK
+# Each mode's plain constraints are read into a fresh session of the timer
+# that sign-off uses, with the hand-off netlist, parasitics and timing views,
+# as chip integration reads them, at the slow and the fast corner. The worst
+# setup and hold slack must come within 5 ps of those of sign-off's whole run
+# of the layout. A session that stops, a line that does not read and a missing
+# figure fail.
+STA ?= sta -no_splash -threads $(THREADS) -exit
+SIGNOFF_REPORT_cda_channel ?= $(SIGNOFF_RUN_cda_channel)/report.json
+SIGNOFF_REPORT_cda_top ?= $(SIGNOFF_RUN_cda_top)/report.json
+SDC_CHECK := $(BUILD)/handoff_sdc_check
+SDC_CHECK_BAD := $(BUILD)/handoff_sdc_check_bad
+SDC_CHECK_CORNERS := slow fast
+SDC_CHECK_TOLERANCE_PS := 5
+# The kit's fast SRAM views are characterized at -55 C.
+SRAM_CORNER_NAME_slow := slow_1p08V_125C
+SRAM_CORNER_NAME_fast := fast_1p32V_m55C
+
+define newline
+
+
+endef
+
+sdc_check_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_NAME_$(2)).lib \
+  $(foreach macro,$(MACROS_$(1)),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(SRAM_CORNER_NAME_$(2)).lib) \
+  $(foreach block,$(PARTITIONS_$(1)),$(HANDOFF)/$(block)/lib/$(block)_$(CORNER_NAME_$(2)).lib)
+sdc_check_inputs = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/netlist/$(level).v \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/sdc/$(level)_$(mode).sdc) \
+  $(foreach corner,$(SDC_CHECK_CORNERS),$(HANDOFF)/$(level)/spef/$(level)_$(CORNER_NAME_$(corner)).spef \
+    $(HANDOFF)/$(level)/lib/$(level)_$(CORNER_NAME_$(corner)).lib))
+sdc_check_reports = $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(SIGNOFF_REPORT_$(level)))
+
+# One session: level, mode, corner, constraints, results folder. A session
+# that stops leaves no figures, which the comparison then fails.
+define sdc_readback
+DESIGN=$(1) MODE=$(2) CORNER=$(CORNER_NAME_$(3)) LIBS="$(strip $(call sdc_check_libs,$(1),$(3)))" \
+  NETLIST=$(HANDOFF)/$(1)/netlist/$(1).v SPEF=$(HANDOFF)/$(1)/spef/$(1)_$(CORNER_NAME_$(3)).spef SDC=$(4) \
+  RESULT=$(5)/$(1)_$(2)_$(CORNER_NAME_$(3)).txt $(STA) scripts/handoff_sdc_check.tcl \
+  > $(5)/$(1)_$(2)_$(CORNER_NAME_$(3)).log 2>&1 || tail -3 $(5)/$(1)_$(2)_$(CORNER_NAME_$(3)).log
+endef
+
+handoff-sdc-check: $(sdc_check_inputs) scripts/handoff_sdc_check.tcl scripts/handoff_sdc_compare.py
+	rm -rf $(SDC_CHECK) && mkdir -p $(SDC_CHECK)
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SDC_CHECK_CORNERS),\
+	  $(call sdc_readback,$(level),$(mode),$(corner),$(HANDOFF)/$(level)/sdc/$(level)_$(mode).sdc,$(SDC_CHECK))$(newline))))
+	$(PYTHON_EXE) scripts/handoff_sdc_compare.py $(SDC_CHECK) --tolerance-ps $(SDC_CHECK_TOLERANCE_PS) \
+	  $(sdc_check_reports) $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	  $(foreach corner,$(SDC_CHECK_CORNERS),--case $(level):$(mode):$(CORNER_NAME_$(corner))))) \
+	  | tee $(SDC_CHECK)/summary.txt; test $${PIPESTATUS[0]} -eq 0
+
+# Two damaged constraints must fail: the partition's func with the clk period
+# 1 ns longer, and the top's shift with an input delay on a port that does not
+# exist.
+handoff-sdc-check-bad: $(sdc_check_inputs) scripts/handoff_sdc_check.tcl scripts/handoff_sdc_compare.py
+	rm -rf $(SDC_CHECK_BAD) && mkdir -p $(SDC_CHECK_BAD)
+	sed 's/^create_clock -name clk -period 8.6950 /create_clock -name clk -period 9.6950 /' \
+	  $(HANDOFF)/cda_channel/sdc/cda_channel_func.sdc > $(SDC_CHECK_BAD)/period.sdc
+	grep -q '^create_clock -name clk -period 9.6950 ' $(SDC_CHECK_BAD)/period.sdc
+	{ cat $(HANDOFF)/cda_top/sdc/cda_top_shift.sdc; \
+	  echo 'set_input_delay 1.0 -clock [get_clocks {clk}] [get_ports {smp_ready}]'; } > $(SDC_CHECK_BAD)/unmatched.sdc
+	$(call sdc_readback,cda_channel,func,slow,$(SDC_CHECK_BAD)/period.sdc,$(SDC_CHECK_BAD))
+	$(call sdc_readback,cda_top,shift,fast,$(SDC_CHECK_BAD)/unmatched.sdc,$(SDC_CHECK_BAD))
+	! $(PYTHON_EXE) scripts/handoff_sdc_compare.py $(SDC_CHECK_BAD) --tolerance-ps $(SDC_CHECK_TOLERANCE_PS) \
+	  $(sdc_check_reports) --case cda_channel:func:$(CORNER_NAME_slow) --case cda_top:shift:$(CORNER_NAME_fast) \
+	  > $(SDC_CHECK_BAD)/summary.txt
+	cat $(SDC_CHECK_BAD)/summary.txt
+	grep -qE '^FAIL  cda_channel +func +$(CORNER_NAME_slow) ' $(SDC_CHECK_BAD)/summary.txt
+	grep -qE '^FAIL  cda_top +shift +$(CORNER_NAME_fast) +: no read-back figures' $(SDC_CHECK_BAD)/summary.txt
+
+.PHONY: handoff-sdc-check handoff-sdc-check-bad
+
 # COMMITTED VIEWS
 # The abstracts, timing views and constraints of both levels, as make handoff
 # wrote them with their header lines, for a checkout that has no build.
