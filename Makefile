@@ -223,28 +223,37 @@ signoff: signoff-cda_top signoff-own
 
 # Short excerpts of the reports for the record: each check's verdict line and
 # first findings, the figures and the verdict of each level, and the summaries
-# of the own checks. SIGNOFF_LOG_<level> names another log of a whole run.
-SIGNOFF_LOG_cda_channel ?= $(SIGNOFF_LOGS)/cda_channel.log
-SIGNOFF_LOG_cda_top ?= $(SIGNOFF_LOGS)/cda_top.log
+# of the own checks. The logs are read from build/signoff_logs, <level>.log
+# for the whole run of make signoff and <level>_release.log for a release run,
+# and each excerpt names its log by that place in the build folder. A log
+# written elsewhere is copied there first. EXCERPT_COMMIT names the commit
+# that an older build was made from.
+EXCERPT_COMMIT ?= $$(git rev-parse --short HEAD)
 define signoff_excerpt
+test -f $(SIGNOFF_LOGS)/$(2).log
 { echo "Excerpt of a whole sign-off run of $(1), written by make signoff-excerpts"; \
-  echo "from $(2) at commit $$(git rev-parse --short HEAD)."; echo; \
-  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)|^        (fail|error) ' $(2) | cut -c1-400; } \
-  > runs/signoff/$(1).txt
+  echo "from build/signoff_logs/$(2).log at commit $(EXCERPT_COMMIT)."; echo; \
+  grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures)|^        (fail|error) ' $(SIGNOFF_LOGS)/$(2).log | cut -c1-400; } \
+  > runs/signoff/$(2).txt
 endef
 
 signoff-excerpts:
 	@mkdir -p runs/signoff
-	$(call signoff_excerpt,cda_channel,$(SIGNOFF_LOG_cda_channel))
-	$(call signoff_excerpt,cda_top,$(SIGNOFF_LOG_cda_top))
-	{ echo "Own checks, written by make signoff-excerpts at commit $$(git rev-parse --short HEAD)."; echo; \
+	$(call signoff_excerpt,cda_channel,cda_channel)
+	$(call signoff_excerpt,cda_top,cda_top)
+	{ echo "Own checks, written by make signoff-excerpts at commit $(EXCERPT_COMMIT)."; echo; \
 	  cat $(BUILD)/layout_checks/cda_channel.rpt $(BUILD)/layout_checks/cda_top.rpt | grep -E '^(pass|FAIL)'; echo; \
 	  cat $(BUILD)/layout_checks/kit_offgrid.rpt; echo; \
 	  cat $(BUILD)/flat_timing/summary.txt; echo; \
 	  grep -hE '^(full load|idle|idle/full|POWER)' $(BUILD)/power/6_final/check/*.log | sort -u; echo; \
 	  grep -hE 'GATESIM (PASS|FAIL)' $(filter-out $(BUILD)/gatesim/bad%,$(wildcard $(BUILD)/gatesim/*.log)); \
 	} > runs/signoff/own_checks.txt
-.PHONY: signoff-excerpts
+
+signoff-excerpts-release:
+	@mkdir -p runs/signoff
+	$(call signoff_excerpt,cda_channel,cda_channel_release)
+	$(call signoff_excerpt,cda_top,cda_top_release)
+.PHONY: signoff-excerpts signoff-excerpts-release
 
 # HAND-OFF VIEWS
 # What chip integration reads, for both levels, into build/handoff/<level>:
