@@ -433,8 +433,8 @@ sha256. It took under 3 minutes here, with one layout session at a time.
    * - ``spef/``
      - parasitics at each corner, with a note of their source
    * - ``sdc/``
-     - the constraints of each mode (``func``, ``shift``, ``mbist``), and the
-       same as the timer resolved them on the layout (``*_resolved.sdc``)
+     - the constraints of each mode (``func``, ``shift``, ``mbist``) as plain
+       SDC
    * - ``timing/``
      - for each mode and corner: setup and hold by path group, the worst paths
        of each group, and the clock tree by clock and branch
@@ -448,11 +448,16 @@ extraction with the capacitance scaled as sign-off reads each corner (1.12
 slow, 1.0 typical, 0.88 fast). The drop reports need sign-off's drop results
 of this layout and fail without them.
 
-The project's constraints take the mode from ``SIGNOFF_MODE``, so each copy in
-``sdc/`` sets it in its second line, and they source the sign-off command's
-helper for the registers' mean clock arrival. A tool without that helper reads
-the ``*_resolved.sdc`` files, in which each port delay names its reference
-register pin.
+The project's own constraints take the mode from the environment and count
+the port budgets from the registers' mean clock arrival, which a helper of the
+sign-off command finds on the layout. The files in ``sdc/`` are what the timer
+made of them on the final layout, one file a mode, and hold only SDC commands.
+Each port delay names a reference register pin (``-reference_pin``), the
+register of its clock whose arrival is nearest the mean at both the slow and
+the fast corner, and the clocks are propagated. Read with the netlist, the
+parasitics and the timing views of ``build/handoff/``, they give sign-off's
+worst setup and hold in every mode at the slow and fast corners within 1.3 ps
+(``runs/handoff_sdc.rst``).
 
 The checks:
 
@@ -465,9 +470,17 @@ The checks:
   global and window rules.
 * The manifest fails on any expected file that is missing or empty, or on a
   file it cannot describe.
+* ``make handoff-sdc-check`` reads the constraints of each level and mode into
+  a fresh session of the timer that sign-off uses, with the hand-off netlist,
+  parasitics and timing views at the slow and the fast corner, and fails
+  unless the worst setup and hold slack are within 5 ps of those in the
+  report of sign-off's whole run. A session that stops or a missing figure
+  fails it.
 * ``make handoff-bad`` feeds each check a damaged input and fails unless each
   check rejects it: four abstracts with one fault each, a GDS without its
-  Metal3 fill and a manifest missing one file.
+  Metal3 fill and a manifest missing one file. ``make handoff-sdc-check-bad``
+  does the same for the constraints with a clock period changed and with a
+  line naming a port that does not exist.
 
 The abstracts, timing views and constraints of both levels are committed in
 ``views/`` for a checkout without a build; ``make handoff-views`` copies them
