@@ -263,16 +263,78 @@ if {[llength $partitions] > 1} {
 result channels $ok "$text, limit $channel_limit um"
 
 # SPARES
-# A group is spare_g<N>_*, complete with at least one scan flop and one gate.
-# Its centre is the middle of its cells' bounding box.
+# A group is spare_g<N>_*, complete with at least one scan flop and one gate
+# still free. A spare is free while every input is on a net that a tie cell of
+# its own group drives, so a spare that an ECO has wired in no longer counts.
+# A group that is used up drops out of the reach, and only a group built
+# without a flop or a gate fails by itself. A group's centre is the middle of
+# the bounding box of its tie cells and free spares.
+proc is_tie {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
+proc is_free {inst group} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      set source [$driver getInst]
+      if {[$driver isOutputSignal] && [is_tie $source]
+          && [string match ${::spare_prefix}g${group}_* [$source getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 0
+    }
+  }
+  return 1
+}
+
 array set group_box {}
 array set group_flops {}
 array set group_gates {}
+array set free_flops {}
+array set free_gates {}
 set loose 0
+set used {}
 foreach inst $spares {
   if {![regexp "^[string map {. \\.} $spare_prefix]g(\[0-9\]+)_" [$inst getName] -> group]} {
     incr loose
     continue
+  }
+  if {![info exists group_flops($group)]} {
+    set group_flops($group) 0
+    set group_gates($group) 0
+    set free_flops($group) 0
+    set free_gates($group) 0
+  }
+  if {![is_tie $inst]} {
+    set kind [expr {[[$inst getMaster] findMTerm SCD] ne "NULL" ? "flops" : "gates"}]
+    incr group_${kind}($group)
+    if {![is_free $inst $group]} {
+      lappend used [$inst getName]
+      continue
+    }
+    incr free_${kind}($group)
   }
   set box [$inst getBBox]
   if {[info exists group_box($group)]} {
@@ -281,20 +343,18 @@ foreach inst $spares {
                                 [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
   } else {
     set group_box($group) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set group_flops($group) 0
-    set group_gates($group) 0
-  }
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-    incr group_flops($group)
-  } else {
-    incr group_gates($group)
   }
 }
 set centres {}
 set incomplete {}
-foreach group [lsort -integer [array names group_box]] {
+set used_up {}
+foreach group [lsort -integer [array names group_flops]] {
   if {$group_flops($group) == 0 || $group_gates($group) == 0} {
     lappend incomplete g$group
+    continue
+  }
+  if {$free_flops($group) == 0 || $free_gates($group) == 0} {
+    lappend used_up g$group
     continue
   }
   lassign $group_box($group) x0 y0 x1 y1
@@ -347,7 +407,8 @@ proc nearest_group {x y} {
 
 if {[llength $centres] == 0} {
   result spares 0 "no complete spare groups named ${spare_prefix}g<N>_*\
-([llength $spares] spare cells, [llength $incomplete] groups without a flop or a gate)"
+([llength $spares] spare cells, [llength $incomplete] groups without a flop or a gate,\
+[llength $used_up] used up)"
 } else {
   set worst 0.0
   set worst_cell ""
@@ -367,9 +428,10 @@ if {[llength $centres] == 0} {
   }
   result spares [expr {$uncovered == 0 && [llength $incomplete] == 0}] \
     [format "worst %.1f um (%s), limit %.0f um, %d cells beyond, %d complete groups,\
-%d without a flop or a gate%s, %d spare cells outside a group" \
+%d without a flop or a gate%s, %d spare cells outside a group, %d spares in use%s,\
+%d groups used up%s" \
       [um $worst] $worst_cell $spare_limit $uncovered [llength $centres] [llength $incomplete] \
-      [examples $incomplete] $loose]
+      [examples $incomplete] $loose [llength $used] [examples $used] [llength $used_up] [examples $used_up]]
 }
 
 # DECAP

@@ -28,14 +28,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-set group_cells {flop sg13g2_sdfrbpq_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1 inv sg13g2_inv_1}
+# Every input goes to the group's own tie cells as in the flow, since the
+# check counts a spare only while it stays on them.
+set group_cells {tielo sg13g2_tielo tiehi sg13g2_tiehi flop sg13g2_sdfrbpq_1 nand sg13g2_nand2_1
+                 nor sg13g2_nor2_1 inv sg13g2_inv_1}
 set group 0
 foreach key [lsort -dictionary [array names nearest]] {
   lassign $nearest($key) distance x y
+  set low [odb::dbNet_create $block spare_g${group}_lo]
+  set high [odb::dbNet_create $block spare_g${group}_hi]
   foreach {role name} $group_cells {
     set inst [odb::dbInst_create $block [$db findMaster $name] spare_g${group}_$role]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {L_LO} || ([$iterm isInputSignal] && $pin ne "RESET_B")} {
+        $iterm connect $low
+      } elseif {$pin in {L_HI RESET_B}} {
+        $iterm connect $high
+      }
+    }
   }
   incr group
 }
