@@ -40,6 +40,7 @@ check-layout-bad: $(LAYOUT_BAD_DEF)
 	done
 	grep -qE "^FAIL  pins: .* 1 off their edge.* 1 on a wrong layer.* 1 within .* 1 off the" $(LAYOUT_BAD)/pins.rpt
 	$(MAKE) --no-print-directory check-layout-bad-rootgates
+	$(MAKE) --no-print-directory check-layout-bad-used-spares
 .PHONY: check-layout-bad
 
 # The root gates are the partition's, so their case starts from its final
@@ -59,6 +60,25 @@ check-layout-bad-rootgates: $(LAYOUT_DEF_cda_channel)
 	grep -qE "^FAIL  root-gates: .* 1 beyond the distance" $(LAYOUT_BAD)/rootgates.rpt
 	test "$$(grep -c '^FAIL' $(LAYOUT_BAD)/rootgates.rpt)" -eq 1
 .PHONY: check-layout-bad-rootgates
+
+# Spares that an ECO wires in no longer count, so their case starts from the
+# top's final layout, where the flow's groups stand on their tie nets. It uses
+# up the gates of the group whose loss leaves a cell farthest from the next.
+check-layout-bad-used-spares: $(LAYOUT_DEF_cda_top)
+	@mkdir -p $(LAYOUT_BAD)
+	$(LAYOUT_BAD_ENV) DEF=$(LAYOUT_DEF_cda_top) $(OPENROAD) scripts/check_layout.tcl \
+	  > $(LAYOUT_BAD)/used_spares_base.rpt 2>&1 || true
+	$(LAYOUT_BAD_ENV) DEF=$(LAYOUT_DEF_cda_top) BAD_DEF=$(LAYOUT_BAD)/used_spares.def \
+	  $(OPENROAD) tests/cases/layout_bad_used_spares.tcl > $(LAYOUT_BAD)/used_spares.log 2>&1
+	tail -1 $(LAYOUT_BAD)/used_spares.log
+	! $(LAYOUT_BAD_ENV) DEF=$(LAYOUT_BAD)/used_spares.def $(OPENROAD) scripts/check_layout.tcl \
+	  > $(LAYOUT_BAD)/used_spares.rpt 2>&1
+	grep -E "^(pass|FAIL)  spares:" $(LAYOUT_BAD)/used_spares_base.rpt $(LAYOUT_BAD)/used_spares.rpt
+	grep -q "^pass  spares:" $(LAYOUT_BAD)/used_spares_base.rpt
+	grep -qE "^FAIL  spares: .* [1-9][0-9]* cells beyond, .* 0 without a flop or a gate.* 1 groups used up" \
+	  $(LAYOUT_BAD)/used_spares.rpt
+	test "$$(grep -c '^FAIL' $(LAYOUT_BAD)/used_spares.rpt)" -eq 1
+.PHONY: check-layout-bad-used-spares
 
 # KIT LAYOUT OFF THE GRID
 # Stands in for sign-off's drc item metal1_pin_Offgrid at the top, which
