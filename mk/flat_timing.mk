@@ -17,11 +17,17 @@ FLAT_SPEF_CORNER_slow := slow_1p08V_125C
 FLAT_SPEF_CORNER_fast := fast_1p32V_m40C
 
 # Sign-off's extraction of a level at the corner, where it is no older than
-# the level's netlist, and the flow's single extraction otherwise.
-flat_signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(FLAT_SPEF_CORNER_$(2)).spef
+# the netlist that is timed, and the flow's single extraction otherwise.
+# FLAT_TOP_SIGNOFF names the sign-off run of another configuration of the top.
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/cda_top
+FLAT_CHANNEL_SIGNOFF ?= $(BUILD)/signoff/cda_channel
+FLAT_TOP_FLOW_SPEF ?= $(BUILD)/cda_top/6_final.spef
+FLAT_CHANNEL_FLOW_SPEF ?= $(BUILD)/cda_channel/6_final.spef
+flat_level = $(if $(filter cda_top,$(1)),TOP,CHANNEL)
+flat_signoff_spef = $(FLAT_$(call flat_level,$(1))_SIGNOFF)/parasitics/$(FLAT_SPEF_CORNER_$(2)).spef
 flat_spef = $(or $(shell test -f $(call flat_signoff_spef,$(1),$(2)) && \
-  test ! $(call flat_signoff_spef,$(1),$(2)) -ot $(BUILD)/$(1)/6_final.v && echo $(call flat_signoff_spef,$(1),$(2))), \
-  $(BUILD)/$(1)/6_final.spef)
+  test ! $(call flat_signoff_spef,$(1),$(2)) -ot $(FLAT_$(call flat_level,$(1))_NETLIST) \
+  && echo $(call flat_signoff_spef,$(1),$(2))), $(FLAT_$(call flat_level,$(1))_FLOW_SPEF))
 
 flat_env = CORNER=$(2) SIGNOFF_MODE=$(1) FLOW_DIR=$(FLOW_DIR) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) \

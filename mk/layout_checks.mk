@@ -90,7 +90,9 @@ KIT_GDS := $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gd
   $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 KIT_OFFGRID = $(PYTHON_EXE) scripts/check_kit_offgrid.py $(1) $(foreach gds,$(KIT_GDS),--kit $(gds))
 
-check-kit-offgrid: $(BUILD)/cda_top/6_final.gds
+KIT_OFFGRID_GDS ?= $(BUILD)/cda_top/6_final.gds
+
+check-kit-offgrid: $(KIT_OFFGRID_GDS)
 	@mkdir -p $(LAYOUT_CHECKS)
 	$(call KIT_OFFGRID,$<) 2>&1 | grep -v '^Warning' | tee $(LAYOUT_CHECKS)/kit_offgrid.rpt; \
 	  test $${PIPESTATUS[0]} -eq 0
