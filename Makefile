@@ -218,6 +218,33 @@ signoff-own: signoff-layouts
 	    echo "pass  $$check"; else echo "FAIL  $$check, see $(SIGNOFF_LOGS)/$$check.log"; failed=1; fi; \
 	done; exit $$failed
 
+# The same checks on the release 1.1 ECO layout of the top, with the partition
+# as released. A metal ECO keeps the top's placement and scan chains, so the
+# chains and the placed top of the layout's failing cases are still read from
+# cda_top. The results go to a folder of their own, which keeps the release
+# 1.0 results and their dates apart.
+ECO_CHECKS := $(BUILD)/eco_checks
+ECO_SIGNOFF ?= $(BUILD)/signoff/cda_top_eco
+OWN_CHECKS_ECO := $(OWN_CHECKS)
+ECO_OWN_INPUTS := $(addprefix $(ECO_LEVEL)/6_final.,def v spef gds)
+ECO_OWN_SETTINGS := LAYOUT_DEF_cda_top=$(ECO_LEVEL)/6_final.def LAYOUT_CHECKS=$(ECO_CHECKS)/layout_checks \
+  GATESIM_TOP_NETLIST=$(ECO_LEVEL)/6_final.v GATESIM_DIR=$(ECO_CHECKS)/gatesim \
+  FLAT_TOP_NETLIST=$(ECO_LEVEL)/6_final.v FLAT_TOP_FLOW_SPEF=$(ECO_LEVEL)/6_final.spef \
+  FLAT_TOP_SIGNOFF=$(ECO_SIGNOFF) FLAT_TIMING=$(ECO_CHECKS)/flat_timing \
+  POWER_TOP_NETLIST=$(ECO_LEVEL)/6_final.v POWER_TOP_DEF=$(ECO_LEVEL)/6_final.def \
+  POWER_TOP_SPEF=$(ECO_LEVEL)/6_final.spef POWER_DIR=$(ECO_CHECKS)/power \
+  KIT_OFFGRID_GDS=$(ECO_LEVEL)/6_final.gds
+
+signoff-own-eco: cda_channel-gds cda_channel-views cda_top-gds $(ECO_OWN_INPUTS)
+	@mkdir -p $(SIGNOFF_LOGS)/eco
+	failed=0; for check in $(OWN_CHECKS_ECO); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$check $(ECO_OWN_SETTINGS) > $(SIGNOFF_LOGS)/eco/$$check.log 2>&1; then \
+	    echo "pass  $$check, $$((SECONDS - start)) s"; \
+	  else echo "FAIL  $$check, see $(SIGNOFF_LOGS)/eco/$$check.log"; failed=1; fi; \
+	done; exit $$failed
+.PHONY: signoff-own-eco
+
 signoff: signoff-cda_top signoff-own
 .PHONY: signoff signoff-cda_channel signoff-cda_top signoff-own
 
