@@ -269,4 +269,4 @@ Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
 ``gatesim.rst``, ``layout_checks.rst``, ``power_idle.rst``, ``coverage.rst``,
 ``partition_grid.rst``, ``root_clock_gates.rst``, ``closure_margin.rst``,
-``release_1_0.rst``.
+``release_1_0.rst``, ``own_checks_eco.rst``.
