@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common.tcl
 # Release 1.1 loads a channel's header stamp only on a strobe that raises a
 # request (ep_in and not parked). The released top's spare groups give each
 # channel an inverter and a NOR2; every cell stays where it is.
-read_db $::env(BASE_ODB)
+read_def $::env(BASE_DEF)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -232,7 +232,7 @@ proc is_free {inst} {
 
 set groups {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_g([0-9]+)_(inv|nor2)_[0-9]+$} [$inst getName] -> group kind] && [is_free $inst]} {
+  if {[regexp {^spare_g([0-9]+)_(inv|nor2|nand2)_[0-9]+$} [$inst getName] -> group kind] && [is_free $inst]} {
     dict lappend groups $group [list $kind $inst]
   }
 }
@@ -285,12 +285,11 @@ proc distance {a b} {
 }
 
 proc complete_group {group} {
-  set inverters 0
-  set nors 0
+  set count [dict create inv 0 nor2 0 nand2 0]
   foreach entry [dict get $::groups $group] {
-    if {[lindex $entry 0] eq "inv"} { incr inverters } else { incr nors }
+    dict incr count [lindex $entry 0]
   }
-  return [expr {$inverters >= 2 && $nors >= 2}]
+  return [expr {[dict get $count inv] >= 2 && [dict get $count nor2] >= 2 && [dict get $count nand2] >= 2}]
 }
 
 proc group_centre {group} {
@@ -333,26 +332,51 @@ dict for {channel cut} $cuts {
   }
   set here [group_centre $group]
 
-  # enable targets
-  set targets {}
-  set inverted_input ""
-  set true_input ""
+  # inputs: the nearest ungated ep_in net of each polarity, and the nearest
+  # net of parked[c]'s own tree of each polarity with room for two loads
+  set inputs [dict create 0 "" 1 ""]
   foreach item $cut {
     lassign $item iterm polarity net
-    set d [net_distance $net {*}$here]
-    if {$polarity} {
-      if {$inverted_input eq "" || $d < [net_distance $inverted_input {*}$here]} { set inverted_input $net }
-    } else {
-      if {$true_input eq "" || $d < [net_distance $true_input {*}$here]} { set true_input $net }
+    set known [dict get $inputs $polarity]
+    if {$known eq "" || [net_distance $net {*}$here] < [net_distance $known {*}$here]} {
+      dict set inputs $polarity $net
     }
   }
-  set needs_complement 0
-  foreach item $cut {
-    if {[lindex $item 1]} { set needs_complement 1 }
+  set register [$block findInst "u_regs.parked\\\[$channel\\\]\$_DFF_PP1_"]
+  if {$register eq "NULL"} {
+    error "no parked pin register of channel $channel"
   }
-  dict set targets en [list 0 [expr {$fanout_limit - $needs_complement}] $here {}]
-  if {$needs_complement} {
-    dict set targets en_n [list 1 $fanout_limit $here {}]
+  set parked [dict create 0 "" 1 ""]
+  set parked_distance [dict create 0 1e12 1 1e12]
+  foreach item [parked_nets [[$register findITerm Q] getNet] 0] {
+    lassign $item candidate candidate_polarity
+    if {[load_count $candidate] + 2 > $fanout_limit} {
+      continue
+    }
+    set d [net_distance $candidate {*}$here]
+    if {$d < [dict get $parked_distance $candidate_polarity]} {
+      dict set parked $candidate_polarity $candidate
+      dict set parked_distance $candidate_polarity $d
+    }
+  }
+  # A NOR2 of !ep_in and parked gives the enable, a NAND2 of ep_in and
+  # !parked its complement, whichever parked net lies nearer.
+  set use_nand [expr {[dict get $parked_distance 1] < [dict get $parked_distance 0]}]
+  if {[dict get $parked $use_nand] eq ""} {
+    error "channel $channel: no net of parked\[$channel\] with room for the new inputs"
+  }
+
+  set needs [dict create 0 0 1 0]
+  foreach item $cut {
+    dict set needs [lindex $item 1] 1
+  }
+  set targets {}
+  set first [expr {$use_nand ? "en_n" : "en"}]
+  set second [expr {$use_nand ? "en" : "en_n"}]
+  set derived [dict get $needs [expr {!$use_nand}]]
+  dict set targets $first [list $use_nand [expr {$fanout_limit - $derived}] $here {}]
+  if {$derived} {
+    dict set targets $second [list [expr {!$use_nand}] $fanout_limit $here {}]
   }
 
   # subtree roots go to the new nets, mux pins to the nearest net of their
@@ -366,11 +390,11 @@ dict for {channel cut} $cuts {
     lassign $item iterm polarity
     set name [expr {$polarity ? "en_n" : "en"}]
     if {[lindex [dict get $targets $name] 1] == 0} {
-      if {$polarity || [dict exists $targets en_b]} {
+      if {$polarity != $use_nand || [dict exists $targets copy]} {
         error "channel $channel: more subtree roots than one group can drive"
       }
-      dict set targets en_b [list 0 $fanout_limit $here {}]
-      set name en_b
+      dict set targets copy [list $use_nand $fanout_limit $here {}]
+      set name copy
     }
     assign targets $name $iterm
     set inst [$iterm getInst]
@@ -394,84 +418,62 @@ dict for {channel cut} $cuts {
       }
     }
     if {$best eq ""} {
-      if {$polarity || [dict exists $targets en_b]} {
+      if {$polarity != $use_nand || [dict exists $targets copy]} {
         error "channel $channel: no room left for [[$iterm getInst] getName]"
       }
-      dict set targets en_b [list 0 $fanout_limit $here {}]
-      set best en_b
+      dict set targets copy [list $use_nand $fanout_limit $here {}]
+      set best copy
     }
     assign targets $best $iterm
   }
 
   # spares
-  set inverters {}
-  set nors {}
+  set spare [dict create inv {} nor2 {} nand2 {}]
   foreach entry [dict get $groups $group] {
     lassign $entry kind inst
-    if {$kind eq "inv"} { lappend inverters $inst } else { lappend nors $inst }
+    dict lappend spare $kind $inst
   }
   dict set groups $group {}
+  proc take {kind} {
+    upvar spare spare used used
+    set inst [lindex [dict get $spare $kind] 0]
+    dict set spare $kind [lrange [dict get $spare $kind] 1 end]
+    $inst setDoNotTouch 0
+    lappend used $inst
+    return $inst
+  }
   set used {}
   set nets {}
   foreach name [dict keys $targets] {
-    if {[string match en* $name]} {
+    if {[string match en* $name] || $name eq "copy"} {
       dict set nets $name [odb::dbNet_create $block eco_stamp_${channel}_$name]
     }
   }
-  set nor_inputs {}
-  if {$inverted_input ne ""} {
-    set nor_a $inverted_input
-  } else {
-    set inverter [lindex $inverters 0]
-    set inverters [lrange $inverters 1 end]
-    $inverter setDoNotTouch 0
-    set middle [odb::dbNet_create $block eco_stamp_${channel}_ep_in_n]
-    reconnect [$inverter findITerm A] $true_input
-    reconnect [$inverter findITerm Y] $middle
-    lappend used $inverter
-    set nor_a $middle
-  }
 
-  set parked_count [expr {[dict exists $targets en_b] ? 2 : 1}]
-  set register [$block findInst "u_regs.parked\\\[$channel\\\]\$_DFF_PP1_"]
-  if {$register eq "NULL"} {
-    error "no parked pin register of channel $channel"
+  # the first stage takes ep_in in the polarity it needs, through an
+  # inverter where the tree offers only the other one
+  set wanted [expr {$use_nand ? 0 : 1}]
+  set ep_in [dict get $inputs $wanted]
+  if {$ep_in eq ""} {
+    set inverter [take inv]
+    set ep_in [odb::dbNet_create $block eco_stamp_${channel}_ep_in_[expr {$wanted ? "n" : "p"}]]
+    reconnect [$inverter findITerm A] [dict get $inputs [expr {!$wanted}]]
+    reconnect [$inverter findITerm Y] $ep_in
   }
-  # the net of parked[c]'s tree that stays shortest with the new pins
-  set parked ""
-  foreach item [parked_nets [[$register findITerm Q] getNet] 0] {
-    lassign $item candidate candidate_polarity
-    if {$candidate_polarity != 0 || [load_count $candidate] + $parked_count > $fanout_limit} {
-      continue
-    }
-    set length [net_span $candidate {*}$here]
-    if {$parked eq "" || $length < $parked_length} {
-      set parked $candidate
-      set parked_length $length
-    }
-  }
-  if {$parked eq ""} {
-    error "channel $channel: no net of parked\[$channel\] with room for the NOR2 inputs"
-  }
-
-  foreach name {en en_b} {
+  set kind [expr {$use_nand ? "nand2" : "nor2"}]
+  foreach name [list $first copy] {
     if {![dict exists $nets $name]} {
       continue
     }
-    set nor [lindex $nors 0]
-    set nors [lrange $nors 1 end]
-    $nor setDoNotTouch 0
-    reconnect [$nor findITerm A] $nor_a
-    reconnect [$nor findITerm B] $parked
-    reconnect [$nor findITerm Y] [dict get $nets $name]
-    lappend used $nor
+    set gate [take $kind]
+    reconnect [$gate findITerm A] $ep_in
+    reconnect [$gate findITerm B] [dict get $parked $use_nand]
+    reconnect [$gate findITerm Y] [dict get $nets $name]
   }
-  if {[dict exists $nets en_n]} {
-    set inverter [lindex $inverters 0]
-    $inverter setDoNotTouch 0
-    reconnect [$inverter findITerm A] [dict get $nets en]
-    reconnect [$inverter findITerm Y] [dict get $nets en_n]
-    lappend used $inverter
+  if {[dict exists $nets $second]} {
+    set inverter [take inv]
+    reconnect [$inverter findITerm A] [dict get $nets $first]
+    reconnect [$inverter findITerm Y] [dict get $nets $second]
   }
 
   dict for {name target} $targets {
@@ -486,8 +488,9 @@ dict for {channel cut} $cuts {
       [expr {[distance [centre $inst] $loads_centre] / double($dbu)}]]
   }
 
-  note [format "channel %d: spare group %s at %.1f um from the centre of %d cut pins, parked net %s" \
-    $channel $group [expr {$group_distance / double($dbu)}] [llength $cut] [$parked getName]]
+  note [format "channel %d: spare group %s at %.1f um from the centre of %d cut pins, %s of ep_in and %s %s" \
+    $channel $group [expr {$group_distance / double($dbu)}] [llength $cut] [string toupper $kind] \
+    [expr {$use_nand ? "!parked" : "parked"}] [[dict get $parked $use_nand] getName]]
   dict for {name target} $targets {
     set members [lindex $target 3]
     if {[llength $members]} {
@@ -553,99 +556,18 @@ foreach fill [$block getFills] {
 note "metal fill removed under the new guides: $removed shapes"
 
 # ROUTING
-# Antennas are cured with metal alone, since the ECO adds no cell. Every
-# other net is held dont_touch, so that the router routes the changed nets
-# around the released wires instead of moving them.
-set held {}
-foreach net [$block getNets] {
-  if {[lsearch -exact $rerouted [$net getName]] < 0 && ![$net isDoNotTouch] && ![$net isSpecial]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-detailed_route -output_drc $::env(REPORTS)/eco_stamp_drc.rpt -bridge_antennas \
-  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+# The router may move released wires to make way. The next step gives every
+# net but those listed here its released wires back, except where that
+# leaves a violation (flow/eco_check.tcl).
+detailed_route -output_drc $::env(REPORTS)/eco_stamp_drc.rpt -verbose 1
+write_def $::env(RESULTS)/eco_routed.def
 
-foreach net $held {
-  $net setDoNotTouch 0
+set list [open $::env(RESULTS)/eco_rerouted.txt w]
+puts $list [join $rerouted \n]
+close $list
+set list [open $::env(RESULTS)/eco_cleared.txt w]
+foreach box $cleared {
+  puts $list [join [lmap value $box {expr {$value / double($dbu)}}]]
 }
-
-# REFILL
-# The cleared boxes, merged where they touch, are filled again by the rules
-# of the final stage.
-set regions {}
-foreach box [lsort -integer -index 0 $cleared] {
-  lassign $box x0 y0 x1 y1
-  set merged 0
-  for {set i 0} {$i < [llength $regions]} {incr i} {
-    lassign [lindex $regions $i] rx0 ry0 rx1 ry1
-    if {$x0 <= $rx1 + $margin && $x1 >= $rx0 - $margin && $y0 <= $ry1 + $margin && $y1 >= $ry0 - $margin} {
-      lset regions $i [list [expr {min($x0, $rx0)}] [expr {min($y0, $ry0)}] [expr {max($x1, $rx1)}] [expr {max($y1, $ry1)}]]
-      set merged 1
-      break
-    }
-  }
-  if {!$merged} {
-    lappend regions $box
-  }
-}
-set before [llength [$block getFills]]
-foreach region $regions {
-  lassign $region x0 y0 x1 y1
-  density_fill -rules $::env(FLOW_DIR)/$::env(DESIGN)/fill.json \
-    -area [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
-}
-note "metal fill added in [llength $regions] regions: [expr {[llength [$block getFills]] - $before}] shapes"
-
-global_connect
-check_antennas -report_file $::env(REPORTS)/eco_stamp_antenna.rpt
-
-write_db $::env(RESULTS)/6_final.odb
-write_def $::env(RESULTS)/6_final.def
-write_verilog $::env(RESULTS)/6_final.v
-
-# EXTRACTION
-if {[info exists kit_cut_resistance] && $kit_cut_resistance} {
-  use_kit_cut_resistance
-}
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $::env(RESULTS)/6_final.spef
-if {[info exists routed_cap_scale]} {
-  foreach {corner factor} $routed_cap_scale {
-    set scaled $::env(RESULTS)/6_final_$corner.spef
-    exec python3 [file join $::env(FLOW_DIR) .. scripts spef_scale.py] $::env(RESULTS)/6_final.spef $factor $scaled
-    read_spef -corner $corner $scaled
-  }
-} else {
-  read_spef $::env(RESULTS)/6_final.spef
-}
-
-# REPORTS
-# The new paths at both corners: every stamp register's D and the gated
-# enables.
-set new_nets {}
-foreach net [$block getNets] {
-  if {[string match eco_stamp_* [$net getName]]} {
-    lappend new_nets [$net getName]
-  }
-}
-note "new nets: [lsort $new_nets]"
-foreach corner {slow fast} {
-  note "corner $corner:"
-  foreach {kind flag} {setup max hold min} {
-    sta::redirect_string_begin
-    report_checks -path_delay $flag -through [get_nets $new_nets] -corner $corner -format end -group_path_count 4
-    set text [sta::redirect_string_end]
-    note $text
-    sta::redirect_string_begin
-    report_checks -path_delay $flag -through [get_nets $new_nets] -corner $corner -fields {slew cap fanout}
-    note [sta::redirect_string_end]
-  }
-}
-sta::redirect_string_begin
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set text [sta::redirect_string_end]
-note $text
+close $list
 close $out

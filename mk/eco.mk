@@ -25,14 +25,39 @@ $(BUILD)/eco/design.json: design.json scripts/eco_design.py $(ECO_SRC)/applied.t
 eco-src: $(BUILD)/eco/design.json
 .PHONY: eco-src
 
-# The ECO stage on the released top's final database, and its GDS.
-ECO_BASE := $(BUILD)/cda_top/6_final.odb
+# The ECO stage on the released top's final layout, in three steps: the edit
+# and its routing, the released wires given back to every net that the
+# router moved without need (each round gives its new wires back to the nets
+# of the violations left, up to five rounds), and the refill, extraction and
+# reports.
+ECO_BASE := $(BUILD)/cda_top/6_final.def
+ECO_ENV = DESIGN=cda_top RESULTS=$(ECO_LEVEL) REPORTS=$(ECO_LEVEL)/reports SDC=$(SDC_cda_top)
+
+$(ECO_LEVEL)/eco_routed.def: $(ECO_BASE) $(FLOW_DIR)/eco_stamp.tcl
+	@mkdir -p $(ECO_LEVEL)/reports $(ECO_LEVEL)/logs
+	$(ECO_ENV) BASE_DEF=$(ECO_BASE) CORNER=both $(PNR_RUN) $(FLOW_DIR)/eco_stamp.tcl \
+	  2>&1 | tee $(ECO_LEVEL)/logs/eco_stamp.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ECO_LEVEL)/eco_merged.def: $(ECO_LEVEL)/eco_routed.def $(ECO_BASE) scripts/def_keep_wires.py $(FLOW_DIR)/eco_check.tcl
+	cp $(ECO_LEVEL)/eco_rerouted.txt $(ECO_LEVEL)/eco_new_wires.txt
+	for round in 1 2 3 4 5; do \
+	  python3 scripts/def_keep_wires.py $(ECO_LEVEL)/eco_routed.def $(ECO_BASE) \
+	    --nets $(ECO_LEVEL)/eco_new_wires.txt --out $@.part || exit 1; \
+	  $(ECO_ENV) CHECK_DEF=$@.part CHECK_REPORT=$(ECO_LEVEL)/reports/eco_check_$$round.rpt \
+	    $(PNR_RUN) $(FLOW_DIR)/eco_check.tcl > $(ECO_LEVEL)/logs/eco_check_$$round.log 2>&1 || exit 1; \
+	  test -f $(ECO_LEVEL)/reports/eco_check_$$round.rpt || exit 1; \
+	  violations=$$(grep -c '^violation type' $(ECO_LEVEL)/reports/eco_check_$$round.rpt); \
+	  echo "round $$round: $$violations violations"; \
+	  if [ $$violations -eq 0 ]; then mv $@.part $@; exit 0; fi; \
+	  grep 'srcs:' $(ECO_LEVEL)/reports/eco_check_$$round.rpt | grep -o 'net:[^ ]*' | sed 's/^net://' \
+	    >> $(ECO_LEVEL)/eco_new_wires.txt; \
+	  sort -u $(ECO_LEVEL)/eco_new_wires.txt -o $(ECO_LEVEL)/eco_new_wires.txt; \
+	done; echo "violations left after five rounds"; exit 1
 
 $(ECO_LEVEL)/6_final.odb $(ECO_LEVEL)/6_final.def $(ECO_LEVEL)/6_final.v $(ECO_LEVEL)/6_final.spef &: \
-    $(ECO_BASE) $(FLOW_DIR)/eco_stamp.tcl
-	@mkdir -p $(ECO_LEVEL)/reports $(ECO_LEVEL)/logs
-	DESIGN=cda_top RESULTS=$(ECO_LEVEL) REPORTS=$(ECO_LEVEL)/reports BASE_ODB=$(ECO_BASE) SDC=$(SDC_cda_top) CORNER=both \
-	  $(PNR_RUN) $(FLOW_DIR)/eco_stamp.tcl 2>&1 | tee $(ECO_LEVEL)/logs/eco_stamp.log; test $${PIPESTATUS[0]} -eq 0
+    $(ECO_LEVEL)/eco_merged.def $(FLOW_DIR)/eco_finish.tcl scripts/spef_scale.py
+	$(ECO_ENV) CORNER=both $(PNR_RUN) $(FLOW_DIR)/eco_finish.tcl \
+	  2>&1 | tee $(ECO_LEVEL)/logs/eco_finish.log; test $${PIPESTATUS[0]} -eq 0
 
 $(ECO_LEVEL)/6_final.gds: $(ECO_LEVEL)/6_final.def scripts/gds_merge.py $(BUILD)/cda_channel/6_final.gds
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO_LEVEL)/6_final.def $(call gds_inputs,cda_top) \
