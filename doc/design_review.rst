@@ -7,7 +7,10 @@ with a failing case. A second reading of the plan added cases R2-1 to R2-6.
 The top's work clock gate, added after the RTL freeze for idle power, was
 reviewed from the requirements, the plan and the change alone, which gave
 W-1 to W-4. A-1 is a fault found by reading the RTL at that change, and C-1
-to C-5 are the layout changes made for margin after the first sign-off. The
+to C-5 are the layout changes made for margin after the first sign-off. The stamp
+rule of release 1.1 and its metal-only ECO were reviewed from the
+requirements, the plan, the interface text and the planned patch and ECO
+alone, before the ECO was written, which gave E-1 to E-5. The
 table keeps each finding, the fix and the test or run that covers it. Runs are
 the testbench's ``+test=`` names.
 
@@ -268,3 +271,54 @@ the testbench's ``+test=`` names.
        own nets kept as the port buffers left them.
      - ``top_signoff_9`` (routing, electrical ``port_buffers``, clocks);
        ``runs/closure_margin.rst``.
+   * - E-1
+     - An unparked channel with 13-chip integrations dumps at cycles 1000
+       and 1146 before its grant. The record of 1000 goes out stamped 1146,
+       the dump whose own record was lost.
+     - medium
+     - No fix in release 1.1. The collector would need a flag per channel
+       that mirrors the channel's record rule, a register that a metal-only
+       ECO cannot add. The interface text gives this outcome, and that such
+       cases need dumps closer together than a record's wait for its grant.
+     - ``stamp``: second dump before the grant (``runs/stamp_eco_bench.rst``).
+   * - E-2
+     - A parking data channel with a waiting record gets its pilot's strobe
+       after its last sample and before ``ch_parked`` rises (s + 5 to the
+       rise). The strobe requests and stamps without a record, so the waiting
+       record takes its cycle. The first text promised the own dump and
+       listed an own-strobe case that cannot occur.
+     - low
+     - No RTL fix, for the reason of E-1. The interface table now gives this
+       case and its outcome instead of the impossible one.
+     - Interface text, stamp table; not run as a bench case.
+   * - E-3
+     - A data channel parks and restarts while its record waits. The opening
+       dump after the start overwrites the stamp, and the grant is not
+       withdrawn.
+     - low
+     - No RTL fix, for the reason of E-1. The interface table gives the
+       outcome.
+     - Interface text, stamp table; not run as a bench case.
+   * - E-4
+     - Each stamp bit reads the enable in both polarities, but the planned
+       ECO cut one node per channel, which would leave one polarity ungated
+       (a parked strobe would then load 0, or ``cycle | stamp`` on channel
+       2).
+     - high
+     - The ECO script walks each channel's enable tree from the ``ep_in``
+       pin register and cuts every pin that serves only that channel's
+       stamps, both polarities and the mux pins on shared nets (17 pins on
+       channel 0), and logs them. Sign-off's equivalence check compares the
+       ECO netlist with the patched RTL synthesized afresh.
+     - ``cda_top_eco`` whole run: equiv; ``doc/eco.rst``.
+   * - E-5
+     - The new arc from ``parked[c]`` to the stamp registers had no hold
+       figure, and rerouting the changed nets whole changes paths that the
+       plan did not time (the partition's ``ep_in`` pins, the work gate's
+       enable, the scan path).
+     - low
+     - Sign-off times every mode at both corners on the ECO layout, and the
+       ECO's report gives setup and hold of the new paths. Nets other than
+       the changed ones keep their released wires unless the router had to
+       move them to make room.
+     - ``cda_top_eco`` whole run: slack in every mode; ``doc/eco.rst``.
