@@ -166,6 +166,14 @@ runs/cda_channel_grid.png: $(BUILD)/cda_channel/2_3_pdn.odb $(FLOW_DIR)/image.tc
 final-images: runs/cda_channel_final.png runs/cda_top_final.png runs/cda_top_bridges.png runs/cda_channel_grid.png
 .PHONY: final-images
 
+# The release 1.1 ECO's area of the spine with only the wires of the nets
+# that the ECO routed anew, over the cells.
+runs/cda_top_eco_area.png: $(ECO_LEVEL)/6_final.def $(ECO_LEVEL)/eco_merged.def scripts/def_select_nets.py $(FLOW_DIR)/image.tcl
+	python3 scripts/def_select_nets.py $(ECO_LEVEL)/6_final.def --nets $(ECO_LEVEL)/eco_new_wires.txt \
+	  --out $(ECO_LEVEL)/eco_area.def
+	FLOW_DIR=$(FLOW_DIR) DESIGN=cda_top DEF=$(ECO_LEVEL)/eco_area.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  IMAGE_AREA="1040 150 2000 330" $(OPENROAD) $(FLOW_DIR)/image.tcl
+
 # CONTINUOUS INTEGRATION
 # Function and coverage of the RTL, both levels laid out to the final database
 # with the floorplan, layout and gate-level checks and their failing cases,
@@ -199,7 +207,10 @@ SIGNOFF_JOBS ?= 8
 OWN_CHECKS := check-layout-cda_channel check-layout-cda_top check-layout-bad gatesim gatesim-bad \
   flat-timing flat-timing-bad power-idle power-idle-bad check-kit-offgrid check-kit-offgrid-bad
 
-signoff-layouts: cda_channel-gds cda_channel-views cda_top-gds final-images views-built
+# The released databases of both levels from the RTL, and the release 1.1
+# ECO on the top's.
+signoff-layouts: cda_channel-gds cda_channel-views cda_top-gds eco-layout eco-synth final-images \
+    runs/cda_top_eco_area.png views-built
 .PHONY: signoff-layouts
 
 signoff-cda_channel: signoff-layouts
@@ -207,8 +218,13 @@ signoff-cda_channel: signoff-layouts
 	signoff run signoff/cda_channel.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_channel.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
+# The top of release 1.0, as released, by a target of its own.
 signoff-cda_top: signoff-cda_channel
 	signoff run signoff/cda_top.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_top.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+signoff-cda_top_eco: signoff-cda_channel
+	signoff run signoff/cda_top_eco.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_top_eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 signoff-own: signoff-layouts
@@ -245,8 +261,10 @@ signoff-own-eco: cda_channel-gds cda_channel-views cda_top-gds $(ECO_OWN_INPUTS)
 	done; exit $$failed
 .PHONY: signoff-own-eco
 
-signoff: signoff-cda_top signoff-own
-.PHONY: signoff signoff-cda_channel signoff-cda_top signoff-own
+# Release 1.1: the partition and the ECO top, then every own check on the
+# ECO layout.
+signoff: signoff-cda_top_eco signoff-own-eco
+.PHONY: signoff signoff-cda_channel signoff-cda_top signoff-cda_top_eco signoff-own
 
 # Short excerpts of the reports for the record: each check's verdict line and
 # first findings, the figures and the verdict of each level, and the summaries
@@ -280,7 +298,24 @@ signoff-excerpts-release:
 	@mkdir -p runs/signoff
 	$(call signoff_excerpt,cda_channel,cda_channel_release)
 	$(call signoff_excerpt,cda_top,cda_top_release)
-.PHONY: signoff-excerpts signoff-excerpts-release
+
+# Release 1.1: the ECO's whole run and release run, and the own checks on the
+# ECO layout.
+signoff-excerpts-eco:
+	@mkdir -p runs/signoff
+	$(call signoff_excerpt,cda_channel,cda_channel)
+	$(call signoff_excerpt,cda_top_eco,cda_top_eco)
+	$(if $(wildcard $(SIGNOFF_LOGS)/cda_channel_release.log),$(call signoff_excerpt,cda_channel,cda_channel_release))
+	$(if $(wildcard $(SIGNOFF_LOGS)/cda_top_eco_release.log),$(call signoff_excerpt,cda_top_eco,cda_top_eco_release))
+	{ echo "Own checks on the release 1.1 ECO layout, written by make signoff-excerpts-eco at commit $(EXCERPT_COMMIT)."; echo; \
+	  cat $(SIGNOFF_LOGS)/eco/*.log | grep -E '^(pass|FAIL)  ' ; echo; \
+	  cat $(ECO_CHECKS)/layout_checks/cda_channel.rpt $(ECO_CHECKS)/layout_checks/cda_top.rpt | grep -E '^(pass|FAIL)'; echo; \
+	  cat $(ECO_CHECKS)/layout_checks/kit_offgrid.rpt; echo; \
+	  cat $(ECO_CHECKS)/flat_timing/summary.txt; echo; \
+	  grep -hE '^(full load|idle|idle/full|POWER)' $(ECO_CHECKS)/power/6_final/check/*.log | sort -u; echo; \
+	  grep -hE 'GATESIM (PASS|FAIL)' $(filter-out $(ECO_CHECKS)/gatesim/bad%,$(wildcard $(ECO_CHECKS)/gatesim/*.log)); \
+	} > runs/signoff/own_checks_eco.txt
+.PHONY: signoff-excerpts signoff-excerpts-release signoff-excerpts-eco
 
 # HAND-OFF VIEWS
 # What chip integration reads, for both levels, into build/handoff/<level>:
@@ -301,12 +336,12 @@ CAP_SCALE_typ := 1.0
 CAP_SCALE_fast := 0.88
 
 # The layout that each level's views are built from, and sign-off's whole run
-# of it. An ECO of the top names its own, for example
-# HANDOFF_FROM_cda_top=build/cda_top_eco SIGNOFF_RUN_cda_top=build/signoff/cda_top_eco.
+# of it: for the top, the release 1.1 ECO. The released 1.0 top is
+# HANDOFF_FROM_cda_top=build/cda_top SIGNOFF_RUN_cda_top=build/signoff/cda_top.
 HANDOFF_FROM_cda_channel ?= $(BUILD)/cda_channel
-HANDOFF_FROM_cda_top ?= $(BUILD)/cda_top
+HANDOFF_FROM_cda_top ?= $(ECO_LEVEL)
 SIGNOFF_RUN_cda_channel ?= $(BUILD)/signoff/cda_channel
-SIGNOFF_RUN_cda_top ?= $(BUILD)/signoff/cda_top
+SIGNOFF_RUN_cda_top ?= $(BUILD)/signoff/cda_top_eco
 
 handoff_env = FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) RESULTS=$(HANDOFF_FROM_$(1))
 

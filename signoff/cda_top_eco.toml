@@ -40,12 +40,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The nets whose pins the ECO changes (doc/eco.rst): the gated enables and
-# their inputs, the nets the cut pins leave and join, parked and the spare
-# groups' ties.
+# 31 nets whose pins the ECO changes and 27 released nets that the router
+# had to move to make room for them (doc/eco.rst, "Routing and fill").
 [[goal]]
 figure = "nets_rerouted"
-max = 31
+max = 58
 
 [[mode]]
 name = "func"
