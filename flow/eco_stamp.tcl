@@ -54,6 +54,15 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A register that resets to 1 ($_DFF_PP1_ and the like) on a flop that only
+# resets to 0 holds its complement, so its output is the inverted signal.
+proc stored_inverted {inst} {
+  set master [$inst getMaster]
+  set sets [expr {[$master findMTerm SET_B] ne "NULL"}]
+  set resets [expr {[$master findMTerm RESET_B] ne "NULL"}]
+  return [expr {[regexp {\$_DFF[A-Z]*_[NP]+1_$} [$inst getName]] && $resets && !$sets}]
+}
+
 # STAMP REGISTERS
 # stamp[c] is 32 bits a channel; bit b of channel c is stamp[32c + b].
 set stamp_of {}
@@ -166,7 +175,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
   if {$register eq "NULL"} {
     error "no ep_in pin register of channel $channel"
   }
-  set cut [stamp_cut [[$register findITerm Q] getNet] $channel 0]
+  set cut [stamp_cut [[$register findITerm Q] getNet] $channel [stored_inverted $register]]
   if {[llength $cut] == 0} {
     error "channel $channel: no stamp enable found"
   }
@@ -296,10 +305,28 @@ proc group_centre {group} {
   return [centre [lindex [dict get $::groups $group] 0 1]]
 }
 
+# A second net of a polarity whose nets are full: a copy of the first
+# stage's gate, or a second inverter of its output.
+proc add_copy {targets_name polarity use_nand first here} {
+  upvar $targets_name targets
+  set name [expr {$polarity == $use_nand ? "copy" : "copy_n"}]
+  if {[dict exists $targets $name]} {
+    error "no room left on the nets of polarity $polarity"
+  }
+  if {$name eq "copy_n"} {
+    assign targets $first {}
+  }
+  dict set targets $name [list $polarity $::fanout_limit $here {}]
+  return $name
+}
+
 proc assign {targets_name name iterm} {
   upvar $targets_name targets
   lassign [dict get $targets $name] polarity room where members
-  dict set targets $name [list $polarity [expr {$room - 1}] $where [linsert $members end $iterm]]
+  if {$iterm ne ""} {
+    lappend members $iterm
+  }
+  dict set targets $name [list $polarity [expr {$room - 1}] $where $members]
 }
 
 global_route -start_incremental
@@ -348,7 +375,7 @@ dict for {channel cut} $cuts {
   }
   set parked [dict create 0 "" 1 ""]
   set parked_distance [dict create 0 1e12 1 1e12]
-  foreach item [parked_nets [[$register findITerm Q] getNet] 0] {
+  foreach item [parked_nets [[$register findITerm Q] getNet] [stored_inverted $register]] {
     lassign $item candidate candidate_polarity
     if {[load_count $candidate] + 2 > $fanout_limit} {
       continue
@@ -390,11 +417,7 @@ dict for {channel cut} $cuts {
     lassign $item iterm polarity
     set name [expr {$polarity ? "en_n" : "en"}]
     if {[lindex [dict get $targets $name] 1] == 0} {
-      if {$polarity != $use_nand || [dict exists $targets copy]} {
-        error "channel $channel: more subtree roots than one group can drive"
-      }
-      dict set targets copy [list $use_nand $fanout_limit $here {}]
-      set name copy
+      set name [add_copy targets $polarity $use_nand $first $here]
     }
     assign targets $name $iterm
     set inst [$iterm getInst]
@@ -418,11 +441,7 @@ dict for {channel cut} $cuts {
       }
     }
     if {$best eq ""} {
-      if {$polarity != $use_nand || [dict exists $targets copy]} {
-        error "channel $channel: no room left for [[$iterm getInst] getName]"
-      }
-      dict set targets copy [list $use_nand $fanout_limit $here {}]
-      set best copy
+      set best [add_copy targets $polarity $use_nand $first $here]
     }
     assign targets $best $iterm
   }
@@ -437,6 +456,9 @@ dict for {channel cut} $cuts {
   proc take {kind} {
     upvar spare spare used used
     set inst [lindex [dict get $spare $kind] 0]
+    if {$inst eq ""} {
+      error "no free $kind left in the spare group"
+    }
     dict set spare $kind [lrange [dict get $spare $kind] 1 end]
     $inst setDoNotTouch 0
     lappend used $inst
@@ -445,7 +467,7 @@ dict for {channel cut} $cuts {
   set used {}
   set nets {}
   foreach name [dict keys $targets] {
-    if {[string match en* $name] || $name eq "copy"} {
+    if {[string match en* $name] || [string match copy* $name]} {
       dict set nets $name [odb::dbNet_create $block eco_stamp_${channel}_$name]
     }
   }
@@ -470,10 +492,13 @@ dict for {channel cut} $cuts {
     reconnect [$gate findITerm B] [dict get $parked $use_nand]
     reconnect [$gate findITerm Y] [dict get $nets $name]
   }
-  if {[dict exists $nets $second]} {
+  foreach name [list $second copy_n] {
+    if {![dict exists $nets $name]} {
+      continue
+    }
     set inverter [take inv]
     reconnect [$inverter findITerm A] [dict get $nets $first]
-    reconnect [$inverter findITerm Y] [dict get $nets $second]
+    reconnect [$inverter findITerm Y] [dict get $nets $name]
   }
 
   dict for {name target} $targets {
