@@ -26,6 +26,14 @@ register and cuts every input pin that serves only that channel's stamp
 registers: the roots of subtrees that hold only stamp logic, and mux pins on
 nets that are shared with other loads. Each cut pin keeps its polarity.
 
+The ``parked`` pin registers reset to 1 on flops that only reset to 0, so
+they hold the complement and their outputs carry ``!parked``. The script
+reads that from the register's name and cell. A NAND2 of ``ep_in`` and
+``!parked`` gives the inverted enable, and a NOR2 of ``!ep_in`` and
+``parked`` the true one; the script takes whichever net of the ``parked``
+register's own tree lies nearer the spare group, and an inverter for the
+other polarity.
+
 .. list-table::
    :header-rows: 1
 
@@ -35,19 +43,19 @@ nets that are shared with other loads. Each cut pin keeps its polarity.
    * - 0
      - 4 subtree roots and 13 mux pins on the shared chain to the partition
        pin, all of true polarity
-     - inverter of ``ep_in`` and two NOR2s with ``parked[0]``; the 13 mux pins
-       join the new nets or the gated subtree roots' nets, at most 8 loads a
-       net
+     - NAND2 of ``ep_in`` and the register's ``!parked``, then two inverters
+       for two true nets; the mux pins join those nets or the gated subtree
+       roots' nets, at most 8 loads a net
    * - 1
      - 1 subtree root
-     - inverter of ``ep_in`` and NOR2 with ``parked[1]``
+     - NAND2 of ``ep_in`` and ``!parked``, then an inverter
    * - 2
      - 1 subtree root and 1 mux pin, both inverted
-     - inverter of the inverted ``ep_in`` and NAND2 with ``!parked[2]``, whose
-       net passes 40 um from the group where ``parked[2]`` passes 580 um away
+     - NOR2 of the inverted ``ep_in`` and a true ``parked`` net that passes
+       40 um from the group, then an inverter
    * - 3
      - 1 subtree root
-     - inverter of ``ep_in`` and NOR2 with ``parked[3]``
+     - NAND2 of ``ep_in`` and ``!parked``, then an inverter
 
 For each channel the script takes the untouched spare group nearest the
 centre of the cut pins, the ungated ``ep_in`` net and the net of the
@@ -80,7 +88,8 @@ The number of nets rerouted follows from this:
 
    * - Nets
      - Count
-   * - new nets (gated enables, their copies and inverted ``ep_in`` inputs)
+   * - new nets (the gated enables of both polarities and a second copy on
+       channel 0)
      - 9
    * - nets that the cut pins leave or join (the shared chain and subtree
        roots of channel 0, one net each on channels 1 to 3)
@@ -102,10 +111,9 @@ Timing and scan
 ---------------
 
 The new paths run from the ``ep_in`` and ``parked`` pin registers through the
-spares into the existing enable trees. The worst is the ``!parked[2]`` path to
-``stamp[66]`` at +0.26 ns of setup at the slow corner in the flow's
-extraction, which becomes the top's worst path. Hold on the new paths is
-+0.41 ns at the fast corner. Sign-off times every mode at both corners on the
+spares into the existing enable trees. The worst is the ``parked[2]`` path to
+``stamp[66]`` at +0.41 ns of setup at the slow corner in the flow's
+extraction. The sign-off figures are in ``runs/release_1_1.rst``. Sign-off times every mode at both corners on the
 ECO layout.
 
 No flop is added or rewired, so the scan chains and their order are those of
