@@ -183,6 +183,10 @@ runs/cda_top_eco_area.png: $(ECO_LEVEL)/6_final.def $(ECO_LEVEL)/eco_merged.def 
 ci-function:
 	signoff run signoff/cda_top.toml --only lock,design,bench,mutants,coverage
 
+# The bench, mutants and coverage of release 1.1's patched RTL, bench and model.
+ci-function-eco: $(BUILD)/eco/design.json
+	signoff run signoff/cda_top_eco.toml --only lock,design,bench,mutants,coverage
+
 ci-flow: check-floorplan-cda_channel check-layout-cda_channel check-layout-cda_top
 .PHONY: ci-flow
 
@@ -192,9 +196,9 @@ ci-early-cda_channel: $(BUILD)/cda_channel/3_3_place.odb
 ci-early-cda_top: $(BUILD)/cda_top/1_synth.v cda_channel-views
 	signoff run signoff/cda_top.toml --early $(BUILD)/cda_top/1_synth.v
 
-ci: tools-check ci-function ci-flow check-floorplan-bad check-layout-bad gatesim gatesim-bad \
+ci: tools-check ci-function ci-function-eco ci-flow check-floorplan-bad check-layout-bad gatesim gatesim-bad \
   cda_channel-equiv_flow ci-early-cda_channel ci-early-cda_top
-.PHONY: ci ci-function ci-early-cda_channel ci-early-cda_top
+.PHONY: ci ci-function ci-function-eco ci-early-cda_channel ci-early-cda_top
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off command on each, the
