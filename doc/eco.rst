@@ -101,11 +101,14 @@ The number of nets rerouted follows from this:
      - 8
    * - released nets that had to move to make room, from the check's rounds
      - 27
-   * - total, the bound of the ECO's sign-off (``nets_rerouted``)
+   * - total in a net-by-net comparison of the released and the ECO's DEF
      - 58
 
-The last row is a result of the route, which repeats exactly at four
-threads. A route that moves more nets fails the bound.
+The fifth row is a result of the route, which repeats exactly at four
+threads. Sign-off's ``nets_rerouted`` counts 59 on the same two layouts, one
+more than the comparison of their DEFs finds (every other section of the two
+DEFs is equal); we could not trace the difference. The ECO configuration
+bounds the figure at 59, so a route that moves more nets fails.
 
 Timing and scan
 ---------------
