@@ -310,11 +310,12 @@ Not checked
   one channel alone never gives one.
 * Why ``first records: channel 0 before channel 1, since channel 3 was served
   last by the withdrawn grants`` failed on the present RTL when the IRQ_MASK
-  case ran 2,000 cycles after ``bank_at_last_park``. That moved the timed
-  start ahead of the withdrawn grants to cycle 34,173, and the check failed.
-  With that start at cycle 34,187, or at 31,059 as in the present order, it
-  passes. We moved the new cases to the end of the run and left the cause
-  open.
+  case ran 2,000 cycles after ``bank_at_last_park``. We moved the new cases to
+  the end of the run. The cause was found later (``runs/parked_top_order.rst``):
+  at that timing channel 0's short run made an opening dump whose withdrawn
+  grant served channel 0 last, and the check's expected order was wrong. The
+  corrected check and a case with channel 0 served last are in the patched
+  bench of release 1.1 (``eco/4_bench_order.patch``).
 * Mutants and coverage with the new cases. ``--only bench,mutants,coverage``
   stops both at the failing ``collisions`` run (``with no mutant on, run
   test=collisions of cda_tb does not pass``), so the figures earlier in this
