@@ -280,7 +280,8 @@ the testbench's ``+test=`` names.
        that mirrors the channel's record rule, a register that a metal-only
        ECO cannot add. The interface text gives this outcome, and that such
        cases need dumps closer together than a record's wait for its grant.
-     - ``stamp``: second dump before the grant (``runs/stamp_eco_bench.rst``).
+     - ``stamp``: the pilot's own record, whose second dump comes before its
+       grant (``runs/stamp_eco_bench.rst``).
    * - E-2
      - A parking data channel with a waiting record gets its pilot's strobe
        after its last sample and before ``ch_parked`` rises (s + 5 to the
@@ -290,7 +291,8 @@ the testbench's ``+test=`` names.
      - low
      - No RTL fix, for the reason of E-1. The interface table now gives this
        case and its outcome instead of the impossible one.
-     - Interface text, stamp table; not run as a bench case.
+     - ``stamp``: ``ch_parked`` rising in the cycle of the pilot's strobe
+       (the strobe stamps) and one cycle before it (it does not).
    * - E-3
      - A data channel parks and restarts while its record waits. The opening
        dump after the start overwrites the stamp, and the grant is not
