@@ -35,3 +35,21 @@ cda_top,setup_slack_ns,0.464301
 cda_top,synth_cells,15545
 cda_top,timed_endpoints,22247
 cda_top,wire_length_um,2.97911e+06
+cda_top_eco,bench_dump_interval_cycles,115000
+cda_top_eco,bench_idle_end_ns,338906
+cda_top_eco,bench_idle_start_ns,22226
+cda_top_eco,bench_workload_end_ns,2.76911e+06
+cda_top_eco,bench_workload_start_ns,612187
+cda_top_eco,cell_area_um2,411217
+cda_top_eco,core_area_um2,8.90742e+06
+cda_top_eco,die_area_um2,8.95254e+06
+cda_top_eco,excepted_endpoints,2604
+cda_top_eco,exceptions,15
+cda_top_eco,hold_slack_ns,0.108139
+cda_top_eco,max_delays_ns,13.0425
+cda_top_eco,period_ns,8.695
+cda_top_eco,power_mw,203.184
+cda_top_eco,setup_slack_ns,0.461808
+cda_top_eco,synth_cells,15522
+cda_top_eco,timed_endpoints,22247
+cda_top_eco,wire_length_um,2.98075e+06
