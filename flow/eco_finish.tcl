@@ -18,14 +18,72 @@ proc note {text} {
   puts $::out $text
 }
 
-# REFILL
-# The boxes that the ECO cleared of fill, merged where they touch, are filled
-# again by the rules of the final stage.
+# FILL AGAINST THE NEW WIRES
+# The nets with new wires include those that the router moved to make room,
+# whose wires can cross fill that the edit step left. Any fill shape closer
+# than fill_clearance to a wire of those nets goes, in bins of 20 um.
+set fill_clearance 0.6                ;# um, over the kit's 0.42 um fill space
+set tech [ord::get_db_tech]
+set bin [expr {round(20.0 * $dbu)}]
+set wire_lines [split [string trim [read [open $::env(RESULTS)/eco_wires.txt]]] \n]
+if {[llength $wire_lines] == 0} {
+  error "no wires of the rerouted nets in eco_wires.txt"
+}
+
+proc wire_bins {clearance} {
+  set bins [dict create]
+  foreach line $::wire_lines {
+    lassign $line layer x0 y0 x1 y1
+    set grow [expr {[[$::tech findLayer $layer] getWidth] / 2 + round($clearance * $::dbu)}]
+    set box [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+    for {set bx [expr {[lindex $box 0] / $::bin}]} {$bx <= [lindex $box 2] / $::bin} {incr bx} {
+      for {set by [expr {[lindex $box 1] / $::bin}]} {$by <= [lindex $box 3] / $::bin} {incr by} {
+        dict lappend bins "$layer $bx $by" $box
+      }
+    }
+  }
+  return $bins
+}
+
+proc near_new_wire {fill bins} {
+  set layer [[$fill getTechLayer] getName]
+  set box [$fill getRect]
+  for {set bx [expr {[$box xMin] / $::bin}]} {$bx <= [$box xMax] / $::bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $::bin}]} {$by <= [$box yMax] / $::bin} {incr by} {
+      if {![dict exists $bins "$layer $bx $by"]} {
+        continue
+      }
+      foreach wire [dict get $bins "$layer $bx $by"] {
+        lassign $wire x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set margin [expr {round(2.0 * $dbu)}]
 set cleared {}
 foreach line [split [string trim [read [open $::env(RESULTS)/eco_cleared.txt]]] \n] {
   lappend cleared [lmap value $line {expr {round($value * $dbu)}}]
 }
+set removed 0
+set clear_bins [wire_bins $fill_clearance]
+foreach fill [$block getFills] {
+  if {[near_new_wire $fill $clear_bins]} {
+    set box [$fill getRect]
+    lappend cleared [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbFill_destroy $fill
+    incr removed
+  }
+}
+note "metal fill removed near the new wires of [llength [split [string trim [read [open $::env(RESULTS)/eco_new_wires.txt]]] \n]] nets: $removed shapes"
+
+# REFILL
+# The boxes that the ECO cleared of fill, merged where they touch, are filled
+# again by the rules of the final stage.
 set regions {}
 foreach box [lsort -integer -index 0 $cleared] {
   lassign $box x0 y0 x1 y1
@@ -49,6 +107,26 @@ foreach region $regions {
     -area [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
 note "metal fill added in [llength $regions] regions: [expr {[llength [$block getFills]] - $before}] shapes"
+# The refill keeps the fill rules' space to the wires it sees, but put a few
+# shapes closer to new wires than that; those go again and are not replaced.
+set late 0
+foreach fill [$block getFills] {
+  if {[near_new_wire $fill $clear_bins]} {
+    odb::dbFill_destroy $fill
+    incr late
+  }
+}
+note "metal fill removed again after the refill: $late shapes"
+
+# No shape may come within the kit's 0.42 um of a new wire.
+set rule_bins [wire_bins 0.42]
+set close 0
+foreach fill [$block getFills] {
+  incr close [near_new_wire $fill $rule_bins]
+}
+if {$close > 0} {
+  error "$close fill shapes closer than 0.42 um to the new wires after the refill"
+}
 
 global_connect
 check_antennas -report_file $::env(REPORTS)/eco_stamp_antenna.rpt

@@ -42,7 +42,7 @@ $(ECO_LEVEL)/eco_merged.def: $(ECO_LEVEL)/eco_routed.def $(ECO_BASE) scripts/def
 	cp $(ECO_LEVEL)/eco_rerouted.txt $(ECO_LEVEL)/eco_new_wires.txt
 	for round in 1 2 3 4 5; do \
 	  python3 scripts/def_keep_wires.py $(ECO_LEVEL)/eco_routed.def $(ECO_BASE) \
-	    --nets $(ECO_LEVEL)/eco_new_wires.txt --out $@.part || exit 1; \
+	    --nets $(ECO_LEVEL)/eco_new_wires.txt --out $@.part --rects $(ECO_LEVEL)/eco_wires.txt || exit 1; \
 	  $(ECO_ENV) CHECK_DEF=$@.part CHECK_REPORT=$(ECO_LEVEL)/reports/eco_check_$$round.rpt \
 	    $(PNR_RUN) $(FLOW_DIR)/eco_check.tcl > $(ECO_LEVEL)/logs/eco_check_$$round.log 2>&1 || exit 1; \
 	  test -f $(ECO_LEVEL)/reports/eco_check_$$round.rpt || exit 1; \

@@ -8,6 +8,7 @@ parser.add_argument("routed", help="DEF after the ECO's routing")
 parser.add_argument("base", help="DEF whose wires the other nets keep")
 parser.add_argument("--nets", required=True, help="file with the names of the nets routed anew, one a line")
 parser.add_argument("--out", required=True)
+parser.add_argument("--rects", help="file for the wire rectangles of the nets with new wires")
 args = parser.parse_args()
 
 rerouted = set(open(args.nets).read().split())
@@ -72,3 +73,70 @@ with open(args.routed) as source, open(args.out, "w") as out:
             out.write(line)
 
 print(f"{len(order) - kept} nets with their new wires, {kept} with the base wires ({restored} of them moved back)")
+
+
+VIA_LAYERS = {
+    "Via1": ("Metal1", "Metal2"),
+    "Via2": ("Metal2", "Metal3"),
+    "Via3": ("Metal3", "Metal4"),
+    "Via4": ("Metal4", "Metal5"),
+    "TopVia1": ("Metal5", "TopMetal1"),
+    "TopVia2": ("TopMetal1", "TopMetal2"),
+}
+
+
+def via_layers(name):
+    match = re.match(r"(TopVia[12]|Via[1-4])", name)
+    if not match:
+        raise SystemExit(f"unknown via {name}")
+    return VIA_LAYERS[match.group(1)]
+
+
+def rectangles(lines):
+    """Rectangles (layer, x0, y0, x1, y1, in database units) of a net's wires;
+    a via counts on its lower layer and the one above it, as a point."""
+    text = " ".join(line.strip() for line in lines)
+    start = text.find("+ ROUTED")
+    if start < 0:
+        return []
+    body = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW\b", text[start:].rstrip(" ;"))
+    found = []
+    for statement in body:
+        tokens = re.findall(r"\(|\)|[^\s()]+", statement)
+        if not tokens:
+            continue
+        layer = tokens[0]
+        x = y = None
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                values = []
+                index += 1
+                while tokens[index] != ")":
+                    values.append(tokens[index])
+                    index += 1
+                if tokens[index - len(values) - 2:index - len(values) - 1] == ["RECT"]:
+                    dx0, dy0, dx1, dy1 = (int(value) for value in values[:4])
+                    found.append((layer, x + dx0, y + dy0, x + dx1, y + dy1))
+                else:
+                    new_x = x if values[0] == "*" else int(values[0])
+                    new_y = y if values[1] == "*" else int(values[1])
+                    if x is not None:
+                        found.append((layer, min(x, new_x), min(y, new_y), max(x, new_x), max(y, new_y)))
+                    else:
+                        found.append((layer, new_x, new_y, new_x, new_y))
+                    x, y = new_x, new_y
+            elif token not in ("RECT", ")") and x is not None and not token.lstrip("-").isdigit():
+                for via_layer in via_layers(token):
+                    found.append((via_layer, x, y, x, y))
+            index += 1
+    return found
+
+
+if args.rects:
+    with open(args.rects, "w") as out:
+        for name in order:
+            if name in rerouted:
+                for item in rectangles(routed[name]):
+                    out.write("%s %d %d %d %d\n" % item)
