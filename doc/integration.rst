@@ -14,6 +14,31 @@ Figures below come from the files that ``make handoff`` writes into
 commit cbdd17e (sign-off runs ``channel_signoff_9`` and ``top_signoff_11``),
 unless another source is named. Its final DEFs equal those of commit 3671673.
 
+Release 1.1
+-----------
+
+Release 1.1 is a metal-only ECO of the top for the dump collector's header
+stamp (``doc/eco.rst``). For integration nothing changes at the pins:
+
+* The die, core, pins, pin shapes and order, supplies, cells and their places,
+  scan chains and clock tree are those of release 1.0 (sign-off's frozen
+  check on the ECO layout against the 1.0 top: 0 changes in each).
+* The abstract has the same pins, shapes and obstructions as release 1.0's,
+  written in another pin order, because the ECO reads the layout from DEF.
+* The top's timing views differ from release 1.0's by at most 8.9 ps in any
+  table value (0.15%, a clock-to-output time of ``scan_out[3]`` at the slow
+  corner, whose chain runs beside wires that the ECO moved); the ECO's own
+  paths are internal.
+* The constraints are now plain SDC written by the timer, one file a mode,
+  where release 1.0 shipped the project's SDC with the mode set. They name
+  the same clocks, port budgets and exceptions, and read back within 1.3 ps
+  of sign-off's worst slacks (``runs/handoff_sdc.rst``).
+
+``make handoff`` builds the top's views from the ECO layout
+(``build/cda_top_eco``) and takes its drop results from the ECO's sign-off
+run. ``HANDOFF_FROM_cda_top=build/cda_top SIGNOFF_RUN_cda_top=build/signoff/cda_top``
+builds those of the 1.0 top.
+
 Outline
 -------
 
@@ -499,12 +524,15 @@ Open items and known weaknesses
 * The top's own clock gates (work and broadcast) are placed by the placer; only
   the partition's are fixed beside its clock pin.
 * Behaviour: a data channel gets no strobe for 9 to 13 samples after its
-  pilot's last sample at a park, and while a parked data channel's record
-  waits for its grant a dump of its running pilot moves the header stamp.
-  The reference model covers a data channel's engine overrun only in part.
+  pilot's last sample at a park. Release 1.1 keeps a parked data channel's
+  waiting record on the stamp of its own dump; with integrations short enough
+  that a second strobe reaches a channel before its record's grant, the stamp
+  names the latest requesting strobe (interface text, stamp rule). The
+  reference model covers a data channel's engine overrun only in part.
 * In the partition's mutant draw, mutants 9, 19, 92 and 99 survive and are
   argued unobservable at the ports by reasoning, not proof (both draws are
   over their bars).
 * The bench's check that channel 0's first record comes before channel 1's
-  in ``parked_top`` once failed at another timed start, and its cause was not
-  found.
+  in ``parked_top`` once failed at another timed start. The check's expected
+  order was wrong for that timing, not the collector; the corrected check is
+  in the bench of release 1.1 (``runs/parked_top_order.rst``).
