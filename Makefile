@@ -316,7 +316,7 @@ signoff-excerpts-eco:
 	  cat $(ECO_CHECKS)/layout_checks/cda_channel.rpt $(ECO_CHECKS)/layout_checks/cda_top.rpt | grep -E '^(pass|FAIL)'; echo; \
 	  cat $(ECO_CHECKS)/layout_checks/kit_offgrid.rpt; echo; \
 	  cat $(ECO_CHECKS)/flat_timing/summary.txt; echo; \
-	  grep -hE '^(full load|idle|idle/full|POWER)' $(ECO_CHECKS)/power/6_final/check/*.log | sort -u; echo; \
+	  grep -hE '^(full load|idle|idle/full|POWER)' $(ECO_CHECKS)/power/check/*.log | sort -u; echo; \
 	  grep -hE 'GATESIM (PASS|FAIL)' $(filter-out $(ECO_CHECKS)/gatesim/bad%,$(wildcard $(ECO_CHECKS)/gatesim/*.log)); \
 	} > runs/signoff/own_checks_eco.txt
 .PHONY: signoff-excerpts signoff-excerpts-release signoff-excerpts-eco
