@@ -312,7 +312,6 @@ signoff-excerpts-eco:
 	$(if $(wildcard $(SIGNOFF_LOGS)/cda_channel_release.log),$(call signoff_excerpt,cda_channel,cda_channel_release))
 	$(if $(wildcard $(SIGNOFF_LOGS)/cda_top_eco_release.log),$(call signoff_excerpt,cda_top_eco,cda_top_eco_release))
 	{ echo "Own checks on the release 1.1 ECO layout, written by make signoff-excerpts-eco at commit $(EXCERPT_COMMIT)."; echo; \
-	  cat $(SIGNOFF_LOGS)/eco/*.log | grep -E '^(pass|FAIL)  ' ; echo; \
 	  cat $(ECO_CHECKS)/layout_checks/cda_channel.rpt $(ECO_CHECKS)/layout_checks/cda_top.rpt | grep -E '^(pass|FAIL)'; echo; \
 	  cat $(ECO_CHECKS)/layout_checks/kit_offgrid.rpt; echo; \
 	  cat $(ECO_CHECKS)/flat_timing/summary.txt; echo; \

@@ -1,5 +1,83 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the dump collector and nothing else: a
+channel's header stamp loads ``CYCLE`` only on a strobe that raises the
+channel's request, so a parked data channel's waiting record keeps the stamp
+of its own dump while its running pilot dumps (interface text, stamp rule,
+with the outcome of each case where a strobe and a park meet). The change is a
+metal-only ECO of the released top with four of its spare groups
+(``doc/eco.rst``). The partition is that of release 1.0.
+
+* The 1.0 RTL, bench, model and flow are unchanged, and make still rebuilds
+  the 1.0 databases from them. The RTL change and the bench and model
+  changes are patches in ``eco/``, applied to a copy by ``make eco-src``.
+* ``make signoff`` builds the 1.0 databases, the ECO on the top's and the
+  patched RTL's synthesis, runs the partition's and the ECO's whole sign-off
+  and every own check on the ECO layout. ``make signoff-cda_top`` still runs
+  the released 1.0 top.
+* The views in ``views/`` are those of release 1.1. Against 1.0 the top's
+  abstract has the same pins, shapes and obstructions (in another pin order),
+  its timing views differ by at most 8.9 ps (0.15%), and the constraints are now
+  plain SDC written by the timer, read back within 1.3 ps of sign-off
+  (``runs/handoff_sdc.rst``). Nothing changes at the pins for integration.
+* The bench adds the run ``stamp``, which fails on the 1.0 RTL and passes on
+  1.1 (``runs/stamp_eco_bench.rst``), and the corrected order check of
+  ``parked_top`` with a case at the timing where it once failed
+  (``runs/parked_top_order.rst``).
+
+Commit 61657de was built from a fresh clone with an empty build folder by one
+``make signoff`` (87 minutes): the partition's whole run and the ECO top's
+whole run gave SIGNOFF PASS (31 and 33 checks), and every own check passed on
+the ECO layout. ``signoff run --release`` then passed on the partition and
+on the ECO top (31 and 33 checks, the same figures) (``runs/release_1_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cda_channel``
+     - ``cda_top`` with the ECO
+   * - setup slack, worst mode and corner
+     - +1.300 ns
+     - +0.462 ns
+   * - hold slack, worst mode and corner
+     - +0.147 ns
+     - +0.108 ns
+   * - flat timing across the hierarchy
+     -
+     - setup +0.480 ns, hold +0.108 ns
+   * - power at the peak workload
+     - 35.91 mW
+     - 203.18 mW, the partitions counted at 45 mW each
+   * - IR drop in the run, VDD and VSS
+     - 0.085%, 0.054%
+     - 0.64%, 0.53%
+   * - idle power against full load
+     -
+     - 8.34% at typical, against 15%
+   * - cells added, removed, resized or moved by the ECO
+     -
+     - none
+   * - nets routed anew by the ECO
+     -
+     - 59 (goal 59)
+
+Open items of release 1.1, beyond those of 1.0 below:
+
+* With integrations short enough that a second strobe reaches a channel
+  before its record's grant, the stamp names the latest requesting strobe
+  (review rows E-1 to E-3); a fix needs a register per channel, more than a
+  metal-only change.
+* Sign-off counts 59 rerouted nets where a comparison of the DEFs finds 58.
+* The 1.0 items on the header stamp and on the ``parked_top`` order check
+  are closed by this release.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the code-domain analyzer is commit cbdd17e: the hard block
 ``cda_top`` in IHP SG13G2 at 115 MHz, with four copies of the hardened
@@ -10,7 +88,7 @@ own check passed on the same build. The runs are recorded in
 ``runs/release_1_0.rst``.
 
 Views
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +119,7 @@ The integration notes give the pins, clocks, resets, supplies, scan and BIST
 that chip integration needs.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +156,7 @@ Figures
      - no violation
 
 Open items and known weaknesses
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The partition's Metal5 straps reach its Metal1 rails only through the
   TopMetal1 straps and the rails' own via stacks, since Metal5 runs parallel

@@ -264,9 +264,52 @@ count.
      - as above
      - 0
      - PASS with ``--release``: 32 checks, figures equal to ``top_signoff_11``, the partition black-boxed on ``channel_signoff_9``'s verdict
+   * - ``eco_trial``
+     - ``cda_top_eco``
+     - 3d4cc8c, working build
+     - ECO +0.39 / +0.11 (flow)
+     - incremental
+     - 0
+     - ``--only`` of the layout checks: ``equiv`` had failed on all 128 stamp registers before 3d4cc8c (the ``parked`` registers hold their complement) and passed after; ``goals`` failed ``nets_rerouted`` 59 against 58
+   * - ``eco_record``
+     - ``cda_top_eco``
+     - 2262619 figures, working build
+     - as above
+     - incremental
+     - 0
+     - FAIL with ``--record``: ``drc`` (34 fill shapes too close to Metal3 and Metal4 beside moved nets), ``levels`` (partition GDS newer than its run), ``goals`` (59 against 58); its figures are the ECO's row in ``signoff.csv``
+   * - ``channel_signoff_10``
+     - ``cda_channel``
+     - 61657de (release 1.1 build)
+     - as release 1.0
+     - as release 1.0
+     - 0
+     - PASS: 31 checks, whole run of ``make signoff`` on a clean checkout, figures equal to ``channel_signoff_9``
+   * - ``eco_signoff_1``
+     - ``cda_top_eco``
+     - 61657de (release 1.1 build)
+     - +0.42 / +0.34 on the new paths (flow)
+     - incremental
+     - 0
+     - PASS: 33 checks, whole run of ``make signoff`` (frozen 7/7, goals 8/8, rebuilt 14/14, levels, record 20/20, setup +0.462 ns, hold +0.108 ns, power 203.18 mW, drop 0.64% VDD and 0.53% VSS)
+   * - ``channel_release_2``
+     - ``cda_channel``
+     - 61657de (release 1.1 build)
+     - as above
+     - as above
+     - 0
+     - PASS with ``--release``: 31 checks
+   * - ``eco_release_1``
+     - ``cda_top_eco``
+     - 61657de (release 1.1 build)
+     - as above
+     - as above
+     - 0
+     - PASS with ``--release``: 33 checks, figures equal to ``eco_signoff_1`` (record 20/20), the partition black-boxed on ``channel_signoff_10``'s verdict, the kit's extra rules left out as at 1.0
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
 ``gatesim.rst``, ``layout_checks.rst``, ``power_idle.rst``, ``coverage.rst``,
 ``partition_grid.rst``, ``root_clock_gates.rst``, ``closure_margin.rst``,
-``release_1_0.rst``, ``own_checks_eco.rst``.
+``release_1_0.rst``, ``own_checks_eco.rst``, ``handoff_sdc.rst``,
+``stamp_eco_bench.rst``, ``parked_top_order.rst``, ``release_1_1.rst``.
