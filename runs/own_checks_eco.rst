@@ -193,3 +193,13 @@ Not checked
   and its sign-off configuration are not in the repository.
 * The hand-off spare report (``make handoff``) still counts every spare, used
   or not.
+
+Since then
+~~~~~~~~~~
+
+The ECO stage came with its own rules for its files (``mk/eco.mk``), and
+``make signoff`` runs ``signoff-own-eco`` after the ECO's whole sign-off run.
+On the release 1.1 build all eleven checks passed on the real ECO layout, with
+nine spares in use, the ECO's sign-off parasitics for flat timing and the
+gate-level runs on the ECO netlist (``runs/release_1_1.rst``). The hand-off
+spare report still counts every spare, used or not.
