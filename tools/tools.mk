@@ -10,8 +10,8 @@ SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist R
 EQUIV_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(SYNTH_CORNER).lib \
   $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(SYNTH_CORNER).lib)
 
-DESIGN_JSON_cda_channel := designs/cda_channel.json
-DESIGN_JSON_cda_top := design.json
+DESIGN_JSON_cda_channel ?= designs/cda_channel.json
+DESIGN_JSON_cda_top ?= design.json
 rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON_$(1)))
 
 # SYNTHESIS
@@ -23,13 +23,13 @@ $(BUILD)/$(1)/files.f: $(DESIGN_JSON_$(1))
 	@mkdir -p $$(@D)
 	printf '%s\n' $(call rtl_files,$(1)) > $$@
 
-$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/files.f $(call rtl_files,$(1)) sdc/$(1).sdc tools/synth.tcl
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/files.f $(call rtl_files,$(1)) $(SDC_$(1)) tools/synth.tcl
 	@mkdir -p $$(@D)
 	rm -rf $$(@D)/stages
-	$(SYNTH) tools/synth.tcl $(1) sdc/$(1).sdc $$(@D) $$< $(if $(filter cda_channel,$(1)),$(SYNTH_PARAMS)) \
+	$(SYNTH) tools/synth.tcl $(1) $(SDC_$(1)) $$(@D) $$< $(if $(filter cda_channel,$(1)),$(SYNTH_PARAMS)) \
 	  > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; false)
 	grep -E 'FLOW-040|PROOF-001' $$(@D)/synth.log
-	cp sdc/$(1).sdc $$(@D)/1_synth.sdc
+	cp $(SDC_$(1)) $$(@D)/1_synth.sdc
 
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 .PHONY: $(1)-synth
