@@ -2,6 +2,10 @@ THREADS ?= 4
 BUILD ?= build
 FLOW_DIR := flow
 
+# Constraints of each level, which synthesis reads as well
+SDC_cda_channel ?= sdc/cda_channel.sdc
+SDC_cda_top ?= sdc/cda_top.sdc
+
 include tools/tools.mk
 
 PNR_RUN = $(PNR) -no_splash -threads $(THREADS) -exit
@@ -18,12 +22,11 @@ include tools/gatesim.mk
 include mk/flat_timing.mk
 include tools/power.mk
 include mk/eco.mk
+include mk/g125.mk
 
 # STAGES
 # One checkpoint a stage, as a database and a DEF: the DEF is what the open
 # tools read, since they cannot read the router's database.
-SDC_cda_channel ?= sdc/cda_channel.sdc
-SDC_cda_top ?= sdc/cda_top.sdc
 
 define stage_env
 DESIGN=$(1) RESULTS=$(BUILD)/$(1) REPORTS=$(BUILD)/$(1)/reports \
@@ -500,11 +503,11 @@ $(HANDOFF_FROM_cda_top)/views/cda_top.lef: $(HANDOFF_FROM_cda_top)/6_final.odb $
 	  > $(HANDOFF_FROM_cda_top)/logs/views_lef.log 2>&1 || (tail -20 $(HANDOFF_FROM_cda_top)/logs/views_lef.log; false)
 
 define top_view
-$(HANDOFF_FROM_cda_top)/views/cda_top_$(CORNER_NAME_$(1)).lib: $(HANDOFF_FROM_cda_top)/6_final.odb sdc/cda_top.sdc \
+$(HANDOFF_FROM_cda_top)/views/cda_top_$(CORNER_NAME_$(1)).lib: $(HANDOFF_FROM_cda_top)/6_final.odb $(SDC_cda_top) \
     $(HANDOFF_FROM_cda_top)/views/cda_top_$(CORNER_NAME_$(1)).spef \
     $(HANDOFF_FROM_cda_channel)/views/cda_channel_$(CORNER_NAME_$(1)).lib $(FLOW_DIR)/handoff_views.tcl
 	@mkdir -p $$(@D) $(HANDOFF_FROM_cda_top)/logs
-	$(call handoff_env,cda_top) VIEW=lib CORNER=$(1) SDC=sdc/cda_top.sdc \
+	$(call handoff_env,cda_top) VIEW=lib CORNER=$(1) SDC=$(SDC_cda_top) \
 	  SPEF=$(HANDOFF_FROM_cda_top)/views/cda_top_$(CORNER_NAME_$(1)).spef TARGET=$$@ $(PNR_RUN) $(FLOW_DIR)/handoff_views.tcl \
 	  > $(HANDOFF_FROM_cda_top)/logs/views_$(1).log 2>&1 || (tail -20 $(HANDOFF_FROM_cda_top)/logs/views_$(1).log; false)
 

@@ -367,3 +367,128 @@ Decisions from the second review of the plan
   when every channel is parked.
 * A parking channel stops binning samples and lets every pending bin write finish
   before its gates close.
+
+125 MHz grade
+-------------
+
+Release 1.2 is a faster grade of the same design: ``clk`` at 125 MHz with one
+sample per cycle, built as new layouts of both levels from the release 1.1 RTL.
+Release 1.1 at 115 MHz stays as it is and is still built by ``make signoff``.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 115 MHz (release 1.1)
+     - 125 MHz grade
+   * - ``clk`` in ``func`` and ``mbist`` at slow, 1.08 V, 125 C
+     - 8.695 ns
+     - 8.000 ns
+   * - ``clk`` in ``shift``, ``reg_clk``, ``tck``
+     - 40, 40, 50 ns
+     - unchanged
+   * - setup and hold uncertainty, derates
+     - 0.26 ns, 0.05 ns, 5% early and late
+     - unchanged, hold also met at fast
+   * - sample input, ``dump_ready`` and ``irq``, register port
+     - 3.9, 4.3, 16 ns
+     - unchanged in ns
+   * - partition pins, each side
+     - half the period, 4.35 ns
+     - half the period, 4.00 ns
+   * - reset into a partition, from a port, crossings
+     - 4.35, 8.695, 8.695 ns
+     - 4.00, 8.000, 8.000 ns
+   * - max transition, max fanout, every mode
+     - library limits (2.5 ns for most cells), 8
+     - 1.0 ns on every pin, clock paths included, 8
+   * - setup slack at sign-off, each level
+     - positive
+     - at least 0.10 ns
+
+Outlines, pins, the 52% partition utilization, channels of at most 40 um,
+layers, supply taps, idle power, IR drop and the tapeout targets are those of
+release 1.1. The grade's constraints are in ``sdc/g125/``. Since the 1.0 ns
+limit also binds the clock trees, our own check reads the slew at every pin of
+each clock tree (buffers, gates and clock pins) on the final layout at every
+corner and mode, and ``make`` fails on a pin over the limit. The tree is built
+to meet it at the slow corner.
+
+The design counts time in cycles, so the dump interval follows the host's
+programming. The bench programs the 115 MHz workload and measures 115,000
+cycles at either clock. At 125 MHz a 1 ms integration of 10,230 chips at
+10.23 Mcps is 125,000 samples, with the code NCO rate programmed for that
+sample rate.
+
+SRAM paths at 8.000 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM output goes straight into a register beside the macro in both
+``func`` and ``mbist``, and the BIST engines compare that register's word in
+the next cycle, through their own read register. Clock to output at the slow
+corner is taken from the kit's Liberty over its load and slew range. The slack
+is that of the release 1.1 layout timed at 8.000 ns with sign-off's slow
+extraction, before any change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - clock to output, slow
+     - read register
+     - read slack, 1.1 layout at 8.000 ns
+   * - code, 512x32
+     - 6.27 to 6.69 ns
+     - ``u_core.u_mem.read_data``
+     - +0.62 ns
+   * - waveform, two-port 256x32 (I and Q)
+     - 5.15 to 5.57 ns
+     - ``u_wave.read_i``, ``read_q`` and the BIST registers ``w*_bist_a_dout``
+     - +0.60 ns (Q, BIST register), +1.29 ns (I)
+   * - dump store, 512x64
+     - 6.31 to 6.73 ns
+     - ``u_store.g_bank[*].dout_q``, then ``u_mbist.read_word``
+     - +0.20 ns (bank 0), +0.34 ns (bank 1)
+
+Of the 8.000 ns, 0.26 ns of uncertainty, 5% derate on 6.7 ns (0.34 ns) and the
+capture flop's setup (about 0.2 ns) leave about 0.5 ns for the wire and the
+clock skew between the macro and its register. The dump store's read is the
+tightest, so its registers stay in the rows above the macro's pins and the
+macro's clock must arrive no later than theirs. The inputs of every SRAM have
+more than 2 ns of setup slack at 8.000 ns, so the hold delay cells of release
+1.1 still fit.
+
+Top at 8.000 ns
+~~~~~~~~~~~~~~~
+
+Timed at 8.000 ns, the release 1.1 top misses setup by 0.215 ns on 14
+endpoints, all on the path from the collector's pin registers of a far channel
+(``u_collector.data_q``) through the record select into the store's command
+register (``u_store.cmd_wdata``). Size-1 drivers there load 100 to 200 fF of
+spine wire with slews of 1.2 to 1.9 ns, since the library allows 2.5 ns. The
+grade changes the following:
+
+* Every mode's constraints set a max transition of 1.0 ns, so repair sizes and
+  buffers those drivers. The pin registers stay beside their partitions, and
+  the record select and the command register are placed by the data flow next
+  to the dump SRAMs' pins, leaving one buffered spine crossing of up to 2.4 mm
+  (about 1.2 ns) in the cycle.
+* The synchronized ``clk`` reset reaches the four partitions' ``rst_n`` pins
+  through a planned buffer tree, not the repaired net of every reset pin. The
+  synchronizer and the tree's root sit at the middle of the spine by the clock
+  pin, one buffer stands at each partition's pin, and the branches are
+  balanced. The pin takes 1.55 ns of setup in the partition's view, which
+  leaves 2.45 ns of the 4.00 ns bound for about 2.4 mm of wire and buffers.
+  The release 1.1 net passed 13 buffers to ``u_chan3`` with 0.11 ns to spare.
+* The top's root clock gates (``u_work_gate`` and the broadcast gate) are
+  fixed beside the clock pin, between the dump SRAMs, as the partition's are,
+  and the layout check measures their distance and insertion with a failing
+  case. In release 1.1 the placer had put the work gate 0.8 mm from the pin,
+  behind six levels of the tree.
+
+RTL changes of the grade, if a report shows their need, are patches in
+``g125/`` applied after the release 1.1 patches to a copy of the RTL, and keep
+every port's cycle behaviour.

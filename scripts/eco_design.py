@@ -7,6 +7,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("design")
 parser.add_argument("--source", required=True, help="folder of the patched copy, from the project's root")
 parser.add_argument("--test", action="append", default=[], help="bench run that the patches add")
+parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                    help="period and target of a clock, for a grade at another rate")
+parser.add_argument("--sdc", action="append", default=[], help="the flow's constraints, in place of the design's")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -27,6 +30,16 @@ for test in args.test:
     plusarg = f"+test={test}"
     if plusarg not in bench["plusargs"]:
         bench["plusargs"].append(plusarg)
+
+for setting in args.period:
+    port, period = setting.split("=")
+    clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+    if len(clocks) != 1:
+        raise SystemExit(f"no clock on port {port}")
+    clocks[0]["period_ns"] = float(period)
+    clocks[0]["target_ns"] = float(period)
+if args.sdc:
+    design["flow"]["sdc"] = args.sdc
 
 with open(args.out, "w") as out:
     json.dump(design, out, indent=2)

@@ -111,3 +111,9 @@ set kit_cut_resistance 1
 # ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
+
+# GRADE
+# A faster grade of the design overrides only the settings in its own file.
+if {[info exists ::env(GRADE)]} {
+  source $::env(FLOW_DIR)/$design/$::env(GRADE).tcl
+}

@@ -157,6 +157,116 @@ if {$members == 0} {
 }
 puts "analysis region: $members cells east of x [format %.1f $sram_east] um"
 
+# STORE REGION
+# Where store_cells is set, the store's registers are kept in the rows over
+# the dump SRAMs' pins, so that the record select from the collector's pin
+# registers ends next to the SRAMs' inputs instead of anywhere on the spine.
+if {[info exists store_cells]} {
+  set store_region [odb::dbRegion_create $block store_above_srams]
+  $store_region setRegionType INCLUSIVE
+  set sram_top [expr {[$core yMin] + [um [expr {$sram_height + $macro_halo}]]}]
+  odb::dbBox_create $store_region [um $sram_west] $sram_top [um $sram_east] \
+    [expr {$partition_y - [um $macro_halo]}]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $store_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $store_region addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no cell matches $store_cells"
+  }
+  puts "store region: $members cells over the dump SRAMs"
+}
+
+# RESET TREE
+# Where reset_tree_pin is set, the synchronized reset reaches that pin of every
+# partition through fixed buffers: a leaf under each pin, a branch buffer
+# midway between the leaves of two neighbours and the root midway between the
+# branches, so that every partition sees the same wire and cells. Repair
+# leaves these nets alone. The top's own reset pins stay on the source net.
+if {[info exists reset_tree_pin]} {
+  set leaves {}
+  set source_net ""
+  foreach inst $partitions {
+    set iterm [$inst findITerm $reset_tree_pin]
+    set net [$iterm getNet]
+    if {$source_net eq ""} {
+      set source_net $net
+    } elseif {$net ne $source_net} {
+      error "the partitions' $reset_tree_pin pins are not on one net"
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend leaves [list $x $iterm]
+  }
+  set leaves [lsort -integer -index 0 $leaves]
+  set tree_y [expr {$partition_y - [um $reset_tree_depth]}]
+
+  # Nearest row at or below y that spans x, and the site there
+  proc tree_place {inst x y} {
+    set best ""
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] <= $y && [$box xMin] <= $x && [$box xMax] > $x + [[$inst getMaster] getWidth]} {
+        if {$best eq "" || [$box yMin] > [[$best getBBox] yMin]} {
+          set best $row
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no row for [$inst getName] at $x $y"
+    }
+    lassign [$best getOrigin] row_x row_y
+    set site [[$best getSite] getWidth]
+    set x [expr {$row_x + round(double($x - [[$inst getMaster] getWidth] / 2 - $row_x) / $site) * $site}]
+    $inst setOrient [$best getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    puts [format "reset tree %s at %.2f %.2f" [$inst getName] [expr {$x / 1000.0}] [expr {$row_y / 1000.0}]]
+  }
+
+  proc tree_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setDoNotTouch 1
+    return $net
+  }
+
+  lassign $reset_tree_cells root_master branch_master leaf_master
+  set branch_xs {}
+  set branch_nets {}
+  foreach side {west east} first {0 2} {
+    set pair [lrange $leaves $first [expr {$first + 1}]]
+    set branch_x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
+    lappend branch_xs $branch_x
+    set branch_net [tree_net reset_tree_$side]
+    lappend branch_nets $branch_net
+    foreach leaf $pair {
+      lassign $leaf x iterm
+      set partition [[$iterm getInst] getName]
+      set buffer [odb::dbInst_create $block [$db findMaster $leaf_master] reset_tree_leaf_$partition]
+      tree_place $buffer $x [expr {$partition_y - [um $macro_halo] - 1}]
+      [$buffer findITerm A] connect $branch_net
+      set leaf_net [tree_net reset_tree_leaf_$partition]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      [$buffer findITerm X] connect $leaf_net
+    }
+  }
+  set trunk [tree_net reset_tree_trunk]
+  foreach side {west east} branch_x $branch_xs branch_net $branch_nets {
+    set buffer [odb::dbInst_create $block [$db findMaster $branch_master] reset_tree_$side]
+    tree_place $buffer $branch_x $tree_y
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm X] connect $branch_net
+  }
+  set root [odb::dbInst_create $block [$db findMaster $root_master] reset_tree_root]
+  tree_place $root [expr {([lindex $branch_xs 0] + [lindex $branch_xs 1]) / 2}] $tree_y
+  [$root findITerm A] connect $source_net
+  [$root findITerm X] connect $trunk
+}
+
 place_pin -pin_name $clock_port -layer [lindex $pin_layers_vertical 0] \
   -location [list [expr {$middle / 1000.0}] 0] -force_to_die_boundary
 

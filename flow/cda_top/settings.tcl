@@ -104,3 +104,9 @@ set kit_cut_resistance 1
 # 0.70 ns of slew, against the SRAM's 0.595 ns.
 set repair_design_after_hold 1
 set repair_limit_margin 15
+
+# GRADE
+# A faster grade of the design overrides only the settings in its own file.
+if {[info exists ::env(GRADE)]} {
+  source $::env(FLOW_DIR)/$design/$::env(GRADE).tcl
+}

@@ -1,0 +1,1 @@
+# 125 MHz grade: settings that differ from release 1.1

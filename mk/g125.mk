@@ -1,0 +1,49 @@
+# 125 MHZ GRADE
+# Release 1.2 builds both levels again at 8.000 ns from the release 1.1 RTL
+# (rtl/ with the patches in eco/) and the grade's own patches in g125/, in a
+# build folder of its own. The stage rules are those of the 115 MHz flow, run
+# by a second make with the grade's folder, constraints and design
+# descriptions. GRADE names the settings file that each level's settings
+# read last (flow/<level>/g125.tcl).
+G125 := $(BUILD)/g125
+G125_SRC := $(G125)/src
+G125_PATCHES := $(sort $(wildcard g125/*.patch))
+G125_PERIOD := 8.0
+
+$(G125_SRC)/applied.txt: $(ECO_PATCHES) $(G125_PATCHES) $(shell find rtl tb model -type f)
+	rm -rf $(G125_SRC)
+	mkdir -p $(G125_SRC)
+	touch $@.part
+	cp -r rtl tb model $(G125_SRC)/
+	for patch in $(ECO_PATCHES) $(G125_PATCHES); do \
+	  patch -d $(G125_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	  echo $$patch >> $@.part; \
+	done
+	mv $@.part $@
+
+$(G125)/design.json: design.json scripts/eco_design.py $(G125_SRC)/applied.txt
+	python3 scripts/eco_design.py design.json --source $(G125_SRC) $(foreach test,$(ECO_TESTS),--test $(test)) \
+	  --period clk=$(G125_PERIOD) --sdc sdc/g125/cda_top.sdc --out $@
+
+$(G125)/cda_channel.json: designs/cda_channel.json scripts/eco_design.py $(G125_SRC)/applied.txt
+	python3 scripts/eco_design.py designs/cda_channel.json --source $(G125_SRC) \
+	  --period clk=$(G125_PERIOD) --sdc sdc/g125/cda_channel.sdc --out $@
+
+g125-src: $(G125)/design.json $(G125)/cda_channel.json
+.PHONY: g125-src
+
+# Any target of this Makefile, built for the grade: make g125 G125_GOAL=cda_top-gds
+G125_MAKE = GRADE=g125 $(MAKE) --no-print-directory BUILD=$(G125) \
+  SDC_cda_channel=sdc/g125/cda_channel.sdc SDC_cda_top=sdc/g125/cda_top.sdc \
+  DESIGN_JSON_cda_channel=$(G125)/cda_channel.json DESIGN_JSON_cda_top=$(G125)/design.json \
+  CHANNEL_VIEWS=$(G125)/cda_channel/views
+
+G125_GOAL ?= cda_top-gds
+g125: g125-src
+	$(G125_MAKE) $(G125_GOAL)
+.PHONY: g125
+
+# Both levels to GDS with the partition's views
+g125-layouts: g125-src
+	$(G125_MAKE) cda_channel-gds cda_channel-views cda_top-gds
+.PHONY: g125-layouts
