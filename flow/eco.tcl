@@ -73,6 +73,34 @@ detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt \
 check_placement
 check_antennas -report_file $::env(REPORTS)/5_3_antenna.rpt
 
+# FURTHER ROUNDS
+# New routes can detour again and leave a slew or load over its limit. A
+# level that sets routed_repair_rounds extracts once more and repairs and
+# routes again while any is left, up to that many rounds.
+if {[info exists routed_repair_rounds]} {
+  for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
+    extract_routed $::env(RESULTS)/5_3_eco_round.spef
+    read_routed_parasitics $::env(RESULTS)/5_3_eco_round.spef
+    set slews [sta::max_slew_violation_count]
+    set loads [sta::max_capacitance_violation_count]
+    puts "routed repair round $round: $slews slew and $loads load violations"
+    if {$slews + $loads == 0} {
+      break
+    }
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $repair_limit_margin -cap_margin $repair_limit_margin
+    detailed_placement
+    filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt \
+      -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+    check_placement
+    check_antennas -report_file $::env(REPORTS)/5_3_antenna.rpt
+  }
+}
+
 # REPORTS
 extract_routed $::env(RESULTS)/5_3_eco.spef
 read_routed_parasitics $::env(RESULTS)/5_3_eco.spef

@@ -27,6 +27,75 @@ if {[info exists keep_port_nets] && $keep_port_nets} {
   }
 }
 
+# TIE CELLS
+# A level that sets tie_fanout_ports gives every load of a tie cell a tie of
+# its own. Timing-driven placement buffers a tie net of a few hundred reset
+# pins into a chain, whose slews the flow does not time, since the net is a
+# constant. The chain's buffers go first.
+if {[info exists tie_fanout_ports]} {
+  set block [ord::get_db_block]
+  foreach port $tie_fanout_ports {
+    lassign [split $port /] tie_master tie_pin
+    set buffers {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $tie_master} {
+        continue
+      }
+      set nets [list [[$inst findITerm $tie_pin] getNet]]
+      while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+            lappend buffers [$load getName]
+            lappend nets [[$load findITerm X] getNet]
+          }
+        }
+      }
+    }
+    puts "$port: [llength $buffers] buffers on its nets"
+    if {[llength $buffers] > 0} {
+      remove_buffers {*}$buffers
+    }
+    repair_tie_fanout [get_lib_pins */$port]
+  }
+}
+
+# UNBUFFERED NETS
+# A level that sets rebuffer_nets takes every buffer that placement put on
+# these nets and their branches, so that repair builds their trees afresh.
+# Timing-driven placement strings the top's reset into a chain of some thirty
+# buffers along the spine.
+if {[info exists rebuffer_nets]} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set nets {}
+  foreach name $rebuffer_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name to rebuffer"
+    }
+    lappend nets $net
+  }
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]] && ![$load isDoNotTouch]} {
+        lappend buffers [$load getName]
+        lappend nets [[$load findITerm X] getNet]
+      }
+    }
+  }
+  puts "[llength $buffers] buffers taken off $rebuffer_nets"
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+  }
+}
+
 # REPAIR
 # This also gives scan_en and the resets their buffer trees.
 estimate_parasitics -placement

@@ -50,7 +50,7 @@ proc port_net {name} {
 # net with no driver.
 proc is_reset {inst} {
   set net [[$inst findITerm RESET_B] getNet]
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
       return 1
     }

@@ -223,14 +223,11 @@ if {[info exists reset_tree_pin]} {
     $inst setOrient [$best getOrient]
     $inst setLocation $x $row_y
     $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
     puts [format "reset tree %s at %.2f %.2f" [$inst getName] [expr {$x / 1000.0}] [expr {$row_y / 1000.0}]]
   }
 
   proc tree_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setDoNotTouch 1
-    return $net
+    return [odb::dbNet_create [ord::get_db_block] $name]
   }
 
   lassign $reset_tree_cells root_master branch_master leaf_master
@@ -240,7 +237,7 @@ if {[info exists reset_tree_pin]} {
     set pair [lrange $leaves $first [expr {$first + 1}]]
     set branch_x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
     lappend branch_xs $branch_x
-    set branch_net [tree_net reset_tree_$side]
+    set branch_net [tree_net reset_branch_$side]
     lappend branch_nets $branch_net
     foreach leaf $pair {
       lassign $leaf x iterm
@@ -248,13 +245,13 @@ if {[info exists reset_tree_pin]} {
       set buffer [odb::dbInst_create $block [$db findMaster $leaf_master] reset_tree_leaf_$partition]
       tree_place $buffer $x [expr {$partition_y - [um $macro_halo] - 1}]
       [$buffer findITerm A] connect $branch_net
-      set leaf_net [tree_net reset_tree_leaf_$partition]
+      set leaf_net [tree_net reset_leaf_$partition]
       $iterm disconnect
       $iterm connect $leaf_net
       [$buffer findITerm X] connect $leaf_net
     }
   }
-  set trunk [tree_net reset_tree_trunk]
+  set trunk [tree_net reset_trunk]
   foreach side {west east} branch_x $branch_xs branch_net $branch_nets {
     set buffer [odb::dbInst_create $block [$db findMaster $branch_master] reset_tree_$side]
     tree_place $buffer $branch_x $tree_y
@@ -265,10 +262,62 @@ if {[info exists reset_tree_pin]} {
   tree_place $root [expr {([lindex $branch_xs 0] + [lindex $branch_xs 1]) / 2}] $tree_y
   [$root findITerm A] connect $source_net
   [$root findITerm X] connect $trunk
+
+  # The source net's driver, the synchronizer's scan bypass, stands beside
+  # the root, so that the port's path in shift mode is as short as the
+  # synchronized one. The top's own reset pins move behind a buffer of their
+  # own there, so that their repaired net does not pass the root's input.
+  set driver ""
+  set top_loads {}
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm getInst] ne $root} {
+      lappend top_loads $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "no driver on the reset net [$source_net getName]"
+  }
+  lassign [$root getLocation] root_x root_y
+  tree_place $driver [expr {$root_x - [um 10.0]}] $root_y
+  set top_net [odb::dbNet_create $block reset_top]
+  foreach iterm $top_loads {
+    $iterm disconnect
+    $iterm connect $top_net
+  }
+  set top_buffer [odb::dbInst_create $block [$db findMaster $root_master] reset_top_root]
+  tree_place $top_buffer [expr {$root_x - [um 25.0]}] $root_y
+  [$top_buffer findITerm A] connect $source_net
+  [$top_buffer findITerm X] connect $top_net
+  $top_buffer setDoNotTouch 1
+  $source_net setDoNotTouch 1
+
+  # Repair must leave the tree as built. The leaf nets stay free, because
+  # the partition's antenna diodes join them later. No net takes the name of
+  # a cell, since a parasitics reader then misses it.
+  foreach inst [$block getInsts] {
+    if {[string match reset_tree_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match reset_trunk [$net getName]] || [string match reset_branch_* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
 }
 
 place_pin -pin_name $clock_port -layer [lindex $pin_layers_vertical 0] \
   -location [list [expr {$middle / 1000.0}] 0] -force_to_die_boundary
+set fixed_ports [list $clock_port]
+
+# The reset port enters beside the clock, under the reset tree's root.
+if {[info exists reset_port]} {
+  place_pin -pin_name $reset_port -layer [lindex $pin_layers_vertical 0] \
+    -location [list [expr {$middle / 1000.0 + $reset_port_offset}] 0] -force_to_die_boundary
+  lappend fixed_ports $reset_port
+}
 
 set west_names {}
 foreach pattern $west_ports {
@@ -280,7 +329,7 @@ foreach pattern $west_ports {
 }
 set south_names {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getName] ni $west_names && [$bterm getName] ne $clock_port &&
+  if {[$bterm getName] ni $west_names && [$bterm getName] ni $fixed_ports &&
       [$bterm getSigType] ni {POWER GROUND}} {
     lappend south_names [$bterm getName]
   }

@@ -101,6 +101,10 @@ set_max_delay 8.000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n trst
 # The bound also holds the synchronized reset of the other modes.
 set_max_delay [expr {0.5 * 8.000}] -ignore_clock_latency \
   -to [get_pins {u_chan0/rst_n u_chan1/rst_n u_chan2/rst_n u_chan3/rst_n}]
+# A bound from a port outranks one to a pin, so the partitions' half of
+# rst_n's bound in shift mode is set from the port to their pins as well.
+set_max_delay [expr {0.5 * 8.000}] -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_pins {u_chan0/rst_n u_chan1/rst_n u_chan2/rst_n u_chan3/rst_n}]
 # No hold check on the asynchronous resets for the same reason
 set_false_path -hold -from [get_ports {rst_n reg_rst_n trst_n}]
 
