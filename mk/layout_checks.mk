@@ -80,6 +80,85 @@ check-layout-bad-used-spares: $(LAYOUT_DEF_cda_top)
 	test "$$(grep -c '^FAIL' $(LAYOUT_BAD)/used_spares.rpt)" -eq 1
 .PHONY: check-layout-bad-used-spares
 
+# CLOCK SLEW
+# The slew at every pin of every clock tree on the final layout, in one
+# session a mode and corner, against the max transition that the mode's
+# constraints set. Each corner reads sign-off's extraction where sign-off ran
+# on this layout (it keeps the DEF that it read), else the flow's with the
+# capacitance scaled as sign-off reads that corner. A session that stops
+# leaves a FAIL line of its own, so the others still run and the summary
+# judges them all.
+CLOCK_SLEW := $(LAYOUT_CHECKS)/clock_slew
+CLOCK_SLEW_MODES := func shift mbist
+CLOCK_SLEW_CORNERS := slow typ fast
+CLOCK_SLEW_SIGNOFF_cda_channel ?= $(BUILD)/signoff/cda_channel
+CLOCK_SLEW_SIGNOFF_cda_top ?= $(BUILD)/signoff/cda_top
+
+# $(1) level, $(2) layout DEF, $(3) constraints, $(4) sign-off run, $(5) result
+# folder, $(6) modes, $(7) corners
+define clock_slew_sessions
+	@mkdir -p $(strip $(5))
+	for entry in $(foreach corner,$(strip $(7)),$(corner):$(CORNER_NAME_$(corner)):$(CAP_SCALE_$(corner))); do \
+	  IFS=: read corner name scale <<< "$$entry"; \
+	  signoff_spef=$(strip $(4))/parasitics/$$name.spef; \
+	  if test -f $$signoff_spef && cmp -s $(strip $(4))/layout/final.def $(strip $(2)); then \
+	    spef=$$signoff_spef; \
+	  else \
+	    spef=$(strip $(5))/$(strip $(1))_$$name.spef; \
+	    $(PYTHON_EXE) scripts/spef_scale.py $(basename $(strip $(2))).spef $$scale $$spef > /dev/null 2>&1 || rm -f $$spef; \
+	  fi; \
+	  for mode in $(strip $(6)); do \
+	    stem=$(strip $(5))/$(strip $(1))_$${mode}_$$name; \
+	    rm -f $$stem.rpt; \
+	    FLOW_DIR=$(FLOW_DIR) DESIGN=$(strip $(1)) CORNER=$$corner SIGNOFF_MODE=$$mode SDC=$(strip $(3)) LAYOUT=$(strip $(2)) \
+	      SPEF=$$spef REPORT=$$stem.rpt $(PNR_RUN) scripts/check_clock_slew.tcl > $$stem.log 2>&1 \
+	      || echo "FAIL  $(strip $(1)) $$mode $$name: session stopped, $$(grep -m1 '^Error' $$stem.log)" > $$stem.rpt; \
+	    test -s $$stem.rpt || echo "FAIL  $(strip $(1)) $$mode $$name: no result" > $$stem.rpt; \
+	    head -1 $$stem.rpt | tee -a $(strip $(5))/summary.txt; \
+	  done; \
+	  test $$spef = $$signoff_spef || rm -f $$spef; \
+	done
+endef
+
+CLOCK_SLEW_SESSIONS := $(words $(foreach mode,$(CLOCK_SLEW_MODES),$(CLOCK_SLEW_CORNERS)))
+
+define clock_slew_check
+check-clock-slew-$(1): $(LAYOUT_DEF_$(1)) scripts/check_clock_slew.tcl
+	rm -rf $(CLOCK_SLEW)/$(1)
+	$$(call clock_slew_sessions,$(1),$(LAYOUT_DEF_$(1)),$(SDC_$(1)),$(CLOCK_SLEW_SIGNOFF_$(1)),$(CLOCK_SLEW)/$(1),\
+	  $(CLOCK_SLEW_MODES),$(CLOCK_SLEW_CORNERS))
+	awk '/^(PASS|FAIL)/ { sessions++ } /^FAIL/ { failed++ } /^PASS/ { pins += $$$$5 } \
+	  END { printf "clock slew $(1): %d pins checked in %d sessions, %d failed\n", pins, sessions, failed; \
+	        exit !(sessions == $(CLOCK_SLEW_SESSIONS) && failed == 0) }' $(CLOCK_SLEW)/$(1)/summary.txt \
+	  > $(CLOCK_SLEW)/$(1)/total.txt; status=$$$$?; \
+	  { cat $(CLOCK_SLEW)/$(1)/summary.txt $(CLOCK_SLEW)/$(1)/total.txt; \
+	    for report in $(CLOCK_SLEW)/$(1)/$(1)_*.rpt; do echo; cat $$$$report; done; } > $(CLOCK_SLEW)/$(1).rpt; \
+	  cat $(CLOCK_SLEW)/$(1)/total.txt; exit $$$$status
+.PHONY: check-clock-slew-$(1)
+endef
+$(eval $(call clock_slew_check,cda_channel))
+$(eval $(call clock_slew_check,cda_top))
+
+# Two cases on the partition in func at the slow corner: its constraints with
+# a max transition of 0.05 ns appended must fail on the pins over it, and a
+# layout without parasitics must stop the session with a FAIL line.
+CLOCK_SLEW_BAD := $(LAYOUT_BAD)/clock_slew
+
+check-clock-slew-bad: $(LAYOUT_DEF_cda_channel) scripts/check_clock_slew.tcl
+	rm -rf $(CLOCK_SLEW_BAD) && mkdir -p $(CLOCK_SLEW_BAD)
+	{ cat $(SDC_cda_channel); echo 'set_max_transition 0.05 [current_design]'; } > $(CLOCK_SLEW_BAD)/limit.sdc
+	$(call clock_slew_sessions,cda_channel,$(LAYOUT_DEF_cda_channel),$(CLOCK_SLEW_BAD)/limit.sdc,\
+	  $(CLOCK_SLEW_SIGNOFF_cda_channel),$(CLOCK_SLEW_BAD)/limit,func,slow)
+	grep -qE '^FAIL  cda_channel func $(CORNER_NAME_slow): [0-9]+ pins, .* limit 0\.050 ns, [1-9][0-9]* over$$' \
+	  $(CLOCK_SLEW_BAD)/limit/summary.txt
+	ln -sf $(abspath $(LAYOUT_DEF_cda_channel)) $(CLOCK_SLEW_BAD)/unextracted.def
+	$(call clock_slew_sessions,cda_channel,$(CLOCK_SLEW_BAD)/unextracted.def,$(SDC_cda_channel),\
+	  $(CLOCK_SLEW_BAD)/absent,$(CLOCK_SLEW_BAD)/missing,func,slow)
+	grep -qE '^FAIL  cda_channel func $(CORNER_NAME_slow): session stopped, Error: .*cannot read' \
+	  $(CLOCK_SLEW_BAD)/missing/summary.txt
+	@echo "check-clock-slew-bad: both bad inputs failed as they must"
+.PHONY: check-clock-slew-bad
+
 # KIT LAYOUT OFF THE GRID
 # Stands in for sign-off's drc item metal1_pin_Offgrid at the top, which
 # marks the kit's own SRAM layout inside the partitions: every vertex off the
