@@ -29,7 +29,7 @@ flat_spef = $(or $(shell test -f $(call flat_signoff_spef,$(1),$(2)) && \
   test ! $(call flat_signoff_spef,$(1),$(2)) -ot $(FLAT_$(call flat_level,$(1))_NETLIST) \
   && echo $(call flat_signoff_spef,$(1),$(2))), $(FLAT_$(call flat_level,$(1))_FLOW_SPEF))
 
-flat_env = CORNER=$(2) SIGNOFF_MODE=$(1) FLOW_DIR=$(FLOW_DIR) \
+flat_env = CORNER=$(2) SIGNOFF_MODE=$(1) FLOW_DIR=$(FLOW_DIR) SDC=$(SDC_cda_top) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) CHANNEL_NETLIST=$(FLAT_CHANNEL_NETLIST) \
   TOP_SPEF=$(call flat_spef,cda_top,$(2)) CHANNEL_SPEF=$(call flat_spef,cda_channel,$(2))
 
@@ -37,7 +37,7 @@ flat_env = CORNER=$(2) SIGNOFF_MODE=$(1) FLOW_DIR=$(FLOW_DIR) \
 # sessions go on and the summary judges them all.
 define flat_session
 $(FLAT_TIMING)/$(1)_$(2).tsv: $(FLAT_TOP_NETLIST) $(FLAT_CHANNEL_NETLIST) $(call flat_spef,cda_top,$(2)) \
-    $(call flat_spef,cda_channel,$(2)) scripts/flat_timing.tcl sdc/cda_top.sdc
+    $(call flat_spef,cda_channel,$(2)) scripts/flat_timing.tcl $(SDC_cda_top)
 	@mkdir -p $(FLAT_TIMING)
 	rm -f $(FLAT_TIMING)/$(1)_$(2).tsv $(FLAT_TIMING)/$(1)_$(2).rpt
 	$(call flat_env,$(1),$(2)) REPORT=$(FLAT_TIMING)/$(1)_$(2).rpt $(FLAT_STA) scripts/flat_timing.tcl \

@@ -8,7 +8,7 @@ LAYOUT_CHECKS := $(BUILD)/layout_checks
 define layout_check
 check-layout-$(1): $(LAYOUT_DEF_$(1))
 	@mkdir -p $(LAYOUT_CHECKS)
-	FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) DEF=$(LAYOUT_DEF_$(1)) $(OPENROAD) scripts/check_layout.tcl \
+	FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) SDC=$(SDC_$(1)) DEF=$(LAYOUT_DEF_$(1)) $(OPENROAD) scripts/check_layout.tcl \
 	  2>&1 | tee $(LAYOUT_CHECKS)/$(1).rpt; test $$$${PIPESTATUS[0]} -eq 0
 .PHONY: check-layout-$(1)
 endef
@@ -21,7 +21,7 @@ $(eval $(call layout_check,cda_top))
 LAYOUT_BAD_DEF ?= $(LAYOUT_DEF_cda_top)
 LAYOUT_BAD := $(LAYOUT_CHECKS)/bad
 LAYOUT_BAD_ITEMS := utilization channels spares decap pins
-LAYOUT_BAD_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=cda_top
+LAYOUT_BAD_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=cda_top SDC=$(SDC_cda_top)
 
 check-layout-bad: $(LAYOUT_BAD_DEF)
 	@mkdir -p $(LAYOUT_BAD)
@@ -45,7 +45,8 @@ check-layout-bad: $(LAYOUT_BAD_DEF)
 
 # The root gates are the partition's, so their case starts from its final
 # layout and reads its parasitics, which still fit since no net changes.
-LAYOUT_ROOT_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=cda_channel SPEF=$(basename $(LAYOUT_DEF_cda_channel)).spef
+LAYOUT_ROOT_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=cda_channel SDC=$(SDC_cda_channel) \
+  SPEF=$(basename $(LAYOUT_DEF_cda_channel)).spef
 
 check-layout-bad-rootgates: $(LAYOUT_DEF_cda_channel)
 	@mkdir -p $(LAYOUT_BAD)

@@ -715,7 +715,7 @@ if {[llength $gate_patterns] == 0} {
     }
   }
   set ::clock_tree_built 1
-  read_sdc sdc/$design.sdc
+  read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   sta::redirect_string_begin
   read_spef $spef

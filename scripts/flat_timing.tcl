@@ -136,7 +136,8 @@ if {[catch {
   # port budgets count from the mean clock arrival. Here that mean also takes
   # in the partitions' registers.
   set ::clock_tree_built 1
-  read_sdc sdc/$top.sdc
+  input_file "Constraints:" $::env(SDC)
+  read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
 
   # ANNOTATION
