@@ -62,6 +62,27 @@ check-layout-bad-rootgates: $(LAYOUT_DEF_cda_channel)
 	test "$$(grep -c '^FAIL' $(LAYOUT_BAD)/rootgates.rpt)" -eq 1
 .PHONY: check-layout-bad-rootgates
 
+# The top's root gates, where its settings name them (the 125 MHz grade). The
+# gate is moved onto a spine cell 100 to 200 um from the clock pin, so that
+# only the distance fails.
+LAYOUT_TOP_ROOT_ENV = FLOW_DIR=$(FLOW_DIR) DESIGN=cda_top SDC=$(SDC_cda_top) \
+  SPEF=$(basename $(LAYOUT_DEF_cda_top)).spef
+
+check-layout-bad-rootgates-top: $(LAYOUT_DEF_cda_top)
+	@mkdir -p $(LAYOUT_BAD)
+	$(LAYOUT_TOP_ROOT_ENV) DEF=$(LAYOUT_DEF_cda_top) $(OPENROAD) scripts/check_layout.tcl \
+	  > $(LAYOUT_BAD)/rootgates_top_base.rpt 2>&1 || true
+	$(LAYOUT_TOP_ROOT_ENV) DEF=$(LAYOUT_DEF_cda_top) BAD_DEF=$(LAYOUT_BAD)/rootgates_top.def GATE_DISTANCE=100 \
+	  $(OPENROAD) tests/cases/layout_bad_rootgates.tcl > $(LAYOUT_BAD)/rootgates_top.log 2>&1
+	tail -2 $(LAYOUT_BAD)/rootgates_top.log
+	! $(LAYOUT_TOP_ROOT_ENV) DEF=$(LAYOUT_BAD)/rootgates_top.def $(OPENROAD) scripts/check_layout.tcl \
+	  > $(LAYOUT_BAD)/rootgates_top.rpt 2>&1
+	grep -E "^(pass|FAIL)  root-gates:" $(LAYOUT_BAD)/rootgates_top_base.rpt $(LAYOUT_BAD)/rootgates_top.rpt
+	grep -q "^pass  root-gates:" $(LAYOUT_BAD)/rootgates_top_base.rpt
+	grep -qE "^FAIL  root-gates: .* 1 beyond the distance" $(LAYOUT_BAD)/rootgates_top.rpt
+	test "$$(grep -c '^FAIL' $(LAYOUT_BAD)/rootgates_top.rpt)" -eq 1
+.PHONY: check-layout-bad-rootgates-top
+
 # Spares that an ECO wires in no longer count, so their case starts from the
 # top's final layout, where the flow's groups stand on their tie nets. It uses
 # up the gates of the group whose loss leaves a cell farthest from the next.
