@@ -9,7 +9,7 @@ module channel_tb;
   localparam int PARKED_CYCLES = 2000;
   localparam int RUNNING_CYCLES = 2000;
 
-  real clk_period = 8.695;
+  real clk_period = clk_period_ns();
   logic clk = 1'b0;
   always #(clk_period / 2) clk = ~clk;
 
@@ -227,6 +227,7 @@ module channel_tb;
     string check;
     if (!$value$plusargs("check=%s", check))
       $fatal(1, "no +check= given");
+    $display("GATESIM clk period %0.3f ns", clk_period);
     case (check)
       "scan":  scan_flush();
       "reset": reset_from_x();

@@ -48,6 +48,14 @@ package gatesim_pkg;
     return text;
   endfunction
 
+  // The clk period of the build, given as +clk_period_ns=, else release 1.1's.
+  function automatic real clk_period_ns();
+    real period;
+    if (!$value$plusargs("clk_period_ns=%f", period))
+      period = 8.695;
+    return period;
+  endfunction
+
   function automatic void finish(input string check);
     if (errors == 0)
       $display("GATESIM PASS %s", check);

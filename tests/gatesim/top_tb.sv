@@ -20,7 +20,7 @@ module top_tb;
   localparam int          CHANNEL_BIST_CYCLES = 15371;
 
   // CLOCKS
-  real clk_period = 8.695;
+  real clk_period = clk_period_ns();
   real reg_clk_period = 40.0;
   real tck_period = 50.0;
   logic clk = 1'b0;
@@ -410,6 +410,7 @@ module top_tb;
     string check;
     if (!$value$plusargs("check=%s", check))
       $fatal(1, "no +check= given");
+    $display("GATESIM clk period %0.3f ns", clk_period);
     case (check)
       "scan":  scan_flush();
       "reset": reset_from_x();
