@@ -5,6 +5,7 @@ SIM ?= poppy
 BUILD ?= build
 THREADS ?= 4
 GATESIM_SEED ?= 1
+CLK_PERIOD_NS ?= 8.695
 
 GATESIM_CHANNEL_NETLIST ?= $(BUILD)/cda_channel/6_final.v
 GATESIM_TOP_NETLIST ?= $(BUILD)/cda_top/6_final.v
@@ -27,7 +28,7 @@ define gatesim_run
 	printf '%s\n' -DFUNCTIONAL -nospecify $(GATESIM_CELLS) $(3) > $(GATESIM_DIR)/$(1).f
 	@start=$$(date +%s%N); \
 	timeout 1800 $(SIM) sim -f $(GATESIM_DIR)/$(1).f --top $(2) --seed $(GATESIM_SEED) \
-	  --threads $(THREADS) --build-threads $(THREADS) $(4) > $(GATESIM_DIR)/$(1).log 2>&1; \
+	  --threads $(THREADS) --build-threads $(THREADS) +clk_period_ns=$(CLK_PERIOD_NS) $(4) > $(GATESIM_DIR)/$(1).log 2>&1; \
 	status=$$?; \
 	awk -v ns=$$(( $$(date +%s%N) - start )) -v status=$$status \
 	  'BEGIN { printf "run time %.1f s, exit %d\n", ns / 1e9, status }' >> $(GATESIM_DIR)/$(1).log; \
