@@ -90,6 +90,7 @@ read_sdc $sdc
 foreach clock [all_clocks] {
   puts [format "clock %-8s %7.3f ns" [get_name $clock] [get_property $clock period]]
 }
+set clock_period [get_property [get_clocks clk] period]
 
 # PARASITICS
 # Every SPEF entry must find its net or pin, or that net is left without load.
@@ -120,6 +121,23 @@ proc saif_duration_ns {path} {
   }
   array set to_ns {fs 1e-6 ps 1e-3 ns 1.0 us 1e3}
   return [expr {$duration * $scale * $to_ns($unit)}]
+}
+
+# The clk period of an activity file, from the toggles of the first net named
+# clk, which is the level's own clock port.
+proc saif_clock_period_ns {path duration_ns} {
+  set in [open $path]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\(clk \(.*\(TC ([0-9]+)\)\)$} $line -> toggles]} {
+      close $in
+      if {$toggles == 0} {
+        fail "clk does not toggle in $path"
+      }
+      return [expr {2.0 * $duration_ns / $toggles}]
+    }
+  }
+  close $in
+  fail "no net clk in $path"
 }
 
 # Returns the number of pins that the file annotated.
@@ -167,6 +185,10 @@ foreach state {full idle} {
   set duration [saif_duration_ns $activity($state)]
   if {abs($duration - $window_ns) > 0.01 * $window_ns} {
     fail "$activity($state) covers $duration ns, not the $window_ns ns window"
+  }
+  set simulated [saif_clock_period_ns $activity($state) $duration]
+  if {abs($simulated - $clock_period) > 0.001 * $clock_period} {
+    fail [format "%s activity has clk at %.3f ns, the constraints at %.3f ns" $state $simulated $clock_period]
   }
   foreach scope $scopes {
     set annotated [read_activity $activity($state) $scope]

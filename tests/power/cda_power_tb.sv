@@ -14,9 +14,14 @@ module cda_power_tb;
   logic reg_clk = 1'b0;
   logic tck     = 1'b0;
 
+  // The clk period of the build, given as +clk_period_ns=, else release 1.1's
+  real clk_period;
+
   initial begin
+    if (!$value$plusargs("clk_period_ns=%f", clk_period))
+      clk_period = 8.695;
     #1.37;
-    forever #4.3475 clk = ~clk;
+    forever #(clk_period / 2.0) clk = ~clk;
   end
 
   initial begin
@@ -183,7 +188,8 @@ module cda_power_tb;
     check_state("before the window");
     check($realtime < window_from, $sformatf("set-up ends at %0.0f ns, before the window at %0.0f ns",
                                              $realtime, window_from));
-    $display("POWER window %s from %0.0f ns for %0.0f ns", state, window_from, window_length);
+    $display("POWER window %s from %0.0f ns for %0.0f ns, clk period %0.3f ns", state, window_from, window_length,
+             clk_period);
 
     // window
     #(window_from - $realtime);
