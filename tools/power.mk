@@ -17,6 +17,7 @@ POWER_CHANNEL_LEF ?= $(BUILD)/cda_channel/views/cda_channel.lef
 POWER_CHANNEL_LIB ?= $(BUILD)/cda_channel/views/cda_channel_typ_1p20V_25C.lib
 POWER_WINDOW_FROM_NS ?= 30000
 POWER_WINDOW_NS ?= 20000
+CLK_PERIOD_NS ?= 8.695
 POWER_DIR := $(BUILD)/power/$(POWER_STAGE)
 POWER_MODEL_DIR := $(BUILD)/power/models
 
@@ -57,11 +58,11 @@ $(POWER_MODEL_DIR)/RM_IHPSG13_%_c2_bm_bist.v: $(POWER_KIT)/sg13g2_sram/verilog/R
 	@mkdir -p $(@D)
 	sed -e '/^[[:space:]]*`\(end\)\?celldefine/d' $< > $@
 
-# A new window reruns both simulations.
+# A new window or clk period reruns both simulations.
 $(POWER_DIR)/window.txt: power-always
 	@mkdir -p $(@D)
-	@echo "$(POWER_WINDOW_FROM_NS) $(POWER_WINDOW_NS)" | cmp -s - $@ \
-	  || echo "$(POWER_WINDOW_FROM_NS) $(POWER_WINDOW_NS)" > $@
+	@echo "$(POWER_WINDOW_FROM_NS) $(POWER_WINDOW_NS) $(CLK_PERIOD_NS)" | cmp -s - $@ \
+	  || echo "$(POWER_WINDOW_FROM_NS) $(POWER_WINDOW_NS) $(CLK_PERIOD_NS)" > $@
 
 power-always:
 .PHONY: power-always
@@ -84,7 +85,7 @@ $(POWER_DIR)/%.saif: $(POWER_SOURCES) $(POWER_DIR)/window.txt
 	printf '%s\n' -DFUNCTIONAL -nospecify $(abspath $(POWER_SOURCES)) > $(POWER_DIR)/$*.f
 	timeout 1800 $(SIM) sim -f $(POWER_DIR)/$*.f --top cda_power_tb --seed 1 --x-initial 0 \
 	  --threads $(THREADS) --build-threads $(THREADS) \
-	  +state=$* +window_from_ns=$(POWER_WINDOW_FROM_NS) +window_ns=$(POWER_WINDOW_NS) \
+	  +state=$* +window_from_ns=$(POWER_WINDOW_FROM_NS) +window_ns=$(POWER_WINDOW_NS) +clk_period_ns=$(CLK_PERIOD_NS) \
 	  --activity $(POWER_DIR)/$*.raw.saif --activity-scope cda_power_tb.dut \
 	  --activity-from $(POWER_WINDOW_FROM_NS)000 > $(POWER_DIR)/$*.log 2>&1 \
 	  || { grep -E '^(ERROR|POWER)' $(POWER_DIR)/$*.log; exit 1; }
@@ -101,7 +102,7 @@ $(POWER_DIR)/%.saif: $(POWER_SOURCES) $(POWER_DIR)/window.txt
 define power_level
 	@mkdir -p $(1)
 	LEVEL=$(2) RESULT=$(1)/$(2).txt WINDOW_NS=$(POWER_WINDOW_NS) THREADS=$(THREADS) \
-	  NETLIST=$(POWER_INPUTS)/$(2).v DEF=$(POWER_INPUTS)/$(2).def SDC=sdc/$(2).sdc \
+	  NETLIST=$(POWER_INPUTS)/$(2).v DEF=$(POWER_INPUTS)/$(2).def SDC=$(SDC_$(2)) \
 	  SAIF_FULL=$(3) SAIF_IDLE=$(4) SCOPES="$(5)" $(6) \
 	  $(OPENROAD) scripts/power_idle.tcl > $(1)/$(2).log 2>&1; \
 	  status=$$?; grep -E '^(clock|full|idle|POWER|cda_)' $(1)/$(2).log; test $$status -eq 0
@@ -122,8 +123,9 @@ power-idle: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif $(POWER_COPIES) script
 	$(call power_levels,$(POWER_DIR)/check,$(POWER_DIR)/full.saif,$(POWER_DIR)/idle.saif)
 
 # The full-load activity given as idle must fail on a ratio of exactly 100%,
-# activity read at a scope that does not exist must fail on its count, and a
-# SPEF whose first name is changed must fail on the entries that use it.
+# activity read at a scope that does not exist must fail on its count, a SPEF
+# whose first name is changed must fail on the entries that use it, and
+# constraints with clk at 20 ns must fail on the period of the simulation.
 power-idle-bad: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif $(POWER_COPIES) scripts/power_idle.tcl
 	-$(call power_levels,$(POWER_DIR)/bad_ratio,$(POWER_DIR)/full.saif,$(POWER_DIR)/full.saif)
 	@grep -q '^POWER FAIL  idle power is 100.00% of full load' $(POWER_DIR)/bad_ratio/cda_top.log \
@@ -142,6 +144,15 @@ ifneq ($(POWER_CHANNEL_SPEF),)
 	  || { echo "power-idle-bad: a SPEF with one unknown name did not fail"; exit 1; }
 	rm -f $(POWER_DIR)/bad_spef/cda_channel.spef
 endif
+	@mkdir -p $(POWER_DIR)/bad_period
+	sed 's/^set clk_period [0-9.]*$$/set clk_period 20.0/' $(SDC_cda_channel) \
+	  > $(POWER_DIR)/bad_period/cda_channel.sdc
+	! cmp -s $(SDC_cda_channel) $(POWER_DIR)/bad_period/cda_channel.sdc
+	-$(call power_level,$(POWER_DIR)/bad_period,cda_channel,$(POWER_DIR)/full.saif,$(POWER_DIR)/idle.saif,\
+	  $(POWER_CHANNEL_SCOPES),$(POWER_CHANNEL_SETTINGS) SDC=$(POWER_DIR)/bad_period/cda_channel.sdc)
+	@grep -qE '^POWER FAIL  full activity has clk at [0-9.]+ ns, the constraints at [0-9.]+ ns' \
+	  $(POWER_DIR)/bad_period/cda_channel.log \
+	  || { echo "power-idle-bad: constraints at another clk period did not fail"; exit 1; }
 	@echo "power-idle-bad: every bad input failed as it must"
 
 # The same activity at the slow corner (1.08 V, 125 C), where leakage is
