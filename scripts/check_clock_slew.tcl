@@ -80,6 +80,10 @@ set pins [dict create]
 set sinks 0
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
+  if {[llength [get_property $clock sources]] == 0} {
+    puts "clock $clock_name: virtual, no tree"
+    continue
+  }
   set queue {}
   foreach source [get_property $clock sources] {
     dict lappend pins [get_full_name $source] $clock_name
