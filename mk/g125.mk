@@ -33,7 +33,7 @@ g125-src: $(G125)/design.json $(G125)/cda_channel.json
 .PHONY: g125-src
 
 # Any target of this Makefile, built for the grade: make g125 G125_GOAL=cda_top-gds
-G125_MAKE = GRADE=g125 $(MAKE) --no-print-directory BUILD=$(G125) \
+G125_MAKE = GRADE=g125 $(MAKE) --no-print-directory BUILD=$(G125) CLK_PERIOD_NS=$(G125_PERIOD) \
   SDC_cda_channel=sdc/g125/cda_channel.sdc SDC_cda_top=sdc/g125/cda_top.sdc \
   DESIGN_JSON_cda_channel=$(G125)/cda_channel.json DESIGN_JSON_cda_top=$(G125)/design.json \
   CHANNEL_VIEWS=$(G125)/cda_channel/views

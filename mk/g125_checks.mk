@@ -1,0 +1,30 @@
+# OWN CHECKS OF THE 125 MHZ GRADE
+# Every own check on the grade's final layouts, run by the grade's make with
+# its constraints, clk period and settings. The checks read the layouts as
+# they stand: each is passed to make with -o, so that a source newer than a
+# copied layout never sends the grade's make back into the flow.
+G125_CHECK_LOGS := $(G125)/signoff_logs/own
+G125_OWN_CHECKS := check-layout-cda_channel check-layout-cda_top check-layout-bad check-layout-bad-rootgates-top \
+  gatesim gatesim-bad flat-timing flat-timing-bad power-idle power-idle-bad check-kit-offgrid check-kit-offgrid-bad \
+  check-clock-slew-cda_channel check-clock-slew-cda_top check-clock-slew-bad
+
+# Sign-off writes its runs of the grade's configurations under build/signoff.
+G125_CHECK_SETTINGS := CLOCK_SLEW_SIGNOFF_cda_channel=build/signoff/cda_channel_g125 \
+  CLOCK_SLEW_SIGNOFF_cda_top=build/signoff/cda_top_g125 \
+  FLAT_CHANNEL_SIGNOFF=build/signoff/cda_channel_g125 FLAT_TOP_SIGNOFF=build/signoff/cda_top_g125
+
+G125_LAYOUT_FILES := $(foreach level,cda_channel cda_top,$(addprefix $(G125)/$(level)/,\
+  6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds 3_3_place.odb 3_3_place.def scan_chains.txt)) \
+  $(addprefix $(G125)/cda_channel/views/,cda_channel.lef cda_channel_slow_1p08V_125C.lib \
+    cda_channel_typ_1p20V_25C.lib cda_channel_fast_1p32V_m40C.lib)
+
+g125-signoff-own:
+	@mkdir -p $(G125_CHECK_LOGS)
+	failed=0; for check in $(G125_OWN_CHECKS); do \
+	  start=$$SECONDS; \
+	  if $(G125_MAKE) $(addprefix -o ,$(G125_LAYOUT_FILES)) $(G125_CHECK_SETTINGS) $$check \
+	      > $(G125_CHECK_LOGS)/$$check.log 2>&1; then \
+	    echo "pass  $$check, $$((SECONDS - start)) s"; \
+	  else echo "FAIL  $$check, see $(G125_CHECK_LOGS)/$$check.log"; failed=1; fi; \
+	done; exit $$failed
+.PHONY: g125-signoff-own
