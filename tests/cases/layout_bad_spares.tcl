@@ -7,12 +7,15 @@ set core [$block getCoreArea]
 
 # STRAY CELL
 # One logic cell moves to the core corner farthest from every spare cell.
+# Fixed and firm cells (the grade's reset tree) cannot move, so the first
+# placed one is taken.
 set spares {}
 set cell ""
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     lappend spares [$inst getLocation]
-  } elseif {$cell eq "" && ![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
+  } elseif {$cell eq "" && ![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"
+            && [$inst getPlacementStatus] eq "PLACED"} {
     set cell $inst
   }
 }
