@@ -23,6 +23,7 @@ include mk/flat_timing.mk
 include tools/power.mk
 include mk/eco.mk
 include mk/g125.mk
+include mk/g125_checks.mk
 
 # STAGES
 # One checkpoint a stage, as a database and a DEF: the DEF is what the open

@@ -106,6 +106,48 @@ detailed_placement
 global_connect
 check_supplies
 
+# ROOT GATE DELAY
+# A level that sets root_gate_delay puts that many clock buffers right behind
+# each named root gate, ahead of its branch. The tree builder balances a
+# shallow gated branch by clocking its gate late, from deep in the tree. With
+# the delay behind the gate, the gate is clocked near the root and the delay
+# stops with it.
+if {[info exists root_gate_delay]} {
+  set chain 0
+  foreach {pattern count} $root_gate_delay {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]] || [$inst findITerm GCLK] eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm GCLK] getNet]
+      lassign [$inst getLocation] x y
+      for {set k 0} {$k < $count} {incr k} {
+        set buffer [odb::dbInst_create $block [$db findMaster $root_gate_delay_cell] root_delay_${chain}_$k]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set delayed [odb::dbNet_create $block root_delay_net_${chain}_$k]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $delayed
+          }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $delayed
+        set net $delayed
+      }
+      puts "root gate delay: $count x $root_gate_delay_cell behind [$inst getName]"
+      incr chain
+      incr found
+    }
+    if {!$found} {
+      error "no clock gate matches $pattern"
+    }
+  }
+  detailed_placement
+}
+
 # CLOCK TREE
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \

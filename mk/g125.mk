@@ -36,7 +36,8 @@ g125-src: $(G125)/design.json $(G125)/cda_channel.json
 G125_MAKE = GRADE=g125 $(MAKE) --no-print-directory BUILD=$(G125) CLK_PERIOD_NS=$(G125_PERIOD) \
   SDC_cda_channel=sdc/g125/cda_channel.sdc SDC_cda_top=sdc/g125/cda_top.sdc \
   DESIGN_JSON_cda_channel=$(G125)/cda_channel.json DESIGN_JSON_cda_top=$(G125)/design.json \
-  CHANNEL_VIEWS=$(G125)/cda_channel/views
+  CHANNEL_VIEWS=$(G125)/cda_channel/views HANDOFF_FROM_cda_top=$(G125)/cda_top \
+  SIGNOFF_RUN_cda_channel=$(BUILD)/signoff/cda_channel_g125 SIGNOFF_RUN_cda_top=$(BUILD)/signoff/cda_top_g125
 
 G125_GOAL ?= cda_top-gds
 g125: g125-src
@@ -47,3 +48,12 @@ g125: g125-src
 g125-layouts: g125-src
 	$(G125_MAKE) cda_channel-gds cda_channel-views cda_top-gds
 .PHONY: g125-layouts
+
+# The grade's hand-off views, built ahead of its sign-off runs, which hold
+# the copies in views/g125 equal to them
+g125-views-built: g125-src
+	$(G125_MAKE) views-built
+
+g125-handoff-views: g125-src
+	$(G125_MAKE) handoff-views VIEWS_DIR=views/g125
+.PHONY: g125-views-built g125-handoff-views
