@@ -191,6 +191,12 @@ ci-function:
 ci-function-eco: $(BUILD)/eco/design.json
 	signoff run signoff/cda_top_eco.toml --only lock,design,bench,mutants,coverage
 
+# The 125 MHz grade's configurations: lock, design and the bench at the
+# grade's clock
+ci-function-g125: g125-src
+	signoff run signoff/cda_channel_g125.toml --only lock,design,bench --out $(BUILD)/ci_g125/cda_channel
+	signoff run signoff/cda_top_g125.toml --only lock,design,bench --out $(BUILD)/ci_g125/cda_top
+
 ci-flow: check-floorplan-cda_channel check-layout-cda_channel check-layout-cda_top
 .PHONY: ci-flow
 
@@ -200,9 +206,9 @@ ci-early-cda_channel: $(BUILD)/cda_channel/3_3_place.odb
 ci-early-cda_top: $(BUILD)/cda_top/1_synth.v cda_channel-views
 	signoff run signoff/cda_top.toml --early $(BUILD)/cda_top/1_synth.v
 
-ci: tools-check ci-function ci-function-eco ci-flow check-floorplan-bad check-layout-bad gatesim gatesim-bad \
+ci: tools-check ci-function ci-function-eco ci-function-g125 ci-flow check-floorplan-bad check-layout-bad gatesim gatesim-bad \
   cda_channel-equiv_flow ci-early-cda_channel ci-early-cda_top
-.PHONY: ci ci-function ci-function-eco ci-early-cda_channel ci-early-cda_top
+.PHONY: ci ci-function ci-function-eco ci-function-g125 ci-early-cda_channel ci-early-cda_top
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off command on each, the
@@ -605,11 +611,13 @@ handoff-sdc-check: $(sdc_check_inputs) scripts/handoff_sdc_check.tcl scripts/han
 # Two damaged constraints must fail: the partition's func with the clk period
 # 1 ns longer, and the top's shift with an input delay on a port that does not
 # exist.
+HANDOFF_CLK_PERIOD ?= 8.6950
+HANDOFF_BAD_PERIOD ?= 9.6950
 handoff-sdc-check-bad: $(sdc_check_inputs) scripts/handoff_sdc_check.tcl scripts/handoff_sdc_compare.py
 	rm -rf $(SDC_CHECK_BAD) && mkdir -p $(SDC_CHECK_BAD)
-	sed 's/^create_clock -name clk -period 8.6950 /create_clock -name clk -period 9.6950 /' \
+	sed 's/^create_clock -name clk -period $(HANDOFF_CLK_PERIOD) /create_clock -name clk -period $(HANDOFF_BAD_PERIOD) /' \
 	  $(HANDOFF)/cda_channel/sdc/cda_channel_func.sdc > $(SDC_CHECK_BAD)/period.sdc
-	grep -q '^create_clock -name clk -period 9.6950 ' $(SDC_CHECK_BAD)/period.sdc
+	grep -q '^create_clock -name clk -period $(HANDOFF_BAD_PERIOD) ' $(SDC_CHECK_BAD)/period.sdc
 	{ cat $(HANDOFF)/cda_top/sdc/cda_top_shift.sdc; \
 	  echo 'set_input_delay 1.0 -clock [get_clocks {clk}] [get_ports {smp_ready}]'; } > $(SDC_CHECK_BAD)/unmatched.sdc
 	$(call sdc_readback,cda_channel,func,slow,$(SDC_CHECK_BAD)/period.sdc,$(SDC_CHECK_BAD))

@@ -10,7 +10,10 @@ W-1 to W-4. A-1 is a fault found by reading the RTL at that change, and C-1
 to C-5 are the layout changes made for margin after the first sign-off. The stamp
 rule of release 1.1 and its metal-only ECO were reviewed from the
 requirements, the plan, the interface text and the planned patch and ECO
-alone, before the ECO was written, which gave E-1 to E-5. The
+alone, before the ECO was written, which gave E-1 to E-5. The 125 MHz grade
+of release 1.2 was reviewed from the requirements, the plan with the grade's
+section, its constraints and the release 1.1 layouts timed at 8.000 ns,
+before the grade's first layout, which gave G-1 to G-6. The
 table keeps each finding, the fix and the test or run that covers it. Runs are
 the testbench's ``+test=`` names.
 
@@ -324,3 +327,59 @@ the testbench's ``+test=`` names.
        the changed ones keep their released wires unless the router had to
        move them to make room.
      - ``cda_top_eco`` whole run: slack in every mode; ``doc/eco.rst``.
+   * - G-1
+     - The grade never shows a dump at 1 ms. The bench counts 115,000 cycles,
+       which is 0.920 ms at 8.000 ns, and the limits' goal holds the figure at
+       exactly 115,000. A 1 ms dump at 125 MHz is 125,000 cycles.
+     - medium
+     - None in the design, which counts in cycles: the host programs the
+       integration in chips and the code NCO for its sample rate (plan,
+       "125 MHz grade"). The testbench and the goal are the specification's
+       and stay as released, so the 1 ms integration at 125 MHz is not shown
+       by a run. Listed as open in the README.
+     - Not run. ``workload`` at ``+period_ns=8.0`` gives 115,000.
+   * - G-2
+     - The top's root clock gates are held to the partition's insertion
+       limits, but the tree builder clocks a shallow gated branch late to
+       balance it against the top's registers at about 2.9 ns: 1.35 ns at the
+       work gate and 1.67 ns at the broadcast gate in the first build.
+     - medium
+     - Clock buffers right behind each root gate (two behind the work gate,
+       five behind the broadcast gate, two behind the partition's waveform
+       input gate), so that the delay stops with the gate and the gate is
+       clocked near the root: 0.90 and 0.95 ns at the top, 0.69 ns in the
+       partition.
+     - ``make g125-signoff-own``: layout check, root gates of both levels,
+       and the top's failing case.
+   * - G-3
+     - The top counted each partition at 45 mW, 1.25 times its power at
+       115 MHz. At 125 MHz that is about 49 mW.
+     - low
+     - The top's configuration counts the partition at 1.25 times the
+       grade partition's own sign-off power.
+     - ``cda_top_g125`` whole run: ir.
+   * - G-4
+     - The SRAM read budget took 0.2 ns for the capture flop's setup. The
+       scan flop needs 0.32 to 0.34 ns, so 0.33 ns, not 0.5 ns, remain for
+       wire and skew.
+     - low
+     - Plan corrected. Every SRAM read path is timed by sign-off in every
+       mode.
+     - ``cda_channel_g125`` and ``cda_top_g125`` whole runs: slack.
+   * - G-5
+     - In shift mode the bound from the ``rst_n`` port outranks the
+       partitions' half of the reset's bound, so the top could take 6.45 ns
+       to a partition's ``rst_n`` pin.
+     - low
+     - The grade's top constraints bound ``rst_n`` from the port to the
+       partitions' pins at 4.00 ns as well.
+     - ``cda_top_g125`` whole run: slack in shift, path delay group.
+   * - G-6
+     - The clock-slew check fails only over 1.0 ns, while the kit limits the
+       SRAMs' clock and input pins to 0.595 ns at slow.
+     - low
+     - None in the own check: sign-off's electrical check holds every pin to
+       its Liberty limit, the SRAM pins included, and the own check measures
+       the requirement's clock-path limit.
+     - ``cda_*_g125`` whole runs: electrical. ``check-clock-slew-*``.
+

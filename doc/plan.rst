@@ -454,7 +454,7 @@ extraction, before any change.
      - +0.20 ns (bank 0), +0.34 ns (bank 1)
 
 Of the 8.000 ns, 0.26 ns of uncertainty, 5% derate on 6.7 ns (0.34 ns) and the
-capture flop's setup (about 0.2 ns) leave about 0.5 ns for the wire and the
+scan flop's setup (0.32 to 0.34 ns) leave about 0.33 ns for the wire and the
 clock skew between the macro and its register. The dump store's read is the
 tightest, so its registers stay in the rows above the macro's pins and the
 macro's clock must arrive no later than theirs. The inputs of every SRAM have
@@ -473,21 +473,41 @@ grade changes the following:
 
 * Every mode's constraints set a max transition of 1.0 ns, so repair sizes and
   buffers those drivers. The pin registers stay beside their partitions, and
-  the record select and the command register are placed by the data flow next
-  to the dump SRAMs' pins, leaving one buffered spine crossing of up to 2.4 mm
-  (about 1.2 ns) in the cycle.
+  timing-driven placement puts the record select and the store's command
+  registers by the dump SRAMs' pins, leaving one buffered spine crossing of up
+  to 2.4 mm (about 1.2 ns) in the cycle. A region that held the whole store
+  over the SRAMs overflowed global routing in the strip over the west SRAM
+  (1,355 nets against 970 tracks), so the store is placed by timing alone.
 * The synchronized ``clk`` reset reaches the four partitions' ``rst_n`` pins
-  through a planned buffer tree, not the repaired net of every reset pin. The
-  synchronizer and the tree's root sit at the middle of the spine by the clock
-  pin, one buffer stands at each partition's pin, and the branches are
-  balanced. The pin takes 1.55 ns of setup in the partition's view, which
-  leaves 2.45 ns of the 4.00 ns bound for about 2.4 mm of wire and buffers.
-  The release 1.1 net passed 13 buffers to ``u_chan3`` with 0.11 ns to spare.
-* The top's root clock gates (``u_work_gate`` and the broadcast gate) are
+  through a planned buffer tree, not the repaired net of every reset pin. A
+  leaf buffer stands under each partition's pin, a branch buffer midway
+  between two neighbours' leaves and the root midway between the branches,
+  0.27 mm east of the middle of the spine, because the pins sit at the same
+  place in every partition. The synchronizer's bypass multiplexer stands
+  beside the root, ``rst_n`` enters beside the clock pin, and the top's own
+  reset pins hang on a buffer of their own there. The pin takes 1.7 ns of
+  setup in the partition's view, which leaves 2.3 ns of the 4.00 ns bound for
+  about 2.4 mm of wire and buffers. The release 1.1 net passed 13 buffers to
+  ``u_chan3`` with 0.11 ns to spare.
+* Timing-driven placement strings a high-fanout net into a chain of buffers.
+  On the top's own reset net that left some thirty buffers along the spine,
+  and on the tie net that holds the unused reset inputs high it gave slews
+  that the flow does not time, since the net is a constant. After global
+  placement those buffers are removed, every load of a tie cell gets a tie of
+  its own and repair builds the reset net's tree afresh.
+* The top's root clock gates (``u_work_gate`` and ``u_broadcast.u_gate``) are
   fixed beside the clock pin, between the dump SRAMs, as the partition's are,
   and the layout check measures their distance and insertion with a failing
   case. In release 1.1 the placer had put the work gate 0.8 mm from the pin,
-  behind six levels of the tree.
+  behind six levels of the tree. Beside the pin, the tree builder still
+  clocked them late (1.35 and 1.67 ns) to balance their shallow branches
+  against the top's registers, which follow the partitions' own latency to
+  about 2.9 ns. Two and five clock buffers right behind the gates give the
+  branches that depth after the gate, where it stops with the gate, and the
+  gates are then clocked at 0.90 and 0.95 ns. The partition's waveform input
+  gate gets two for the same reason.
+* Detours of the routed repair's own new wires can leave a slew over the
+  limit, so the routed repair extracts and repairs again, up to two rounds.
 
 RTL changes of the grade, if a report shows their need, are patches in
 ``g125/`` applied after the release 1.1 patches to a copy of the RTL, and keep

@@ -37,7 +37,8 @@ G125_MAKE = GRADE=g125 $(MAKE) --no-print-directory BUILD=$(G125) CLK_PERIOD_NS=
   SDC_cda_channel=sdc/g125/cda_channel.sdc SDC_cda_top=sdc/g125/cda_top.sdc \
   DESIGN_JSON_cda_channel=$(G125)/cda_channel.json DESIGN_JSON_cda_top=$(G125)/design.json \
   CHANNEL_VIEWS=$(G125)/cda_channel/views HANDOFF_FROM_cda_top=$(G125)/cda_top \
-  SIGNOFF_RUN_cda_channel=$(BUILD)/signoff/cda_channel_g125 SIGNOFF_RUN_cda_top=$(BUILD)/signoff/cda_top_g125
+  SIGNOFF_RUN_cda_channel=$(BUILD)/signoff/cda_channel_g125 SIGNOFF_RUN_cda_top=$(BUILD)/signoff/cda_top_g125 \
+  HANDOFF_CLK_PERIOD=8.0000 HANDOFF_BAD_PERIOD=9.0000
 
 G125_GOAL ?= cda_top-gds
 g125: g125-src
@@ -57,3 +58,30 @@ g125-views-built: g125-src
 g125-handoff-views: g125-src
 	$(G125_MAKE) handoff-views VIEWS_DIR=views/g125
 .PHONY: g125-views-built g125-handoff-views
+
+# The grade's whole hand-off in build/g125/handoff, and its constraints read
+# back against the grade's sign-off runs
+g125-handoff: g125-src
+	$(G125_MAKE) handoff
+
+g125-handoff-sdc-check: g125-src
+	$(G125_MAKE) handoff-sdc-check handoff-sdc-check-bad
+.PHONY: g125-handoff g125-handoff-sdc-check
+
+# SIGN-OFF OF THE GRADE
+# From a clean checkout: both layouts and the hand-off views that sign-off
+# holds equal to views/g125, the partition's whole run, then the top's, whose
+# levels check reads the partition's verdict, then every own check on the
+# grade's layouts.
+g125-signoff-cda_channel: g125-layouts g125-views-built
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/cda_channel_g125.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_channel_g125.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+g125-signoff-cda_top: g125-signoff-cda_channel
+	signoff run signoff/cda_top_g125.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_top_g125.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+signoff-g125: g125-signoff-cda_top
+	$(MAKE) --no-print-directory g125-signoff-own
+.PHONY: g125-signoff-cda_channel g125-signoff-cda_top signoff-g125
