@@ -85,3 +85,22 @@ g125-signoff-cda_top: g125-signoff-cda_channel
 signoff-g125: g125-signoff-cda_top
 	$(MAKE) --no-print-directory g125-signoff-own
 .PHONY: g125-signoff-cda_channel g125-signoff-cda_top signoff-g125
+
+# PICTURES OF THE GRADE
+# Explicit rules, since a pattern rule would let make delete the final
+# databases as intermediate files.
+define g125_picture
+runs/g125_$(1)_final.png: $(G125)/$(1)/6_final.odb $(FLOW_DIR)/image.tcl
+	GRADE=g125 CHANNEL_VIEWS=$(G125)/cda_channel/views FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) DEF=$(G125)/$(1)/6_final.def \
+	  IMAGE=$$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/image.tcl
+endef
+$(eval $(call g125_picture,cda_channel))
+$(eval $(call g125_picture,cda_top))
+
+# The reset tree's root and the clock and reset pins between the dump SRAMs
+runs/g125_cda_top_middle.png: $(G125)/cda_top/6_final.odb $(FLOW_DIR)/image.tcl
+	GRADE=g125 CHANNEL_VIEWS=$(G125)/cda_channel/views FLOW_DIR=$(FLOW_DIR) DESIGN=cda_top DEF=$(G125)/cda_top/6_final.def \
+	  IMAGE=$@ QT_QPA_PLATFORM=offscreen IMAGE_AREA="2300 0 2700 380" $(OPENROAD) $(FLOW_DIR)/image.tcl
+
+g125-images: runs/g125_cda_channel_final.png runs/g125_cda_top_final.png runs/g125_cda_top_middle.png
+.PHONY: g125-images

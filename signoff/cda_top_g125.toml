@@ -61,14 +61,14 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # The chip grid feeds each rail at six TopMetal2 points along the spine, as
 # the grid step writes them to supply_taps.txt. Power and drop are read over
 # the workload run's tracking window, the peak workload of the specification.
-# Each partition counts at 1.25 times its peak power: 35.15 mW in the
-# partition's run over the same window, taken up to 36 mW for a rebuilt
-# partition. The top's own cells count at their peak power, and the README
+# Each partition counts at 1.25 times its peak power at 8.000 ns: 39.14 mW
+# in the grade partition's whole run over the same window, taken up to
+# 39.2 mW. The top's own cells count at their peak power, and the README
 # scales their share of the drop.
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-macro_mw.cda_channel = 45.0
+macro_mw.cda_channel = 49.0
 sources.VDD = [["TopMetal2", 398.72, 178.78], ["TopMetal2", 1196.16, 178.78], ["TopMetal2", 1993.60, 178.78], ["TopMetal2", 2791.04, 178.78], ["TopMetal2", 3588.48, 178.78], ["TopMetal2", 4385.92, 178.78]]
 sources.VSS = [["TopMetal2", 398.72, 228.78], ["TopMetal2", 1196.16, 228.78], ["TopMetal2", 1993.60, 228.78], ["TopMetal2", 2791.04, 228.78], ["TopMetal2", 3588.48, 228.78], ["TopMetal2", 4385.92, 228.78]]
 
