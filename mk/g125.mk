@@ -73,13 +73,16 @@ g125-handoff-sdc-check: g125-src
 # holds equal to views/g125, the partition's whole run, then the top's, whose
 # levels check reads the partition's verdict, then every own check on the
 # grade's layouts.
+# G125_SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+G125_SIGNOFF_FLAGS ?=
+
 g125-signoff-cda_channel: g125-layouts g125-views-built
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/cda_channel_g125.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_channel_g125.log; \
+	signoff run signoff/cda_channel_g125.toml -j $(SIGNOFF_JOBS) $(G125_SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_channel_g125.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 g125-signoff-cda_top: g125-signoff-cda_channel
-	signoff run signoff/cda_top_g125.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_top_g125.log; \
+	signoff run signoff/cda_top_g125.toml -j $(SIGNOFF_JOBS) $(G125_SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_top_g125.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 signoff-g125: g125-signoff-cda_top
@@ -97,10 +100,5 @@ endef
 $(eval $(call g125_picture,cda_channel))
 $(eval $(call g125_picture,cda_top))
 
-# The reset tree's root and the clock and reset pins between the dump SRAMs
-runs/g125_cda_top_middle.png: $(G125)/cda_top/6_final.odb $(FLOW_DIR)/image.tcl
-	GRADE=g125 CHANNEL_VIEWS=$(G125)/cda_channel/views FLOW_DIR=$(FLOW_DIR) DESIGN=cda_top DEF=$(G125)/cda_top/6_final.def \
-	  IMAGE=$@ QT_QPA_PLATFORM=offscreen IMAGE_AREA="2300 0 2700 380" $(OPENROAD) $(FLOW_DIR)/image.tcl
-
-g125-images: runs/g125_cda_channel_final.png runs/g125_cda_top_final.png runs/g125_cda_top_middle.png
+g125-images: runs/g125_cda_channel_final.png runs/g125_cda_top_final.png
 .PHONY: g125-images
