@@ -39,6 +39,54 @@ stamp (``doc/eco.rst``). For integration nothing changes at the pins:
 run. ``HANDOFF_FROM_cda_top=build/cda_top SIGNOFF_RUN_cda_top=build/signoff/cda_top``
 builds those of the 1.0 top.
 
+Release 1.2, the 125 MHz grade
+------------------------------
+
+Release 1.2 is a second grade of the block, with ``clk`` at 8.000 ns, built
+as new layouts of both levels from the release 1.1 RTL. It is a different
+hard macro from release 1.1, so it is integrated from its own views in
+``views/g125/`` (``make g125-handoff`` builds the full hand-off in
+``build/g125/handoff``). What differs from release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ``clk`` in ``func`` and ``mbist``
+     - 8.695 ns
+     - 8.000 ns
+   * - max transition in the constraints
+     - none (library limits, up to 2.5 ns)
+     - 1.0 ns on every pin, clock paths included
+   * - top die and core
+     - 4,784.6 x 1,871.1 um
+     - the same
+   * - top pins
+     - plan's sides and layers
+     - the same names, sides and layer sets; ``rst_n`` moves next to ``clk``
+       between the dump SRAMs, and the placer's positions of the other
+       south-edge pins differ (median 26 um, the register port's data pins
+       up to 1.7 mm), some on Metal4 where 1.1 had Metal2
+   * - supply feed points
+     - six TopMetal2 taps per rail
+     - the same six taps at the same places
+   * - partition outline
+     - 1,165.0 x 1,496.9 um
+     - 1,165.0 x 1,500.7 um, one row taller for the grade's repair cells,
+       so the spine is one row lower
+   * - constraints
+     - plain SDC per mode from ``sdc/``
+     - plain SDC per mode from ``sdc/g125/``: the same clocks, port budgets in
+       ns and exceptions, the clk-based bounds at 8.000 ns, the reset bound
+       from ``rst_n`` to the partitions' pins in shift mode, and
+       ``set_max_transition 1.0``
+
+The bench's workload counts 115,000 cycles between dumps at either clock,
+because the design counts cycles. At 125 MHz, a 1 ms integration needs the
+code NCO programmed for a 125 MHz sample rate, which gives 125,000 cycles.
+
 Outline
 -------
 

@@ -306,10 +306,67 @@ count.
      - as above
      - 0
      - PASS with ``--release``: 33 checks, figures equal to ``eco_signoff_1`` (record 20/20), the partition black-boxed on ``channel_signoff_10``'s verdict, the kit's extra rules left out as at 1.0
+   * - ``g125_channel_1``
+     - ``cda_channel`` (grade)
+     - 1351493
+     - +0.63 / +0.46 (flow, 6_final)
+     - none left
+     - 0
+     - timing only: setup +0.620 ns, hold +0.126 ns, every timing check passes; own root-gate check fails (0.830 ns against 0.80 ns)
+   * - ``g125_top_1``
+     - ``cda_top`` (grade)
+     - working tree after 1351493, store region
+     - not reached
+     - 1,355 nets against 970 tracks over the west dump SRAM
+     - not reached
+     - not run (``runs/g125_closure.rst``, attempt 1)
+   * - ``g125_top_2``
+     - ``cda_top`` (grade)
+     - working tree after 1351493
+     - -4.26 after the clock tree
+     - not reached
+     - not reached
+     - not run (attempt 2)
+   * - ``g125_top_3``
+     - ``cda_top`` (grade)
+     - working tree after 1351493
+     - +0.39 / +0.32
+     - none left
+     - 0
+     - timing only: FAIL on parasitics (six tree nets) and electrical (34 slews over 1.0 ns); setup +0.382 ns, hold +0.108 ns
+   * - ``g125_top_4``
+     - ``cda_top`` (grade)
+     - working tree after 1351493, ties before placement
+     - -1.03 after placement
+     - 1,574 nets against 1,346 tracks over the west dump SRAM
+     - not reached
+     - not run (attempt 4)
+   * - ``g125_top_5``
+     - ``cda_top`` (grade)
+     - working tree after 1351493
+     - +0.13 / +0.32
+     - none left
+     - 0
+     - timing only: every check passes, setup +0.047 ns, hold +0.108 ns
+   * - ``g125_top_6``
+     - ``cda_top`` (grade)
+     - 57ddd6e
+     - +0.32 / +0.32
+     - none left
+     - 0
+     - timing only: every check passes, setup +0.243 ns, hold +0.108 ns; own root-gate check fails (1.35 and 1.67 ns against 1.20 ns)
+   * - ``g125_channel_2``
+     - ``cda_channel`` (grade)
+     - 321c44f
+     - +0.68 / +0.46
+     - none left
+     - 0
+     - whole run on the working build: setup +0.682 ns, hold +0.144 ns, 39.14 mW; FAIL on mutants and gate-level runs (pending rows added after the run started) and record (no row yet), bench and coverage open
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
 ``gatesim.rst``, ``layout_checks.rst``, ``power_idle.rst``, ``coverage.rst``,
 ``partition_grid.rst``, ``root_clock_gates.rst``, ``closure_margin.rst``,
 ``release_1_0.rst``, ``own_checks_eco.rst``, ``handoff_sdc.rst``,
-``stamp_eco_bench.rst``, ``parked_top_order.rst``, ``release_1_1.rst``.
+``stamp_eco_bench.rst``, ``parked_top_order.rst``, ``release_1_1.rst``,
+``g125_closure.rst``, ``release_1_2.rst``.
