@@ -20,13 +20,13 @@ G125_LAYOUT_FILES := $(foreach level,cda_channel cda_top,$(addprefix $(G125)/$(l
 
 g125-signoff-own:
 	@mkdir -p $(G125_CHECK_LOGS)
-	failed=0; for check in $(G125_OWN_CHECKS); do \
+	for check in $(G125_OWN_CHECKS); do \
 	  start=$$SECONDS; \
 	  if $(G125_MAKE) $(addprefix -o ,$(G125_LAYOUT_FILES)) $(G125_CHECK_SETTINGS) $$check \
 	      > $(G125_CHECK_LOGS)/$$check.log 2>&1; then \
 	    echo "pass  $$check, $$((SECONDS - start)) s"; \
-	  else echo "FAIL  $$check, see $(G125_CHECK_LOGS)/$$check.log"; failed=1; fi; \
-	done; exit $$failed
+	  else echo "FAIL  $$check, see $(G125_CHECK_LOGS)/$$check.log"; fi; \
+	done | tee $(G125_CHECK_LOGS)/summary.txt; ! grep -q '^FAIL' $(G125_CHECK_LOGS)/summary.txt
 .PHONY: g125-signoff-own
 
 # SPLIT NETS IN THE PARASITICS
