@@ -1,8 +1,83 @@
 Releases
 ========
 
-Release 1.1
+Release 1.2
 -----------
+
+Release 1.2 is a 125 MHz grade of the analyzer: ``clk`` at 8.000 ns in
+``func`` and ``mbist`` with one sample per cycle, and a max transition of
+1.0 ns on every pin in every mode's constraints. Both levels are new layouts
+of the release 1.1 RTL (``rtl/`` with ``eco/1_collector_stamp.patch``); the
+grade needed no RTL change of its own. Release 1.1 stays as it was: ``make
+signoff`` still builds it from the head of main, and its databases equal
+release 1.1's byte for byte (``runs/release_1_2.rst``).
+
+* The grade has its own constraints (``sdc/g125/``), settings that each
+  level's settings read last (``flow/<level>/g125.tcl``), sign-off
+  configurations (``signoff/cda_channel_g125.toml``,
+  ``signoff/cda_top_g125.toml``), views (``views/g125/``) and make targets
+  (``mk/g125.mk``, ``mk/g125_checks.mk``), and builds in ``build/g125``.
+* The top's worst path of release 1.1 at 8.000 ns, the collector's pin
+  registers into the store's command register (-0.215 ns), is repaired under
+  the 1.0 ns limit. The reset reaches the partitions through a planned
+  buffer tree, the top's root clock gates stand at the clock pin with clock
+  buffers behind them, and tie nets and the top's reset net lose the buffer
+  chains of timing-driven placement (``runs/g125_closure.rst``).
+* Review rows G-1 to G-6 came before the first layout of the grade.
+
+Commit acd11fe was built from a fresh clone with an empty build folder by one
+``make signoff-g125`` (107 minutes): the partition's and the top's whole
+runs ended SIGNOFF OPEN, with every layout, timing, power and drop check
+passed, and every own check passed on the grade's layouts
+(``runs/release_1_2.rst``). The grade is not signed off, for these open
+items:
+
+* Four runs of the testbench (``regs``, ``resets``, ``collisions``,
+  ``pilot_data``) fail at ``+period_ns=8.0``. The bench is kept as released
+  and was written for the 115 MHz clock ratio between ``clk`` and the host's
+  ``reg_clk``; ``regs`` cannot pass at any period but 8.695 ns. Coverage,
+  mutants and the gate-level runs of those four runs are open with them.
+* Sign-off's extraction splits one spare tie net of the top that the router,
+  LVS and the flow's extraction find joined (``tool:`` row; ``make
+  check-spef-nets`` stands in).
+* No run shows a 1 ms dump at 125 MHz (125,000 cycles); the bench and the
+  goal count 115,000 cycles (review row G-1).
+
+``signoff run --release`` cannot pass with these rows open; its runs are in
+``runs/release_1_2.rst``. The top's run with the kit's extra DRC rules passed
+its ``drc`` check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cda_channel_g125``
+     - ``cda_top_g125``
+   * - clk period
+     - 8.000 ns
+     - 8.000 ns
+   * - setup slack, worst mode and corner
+     - +0.682 ns
+     - +0.446 ns
+   * - hold slack, worst mode and corner
+     - +0.144 ns
+     - +0.111 ns
+   * - flat timing across the hierarchy
+     -
+     - setup +0.446 ns, hold +0.111 ns
+   * - power at the peak workload
+     - 39.14 mW
+     - 223.51 mW, the partitions counted at 49 mW each
+   * - IR drop in the run, VDD and VSS
+     - 0.097%, 0.052%
+     - 0.686%, 0.602%
+   * - idle power against full load
+     -
+     - 8.93% at typical, against 15%
+   * - worst slew, data and clock paths
+     - under 1.0 ns; clock 0.166 ns
+     - under 1.0 ns; clock 0.232 ns
+
 
 Release 1.1 changes one rule of the dump collector and nothing else: a
 channel's header stamp loads ``CYCLE`` only on a strobe that raises the
