@@ -17,6 +17,24 @@ cda_channel,setup_slack_ns,1.30028
 cda_channel,synth_cells,26576
 cda_channel,timed_endpoints,46493
 cda_channel,wire_length_um,2.00648e+06
+cda_channel_g125,bench_dump_interval_cycles,115000
+cda_channel_g125,bench_idle_end_ns,315986
+cda_channel_g125,bench_idle_start_ns,22226
+cda_channel_g125,bench_workload_end_ns,2.57048e+06
+cda_channel_g125,bench_workload_start_ns,579029
+cda_channel_g125,cell_area_um2,615319
+cda_channel_g125,core_area_um2,1.73223e+06
+cda_channel_g125,die_area_um2,1.74821e+06
+cda_channel_g125,excepted_endpoints,9998
+cda_channel_g125,exceptions,6
+cda_channel_g125,hold_slack_ns,0.143542
+cda_channel_g125,max_delays_ns,4
+cda_channel_g125,period_ns,8
+cda_channel_g125,power_mw,39.1407
+cda_channel_g125,setup_slack_ns,0.682221
+cda_channel_g125,synth_cells,26803
+cda_channel_g125,timed_endpoints,46493
+cda_channel_g125,wire_length_um,2.04726e+06
 cda_top,bench_dump_interval_cycles,115000
 cda_top,bench_idle_end_ns,338906
 cda_top,bench_idle_start_ns,22226
@@ -53,3 +71,21 @@ cda_top_eco,setup_slack_ns,0.461808
 cda_top_eco,synth_cells,15522
 cda_top_eco,timed_endpoints,22247
 cda_top_eco,wire_length_um,2.98075e+06
+cda_top_g125,bench_dump_interval_cycles,115000
+cda_top_g125,bench_idle_end_ns,315986
+cda_top_g125,bench_idle_start_ns,22226
+cda_top_g125,bench_workload_end_ns,2.57048e+06
+cda_top_g125,bench_workload_start_ns,579029
+cda_top_g125,cell_area_um2,436100
+cda_top_g125,core_area_um2,8.90742e+06
+cda_top_g125,die_area_um2,8.95254e+06
+cda_top_g125,excepted_endpoints,2608
+cda_top_g125,exceptions,16
+cda_top_g125,hold_slack_ns,0.110848
+cda_top_g125,max_delays_ns,12
+cda_top_g125,period_ns,8
+cda_top_g125,power_mw,223.509
+cda_top_g125,setup_slack_ns,0.445726
+cda_top_g125,synth_cells,15607
+cda_top_g125,timed_endpoints,22247
+cda_top_g125,wire_length_um,3.24359e+06
