@@ -76,12 +76,21 @@ hard macro from release 1.1, so it is integrated from its own views in
      - 1,165.0 x 1,496.9 um
      - 1,165.0 x 1,500.7 um, one row taller for the grade's repair cells,
        so the spine is one row lower
+   * - timing views (Liberty)
+     - from the 1.1 layouts, one corner a session; pins allow about 2.5 ns of
+       transition
+     - from the grade's layouts, written the same way; every pin allows at
+       most 1.0 ns of transition, and the arcs are those of the new layouts
    * - constraints
      - plain SDC per mode from ``sdc/``
      - plain SDC per mode from ``sdc/g125/``: the same clocks, port budgets in
        ns and exceptions, the clk-based bounds at 8.000 ns, the reset bound
        from ``rst_n`` to the partitions' pins in shift mode, and
        ``set_max_transition 1.0``
+
+The grade's constraints read back with its hand-off netlists, parasitics
+and views within 4.2 ps of its sign-off runs in all 12 cases of level, mode
+and corner (``make g125-handoff-sdc-check``, ``runs/release_1_2.rst``).
 
 The bench's workload counts 115,000 cycles between dumps at either clock,
 because the design counts cycles. At 125 MHz, a 1 ms integration needs the

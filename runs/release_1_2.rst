@@ -135,6 +135,20 @@ mutants, gate-level runs), the partition's run there predated its pending
 rows (levels), and the configuration has no recorded figures (record). Its
 timing, power and drop equal the release build's top.
 
+Hand-off
+--------
+
+``make g125-handoff g125-handoff-sdc-check`` on the release build (4 minutes)
+built the grade's hand-off in ``build/g125/handoff`` (filled GDS, abstracts,
+timing views at three corners, netlists, parasitics, per-mode SDC, timing,
+drop, fill, spare and decap reports, with its manifest) and read each mode's
+constraints back with the hand-off netlist, parasitics and views at slow and
+fast: 12 of 12 cases within 5 ps of the whole runs, the largest difference
+-4.2 ps (the partition's func and mbist setup at fast). The two damaged
+constraints fail (one 1,000 ps off, one with no figures). The committed
+views in ``views/g125`` equal those built (sign-off ``rebuilt``, 7 and 14
+items).
+
 Release runs
 ------------
 
