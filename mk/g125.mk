@@ -105,21 +105,21 @@ g125-images: runs/g125_cda_channel_final.png runs/g125_cda_top_final.png
 
 # EXCERPTS OF THE GRADE'S RUNS
 # The whole runs' and release runs' verdicts and findings from
-# build/signoff_logs, and the summaries of the own checks, as for release 1.1.
+# build/signoff_logs, and the summaries of the own checks, as for release 1.1,
+# for each log that the build holds.
 signoff-excerpts-g125:
 	@mkdir -p runs/signoff
-	$(call signoff_excerpt,cda_channel_g125,cda_channel_g125)
-	$(call signoff_excerpt,cda_top_g125,cda_top_g125)
+	$(if $(wildcard $(SIGNOFF_LOGS)/cda_channel_g125.log),$(call signoff_excerpt,cda_channel_g125,cda_channel_g125))
+	$(if $(wildcard $(SIGNOFF_LOGS)/cda_top_g125.log),$(call signoff_excerpt,cda_top_g125,cda_top_g125))
 	$(if $(wildcard $(SIGNOFF_LOGS)/cda_channel_g125_release.log),$(call signoff_excerpt,cda_channel_g125,cda_channel_g125_release))
 	$(if $(wildcard $(SIGNOFF_LOGS)/cda_top_g125_release.log),$(call signoff_excerpt,cda_top_g125,cda_top_g125_release))
 	$(if $(wildcard $(SIGNOFF_LOGS)/cda_top_g125_drc.log),$(call signoff_excerpt,cda_top_g125_drc,cda_top_g125_drc))
-	{ echo "Own checks on the 125 MHz grade's layouts, written by make signoff-excerpts-g125 at commit $(EXCERPT_COMMIT)."; echo; \
-	  cat $(G125)/signoff_logs/own/summary.txt 2>/dev/null; echo; \
+	$(if $(wildcard $(G125)/flat_timing/summary.txt),{ echo "Own checks on the 125 MHz grade's layouts$(comma) written by make signoff-excerpts-g125 at commit $(EXCERPT_COMMIT)."; echo; \
 	  cat $(G125)/layout_checks/cda_channel.rpt $(G125)/layout_checks/cda_top.rpt | grep -E '^(pass|FAIL)'; echo; \
 	  cat $(G125)/layout_checks/clock_slew/cda_channel/total.txt $(G125)/layout_checks/clock_slew/cda_top/total.txt; echo; \
 	  cat $(G125)/layout_checks/spef_nets/summary.txt; echo; \
 	  cat $(G125)/flat_timing/summary.txt; echo; \
 	  grep -hE '^(full load|idle|idle/full|POWER)' $(G125)/power/6_final/check/*.log | sort -u; echo; \
 	  grep -hE 'GATESIM (PASS|FAIL|clk period)' $(filter-out $(G125)/gatesim/bad%,$(wildcard $(G125)/gatesim/*.log)); \
-	} > runs/signoff/own_checks_g125.txt
+	} > runs/signoff/own_checks_g125.txt)
 .PHONY: signoff-excerpts-g125
