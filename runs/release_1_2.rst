@@ -97,8 +97,8 @@ Own checks
    * - Check
      - Result on the grade's layouts
    * - layout, both levels
-     - utilization 51.3%, channels 40.0 um, spares within 79.1 um
-       (partition) and 80.9 um (top), decap in every square, pins as planned,
+     - utilization 51.2%, channels 40.0 um, spares within 80.2 um
+       (partition) and 75.8 um (top), decap in every square, pins as planned,
        root gates within 31.0 um and 1.07 ns (partition), 15.3 um and
        0.95 ns (top); each failing case fails
    * - clock-path slew

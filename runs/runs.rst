@@ -362,6 +362,27 @@ count.
      - none left
      - 0
      - whole run on the working build: setup +0.682 ns, hold +0.144 ns, 39.14 mW; FAIL on mutants and gate-level runs (pending rows added after the run started) and record (no row yet), bench and coverage open
+   * - ``g125_channel_signoff_1``
+     - ``cda_channel`` (grade)
+     - acd11fe (release 1.2 build)
+     - +0.68 / +0.46
+     - none left
+     - 0
+     - OPEN: 26 checks pass (setup +0.682 ns, hold +0.144 ns, 39.14 mW, drop 0.097% VDD), whole run of ``make signoff-g125`` on a clean checkout with ``--record``; open: bench, coverage, mutants, gate-level runs (``signoff/pending``)
+   * - ``g125_top_signoff_1``
+     - ``cda_top`` (grade)
+     - acd11fe (release 1.2 build)
+     - +0.45 / +0.33
+     - none left
+     - 0
+     - OPEN: 25 checks pass (setup +0.446 ns, hold +0.111 ns, 223.51 mW, drop 0.686% VDD and 0.602% VSS), whole run with ``--record``; open: bench, coverage, mutants, gate-level runs, parasitics (``tool:``), levels
+   * - ``g125_top_drc_1``
+     - ``cda_top`` (grade)
+     - 3506f18 (working build, same layouts)
+     - as above
+     - as above
+     - 0
+     - FAIL as a whole (pending rows and records of that build), but ``drc`` with the kit's extra rules PASS in 3,381 s (``signoff/cda_top_g125_drc.toml``)
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
