@@ -126,6 +126,32 @@ The collector's path that failed at -0.215 ns is buffered by repair under the
 the first routed grade top had +0.225 ns on ``u_collector.state[1]`` into
 ``u_store.cmd_wdata[15]`` in the flow's timing.
 
+Worst paths of the released grade
+---------------------------------
+
+After routing, sign-off's whole runs of the release build name SRAM reads
+into the registers beside the macros as the worst paths of both levels, as
+the plan budgets them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst setup path, func and mbist at slow
+     - Slack
+   * - partition
+     - code SRAM into ``u_core.u_mem.read_data[0]``
+     - +0.682 ns (release 1.1 at 8.000 ns: +0.604 ns, the Q waveform SRAM)
+   * - top
+     - dump SRAM of bank 0 into ``u_store.g_bank[0].dout_q[35]``
+     - +0.446 ns (release 1.1 at 8.000 ns: -0.215 ns, the collector's path)
+
+The collector's path into the store's command register has +1.427 ns
+(``u_collector.data_q[184]`` into ``u_store.cmd_wdata[120]``, the timer on
+sign-off's slow extraction), its worst slew 0.70 ns, and the reset into
+``u_chan1/rst_n`` +0.653 ns from ``rst_n`` in shift mode and +0.677 ns from
+the synchronizer, against +0.114 ns in release 1.1 at 8.000 ns.
+
 Smaller faults met on the way, each fixed in the flow:
 
 * The scan stitch looks for a reset register to end each chain on by
