@@ -152,7 +152,23 @@ items).
 Release runs
 ------------
 
-@@RELEASE@@
+``signoff run --release`` ran on both levels of the release build, with
+``--out build/signoff_release/<name>``, the partition from 16:34 to 17:52 and
+the top from 17:13 to 18:10 (three and five threads beside the other runs).
+A release admits no open item, so both fail on the pending rows above and
+pass everything else:
+
+* ``cda_channel_g125``: SIGNOFF FAIL, 27 checks pass, among them ``record``
+  (20 of 20 figures within 2% of the whole run's), DRC without the extra
+  rules as at any release over 10,000 cells, timing, power and drop with the
+  whole run's figures; fail: bench, coverage, mutants, gate-level runs.
+* ``cda_top_g125``: SIGNOFF FAIL, 26 checks pass, ``record`` 20 of 20; fail:
+  bench, coverage, mutants, gate-level runs, parasitics (``tool:``) and
+  levels (the partition's run is open).
+
+Excerpts of the four runs and of the own checks are in ``runs/signoff/``
+(``cda_*_g125.txt``, ``cda_*_g125_release.txt``, ``own_checks_g125.txt``,
+``cda_top_g125_drc.txt``), written by ``make signoff-excerpts-g125``.
 
 Release 1.1 from the same head
 ------------------------------

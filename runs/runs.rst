@@ -383,6 +383,20 @@ count.
      - as above
      - 0
      - FAIL as a whole (pending rows and records of that build), but ``drc`` with the kit's extra rules PASS in 3,381 s (``signoff/cda_top_g125_drc.toml``)
+   * - ``g125_channel_release_1``
+     - ``cda_channel`` (grade)
+     - acd11fe (release 1.2 build)
+     - as above
+     - as above
+     - 0
+     - FAIL with ``--release``: 27 checks pass (record 20/20); bench, coverage, mutants and gate-level runs fail, since a release admits no open row
+   * - ``g125_top_release_1``
+     - ``cda_top`` (grade)
+     - acd11fe (release 1.2 build)
+     - as above
+     - as above
+     - 0
+     - FAIL with ``--release``: 26 checks pass (record 20/20); bench, coverage, mutants, gate-level runs, parasitics (``tool:``) and levels fail as open rows
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
