@@ -153,8 +153,8 @@ Release runs
 ------------
 
 ``signoff run --release`` ran on both levels of the release build, with
-``--out build/signoff_release/<name>``, the partition from 16:34 to 17:52 and
-the top from 17:13 to 18:10 (three and five threads beside the other runs).
+``--out build/signoff_release/<name>``, the partition from 16:34 to 17:48 and
+the top from 17:13 to 18:08 (three and five threads beside the other runs).
 A release admits no open item, so both fail on the pending rows above and
 pass everything else:
 
