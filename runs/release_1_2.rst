@@ -181,3 +181,11 @@ DEFs, partition views and abstract equal release 1.1's byte for byte
 in their time stamps: a geometric comparison of the partitions' finds them
 equal. The grade's settings are read only when ``GRADE`` is set, and every
 new step of the shared scripts runs only where a grade's setting asks for it.
+
+Continuous integration
+----------------------
+
+``make ci`` passed on clean clones of acd11fe (45 minutes) and of bf5cbcc
+(42 minutes), with the grade's lock, design and bench checks in it (bench
+open on the four pending runs). Later commits change records and documents
+only.
