@@ -1,8 +1,8 @@
-include = "signoff/cda_channel.limits.toml"
+include = "signoff/cda_channel_g125.limits.toml"
 design = "build/g125/cda_channel.json"
 
-# The 125 MHz grade of release 1.2, built by make g125-layouts from the
-# release 1.1 RTL with the grade's patches (build/g125/src).
+# The 125 MHz grade, built by make g125-layouts from the release 1.1 RTL
+# with the grade's patches (build/g125/src).
 
 [files]
 synth = "build/g125/cda_channel/1_synth.v"
@@ -29,9 +29,6 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-[timing]
-max_slew_ns = 1.0
 
 [[goal]]
 figure = "period_ns"

@@ -1,7 +1,7 @@
-include = "signoff/cda_top.limits.toml"
+include = "signoff/cda_top_g125.limits.toml"
 design = "build/g125/design.json"
 
-# The 125 MHz grade of release 1.2, built by make g125-layouts from the
+# The 125 MHz grade, built by make g125-layouts from the
 # release 1.1 RTL with the grade's patches (build/g125/src), on the grade's
 # partition.
 
@@ -30,9 +30,6 @@ sdc = ["sdc/g125/cda_top.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["sdc/g125/cda_top.sdc"]
-
-[timing]
-max_slew_ns = 1.0
 
 [[goal]]
 figure = "period_ns"
