@@ -92,9 +92,46 @@ The grade's constraints read back with its hand-off netlists, parasitics
 and views within 4.2 ps of its sign-off runs in all 12 cases of level, mode
 and corner (``make g125-handoff-sdc-check``, ``runs/release_1_2.rst``).
 
-The bench's workload counts 115,000 cycles between dumps at either clock,
-because the design counts cycles. At 125 MHz, a 1 ms integration needs the
-code NCO programmed for a 125 MHz sample rate, which gives 125,000 cycles.
+Programming a 1 ms integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channel counts chips and samples, and a sample comes with every ``clk``
+cycle, so the host programs the code and carrier NCOs for the grade's sample
+rate. ``INT_CHIPS`` holds the chips of one integration minus 1, and is the
+same at both grades. ``CODE_RATE`` is the chip rate in eighths of a chip per
+sample, scaled by 2^32, and ``CARR_RATE`` the carrier offset in turns per
+sample, scaled by 2^32:
+
+``CODE_RATE = round(chip_rate * 8 / f_clk * 2^32)``,
+``CARR_RATE = round(f_doppler / f_clk * 2^32)``
+
+For a 1 ms integration on the two usual code lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - ``INT_CHIPS``
+     - ``CODE_RATE`` at 115 MHz
+     - ``CODE_RATE`` at 125 MHz
+     - cycles between dumps
+   * - 10,230 chips at 10.23 Mchip/s
+     - 10229
+     - ``0xB62ED63D``
+     - ``0xA79BBADC``
+     - 115,000 and 125,000
+   * - 1,023 chips at 1.023 Mchip/s
+     - 1022
+     - ``0x1237E239``
+     - ``0x10C2C5E3``
+     - 115,000 and 125,000
+
+A Doppler offset of 1 kHz is ``CARR_RATE`` 37,348 (``0x91E4``) at 115 MHz and
+34,360 (``0x8638``) at 125 MHz, and a negative offset is the two's
+complement. The code rate is corrected for the Doppler on the code in the
+same way (``chip_rate * (1 + f_doppler / f_carrier)``). The bench programs
+the channels by these rules from the period of each run, and its workload
+shows a dump every 115,000 cycles at 8.695 ns and every 125,000 at 8.000 ns.
 
 Outline
 -------
