@@ -191,6 +191,10 @@ ci-function:
 ci-function-eco: $(BUILD)/eco/design.json
 	signoff run signoff/cda_top_eco.toml --only lock,design,bench,mutants,coverage
 
+# The partition's configuration at 115 MHz: lock, design and the bench
+ci-function-channel:
+	signoff run signoff/cda_channel.toml --only lock,design,bench --out $(BUILD)/ci_channel
+
 # The 125 MHz grade's configurations: lock, design and the bench at the
 # grade's clock
 ci-function-g125: g125-src
@@ -206,9 +210,9 @@ ci-early-cda_channel: $(BUILD)/cda_channel/3_3_place.odb
 ci-early-cda_top: $(BUILD)/cda_top/1_synth.v cda_channel-views
 	signoff run signoff/cda_top.toml --early $(BUILD)/cda_top/1_synth.v
 
-ci: tools-check ci-function ci-function-eco ci-function-g125 ci-flow check-floorplan-bad check-layout-bad gatesim gatesim-bad \
+ci: tools-check ci-function ci-function-eco ci-function-channel ci-function-g125 ci-flow check-floorplan-bad check-layout-bad gatesim gatesim-bad \
   cda_channel-equiv_flow ci-early-cda_channel ci-early-cda_top
-.PHONY: ci ci-function ci-function-eco ci-function-g125 ci-early-cda_channel ci-early-cda_top
+.PHONY: ci ci-function ci-function-eco ci-function-channel ci-function-g125 ci-early-cda_channel ci-early-cda_top
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off command on each, the
