@@ -37,15 +37,25 @@ g125-signoff-own:
 # one resistor from a copy.
 SPEF_NETS_CHECK := $(BUILD)/layout_checks/spef_nets
 
-check-spef-nets: $(BUILD)/cda_channel/6_final.spef $(BUILD)/cda_top/6_final.spef scripts/check_spef_nets.py
+check-spef-nets: $(foreach level,cda_channel cda_top,$(BUILD)/$(level)/6_final.spef $(BUILD)/$(level)/6_final.def) \
+    scripts/check_spef_nets.py
 	@mkdir -p $(SPEF_NETS_CHECK)
 	python3 scripts/check_spef_nets.py $(BUILD)/cda_channel/6_final.spef $(BUILD)/cda_top/6_final.spef \
+	  --def $(BUILD)/cda_channel/6_final.def --def $(BUILD)/cda_top/6_final.def \
 	  | tee $(SPEF_NETS_CHECK)/summary.txt; test $${PIPESTATUS[0]} -eq 0
 
-check-spef-nets-bad: $(BUILD)/cda_top/6_final.spef scripts/check_spef_nets.py tests/cases/spef_cut.py
+# Two failing cases: a resistor cut out of a net, and a pin left out of a
+# net's connections, which the joining alone does not see.
+check-spef-nets-bad: $(BUILD)/cda_top/6_final.spef $(BUILD)/cda_top/6_final.def scripts/check_spef_nets.py \
+    tests/cases/spef_cut.py tests/cases/spef_drop_pin.py
 	@mkdir -p $(SPEF_NETS_CHECK)
 	python3 tests/cases/spef_cut.py $< $(SPEF_NETS_CHECK)/cut.spef
 	! python3 scripts/check_spef_nets.py $(SPEF_NETS_CHECK)/cut.spef > $(SPEF_NETS_CHECK)/bad.txt
 	cat $(SPEF_NETS_CHECK)/bad.txt
 	grep -qE '^FAIL  .*: 1 of [0-9]+ nets with two or more pins are split' $(SPEF_NETS_CHECK)/bad.txt
+	python3 tests/cases/spef_drop_pin.py $< $(SPEF_NETS_CHECK)/drop.spef
+	! python3 scripts/check_spef_nets.py $(SPEF_NETS_CHECK)/drop.spef --def $(BUILD)/cda_top/6_final.def \
+	  > $(SPEF_NETS_CHECK)/bad_pin.txt
+	cat $(SPEF_NETS_CHECK)/bad_pin.txt
+	grep -qE '^FAIL  .*: 1 of [0-9]+ nets of .* miss pins' $(SPEF_NETS_CHECK)/bad_pin.txt
 .PHONY: check-spef-nets check-spef-nets-bad
