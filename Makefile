@@ -222,6 +222,7 @@ ci: tools-check ci-function ci-function-eco ci-function-channel ci-function-g125
 # target.
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-layout-cda_channel check-layout-cda_top check-layout-bad gatesim gatesim-bad \
   flat-timing flat-timing-bad power-idle power-idle-bad check-kit-offgrid check-kit-offgrid-bad
 
@@ -233,16 +234,16 @@ signoff-layouts: cda_channel-gds cda_channel-views cda_top-gds eco-layout eco-sy
 
 signoff-cda_channel: signoff-layouts
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/cda_channel.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_channel.log; \
+	signoff run signoff/cda_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_channel.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # The top of release 1.0, as released, by a target of its own.
 signoff-cda_top: signoff-cda_channel
-	signoff run signoff/cda_top.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_top.log; \
+	signoff run signoff/cda_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_top.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 signoff-cda_top_eco: signoff-cda_channel
-	signoff run signoff/cda_top_eco.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_top_eco.log; \
+	signoff run signoff/cda_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/cda_top_eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 signoff-own: signoff-layouts
