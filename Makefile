@@ -282,7 +282,8 @@ signoff-own-eco: cda_channel-gds cda_channel-views cda_top-gds $(ECO_OWN_INPUTS)
 
 # Release 1.1: the partition and the ECO top, then every own check on the
 # ECO layout.
-signoff: signoff-cda_top_eco signoff-own-eco
+signoff: signoff-cda_top_eco
+	$(MAKE) --no-print-directory signoff-own-eco
 .PHONY: signoff signoff-cda_channel signoff-cda_top signoff-cda_top_eco signoff-own
 
 # Short excerpts of the reports for the record: each check's verdict line and
