@@ -13,7 +13,10 @@ requirements, the plan, the interface text and the planned patch and ECO
 alone, before the ECO was written, which gave E-1 to E-5. The 125 MHz grade
 of release 1.2 was reviewed from the requirements, the plan with the grade's
 section, its constraints and the release 1.1 layouts timed at 8.000 ns,
-before the grade's first layout, which gave G-1 to G-6. The
+before the grade's first layout, which gave G-1 to G-6. For release 1.3 the
+testbench was revised to hold at any clock period, and a reviewer who had the
+interface specification and the 1.1 and revised benches, but no RTL or model,
+looked for weakened checks, which gave B13-1 to B13-5. The
 table keeps each finding, the fix and the test or run that covers it. Runs are
 the testbench's ``+test=`` names.
 
@@ -336,8 +339,11 @@ the testbench's ``+test=`` names.
        integration in chips and the code NCO for its sample rate (plan,
        "125 MHz grade"). The testbench and the goal are the specification's
        and stay as released, so the 1 ms integration at 125 MHz is not shown
-       by a run. Listed as open in the README.
-     - Not run. ``workload`` at ``+period_ns=8.0`` gives 115,000.
+       by a run in release 1.2. In release 1.3 the bench programs the NCOs
+       for the run's sample rate and the grade's goal is 125,000 cycles.
+     - Release 1.2: not run (``workload`` at ``+period_ns=8.0`` gave
+       115,000). Release 1.3: ``workload`` at ``+period_ns=8.0`` gives
+       125,000 (``runs/bench_1_3.rst``).
    * - G-2
      - The top's root clock gates are held to the partition's insertion
        limits, but the tree builder clocks a shallow gated branch late to
@@ -382,4 +388,50 @@ the testbench's ``+test=`` names.
        its Liberty limit, the SRAM pins included, and the own check measures
        the requirement's clock-path limit.
      - ``cda_*_g125`` whole runs: electrical. ``check-clock-slew-*``.
-
+   * - B13-1
+     - The revised ``collisions`` run let the store drop records where release
+       1.1 required none: the scoreboard allowed missing records of channels
+       0 to 2, and "no record dropped with four together" and "result write:
+       no record dropped" compared the drop counter with totals taken from
+       the design's own stored records and counter. The drops came from the
+       revision's placed integrator reads, made while the reader was still
+       paused.
+     - high
+     - The three 1.1 checks are restored as they were (every record reaches
+       the store, the counter is 0 with four together and at the result
+       write). The reader now stops only around each placed read, and two
+       checks are added: no record dropped while the reader paused, and the
+       bank rule, from the cycles of the host's releases, needs no drop.
+     - ``collisions`` at 8.000, 8.695, 7.99 and 8.30 ns with six start
+       phases (``runs/bench_1_3.rst``).
+   * - B13-2
+     - "A CARR_INT read is in flight at the port in the cycle of an engine
+       update" shows only that the update fell within the 40 to 50 cycles of
+       the request at the port, not that the clock side served the read in
+       the update's cycle.
+     - low
+     - None in the bench. The clock side takes the access in one cycle of
+       that span, which the port does not show, and the specification says
+       that the host must not rely on access time. The read's value is still
+       checked against the values that the model held in the span. Listed as
+       a weakness.
+     - ``collisions``: reached for both registers in every run.
+   * - B13-3
+     - The second engine-overrun trial of ``pilot_data`` asked for dumps
+       84.8 cycles apart where release 1.1 had 84.836, which made "at least
+       2 flagged" easier to meet.
+     - low
+     - The trial asks for 84.836 cycles again, given as a length in cycles.
+     - ``pilot_data``: 3 of 16 records flag an overrun at every period.
+   * - B13-4
+     - Some wait limits grew by up to 0.6% at 115 MHz, and the workload's
+       shrank from 300,000 to 299,000 cycles.
+     - low
+     - None needed. They limit how long the bench waits, now as times, and
+       no run comes near them.
+     - Every run at both periods.
+   * - B13-5
+     - The revision had no record of its changes, reasons and check counts.
+     - low
+     - ``runs/bench_1_3.rst``.
+     - Not a run.
