@@ -39,8 +39,11 @@ stamp (``doc/eco.rst``). For integration nothing changes at the pins:
 run. ``HANDOFF_FROM_cda_top=build/cda_top SIGNOFF_RUN_cda_top=build/signoff/cda_top``
 builds those of the 1.0 top.
 
-Release 1.2, the 125 MHz grade
-------------------------------
+The 125 MHz grade (releases 1.2 and 1.3)
+----------------------------------------
+
+Release 1.3 signs off the layouts and views of release 1.2 unchanged, so
+nothing below changes for integration between the two.
 
 Release 1.2 is a second grade of the block, with ``clk`` at 8.000 ns, built
 as new layouts of both levels from the release 1.1 RTL. It is a different

@@ -1,6 +1,70 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 signs off the 125 MHz grade. Its layouts are those of release
+1.2: ``make signoff-g125`` rebuilt them from the same RTL, constraints and
+flow, and the final databases and GDS equal release 1.2's (the record in
+``runs/release_1_3.rst``). What changed is the testbench and the grade's
+sign-off configurations.
+
+* The testbench holds at any clock period. The sample rate is one sample per
+  ``clk`` cycle, and every NCO word, chip rate and cycle count that stands for
+  a time follows from the run's period. ``reg_clk`` and ``tck`` come from
+  oscillators of their own whose edges walk across ``clk``'s, and each
+  outcome that depends on the host's timing is derived from the cycles at
+  which its requests reached the port, with the case asserted reached. No
+  check of the 1.1 bench was removed or widened (``runs/bench_1_3.rst``,
+  review B13-1 to B13-5).
+* The workload now shows the 1 ms dump at each grade: 125,000 cycles at
+  8.000 ns, 115,000 at 8.695 ns. The integration notes give the NCO words
+  for a 1 ms integration at 115 and 125 MHz.
+* The grade's configurations include the grade's own limits
+  (``signoff/cda_channel_g125.limits.toml``, ``signoff/cda_top_g125.limits.toml``).
+* Sign-off's extraction still splits the spare tie net ``spare_g186_lo`` of
+  the grade top. The written layout reads back joined, so the item stays a
+  ``tool:`` row, which now names the construct, and ``make check-spef-nets``,
+  which now also compares each net's pins with the DEF, stands in.
+
+Commit 5ff9dd8 was built from a fresh clone with an empty build folder by one
+``make signoff-g125``. The partition's whole run and its ``--release`` run
+ended SIGNOFF PASS (30 and 31 checks). The top's whole run ended SIGNOFF OPEN
+with 30 checks passed, open only on the ``tool:`` row of the split tie net,
+and its ``--release`` run fails on that row, since a release admits none. Every
+own check passed on the grade's layouts. ``make signoff`` at the same commit
+still ends SIGNOFF PASS on the 115 MHz partition, ECO top and 1.0 top
+(``runs/release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cda_channel_g125``
+     - ``cda_top_g125``
+   * - setup and hold slack, worst mode and corner
+     - +0.682 ns, +0.144 ns
+     - +0.446 ns, +0.111 ns
+   * - power at the peak workload
+     - 39.04 mW
+     - 223.52 mW, the partitions counted at 49 mW each
+   * - IR drop in the run, VDD and VSS
+     - 0.098%, 0.052%
+     - 0.687%, 0.602%
+   * - testbench, also on both netlists
+     - 11 of 11 runs
+     - 11 of 11 runs
+   * - coverage, lines and branches
+     - 99.2%, 98.9%
+     - 99.1%, 98.6%
+   * - mutants, all and control
+     - 28 of 30, 18 of 20
+     - 27 of 30, 19 of 20
+   * - dump interval in the workload
+     - 125,000 cycles
+     - 125,000 cycles
+
 Release 1.2
 -----------
 

@@ -397,6 +397,55 @@ count.
      - as above
      - 0
      - FAIL with ``--release``: 26 checks pass (record 20/20); bench, coverage, mutants, gate-level runs, parasitics (``tool:``) and levels fail as open rows
+   * - ``channel_signoff_11``
+     - ``cda_channel``
+     - 5ff9dd8 (release 1.3, 115 MHz)
+     - +1.27 / +0.45
+     - 20 tracks
+     - 0
+     - PASS: 30 checks, whole run of ``make signoff`` with the revised bench and ``--record`` (setup +1.300 ns, hold +0.147 ns, power 35.82 mW; coverage 99.2% and 98.9%, mutants 28/30 and 18/20)
+   * - ``eco_signoff_2``
+     - ``cda_top_eco``
+     - 5ff9dd8 (release 1.3, 115 MHz)
+     - as ``eco_signoff_1``
+     - incremental
+     - 0
+     - PASS: 32 checks, whole run with the revised bench and ``--record`` (setup +0.462 ns, hold +0.108 ns, power 203.19 mW)
+   * - ``top_signoff_12``
+     - ``cda_top``
+     - 5ff9dd8 (release 1.3, 115 MHz)
+     - +0.50 / +0.32
+     - 2,204 tracks, no edge short
+     - 0
+     - PASS: 31 checks, whole run of the 1.0 top with the revised bench and ``--record`` (setup +0.464 ns, hold +0.108 ns, power 203.19 mW)
+   * - ``g125_channel_signoff_2``
+     - ``cda_channel`` (grade)
+     - 5ff9dd8 (release 1.3 build)
+     - +0.68 / +0.46
+     - none left
+     - 0
+     - PASS: 30 checks, whole run of ``make signoff-g125`` on a clean checkout with ``--record`` and the revised bench (setup +0.682 ns, hold +0.144 ns, 39.04 mW, drop 0.098% VDD; coverage 99.2% and 98.9%, mutants 28/30 and 18/20)
+   * - ``g125_top_signoff_2``
+     - ``cda_top`` (grade)
+     - 5ff9dd8 (release 1.3 build)
+     - +0.45 / +0.33
+     - none left
+     - 0
+     - OPEN: 30 checks pass (setup +0.446 ns, hold +0.111 ns, 223.52 mW, drop 0.687% VDD and 0.602% VSS; coverage 99.1% and 98.6%, mutants 27/30 and 19/20; levels on the partition's PASS); open: parasitics (``tool:``)
+   * - ``g125_channel_release_2``
+     - ``cda_channel`` (grade)
+     - 5ff9dd8 (release 1.3 build)
+     - as above
+     - as above
+     - 0
+     - PASS with ``--release``: 31 checks
+   * - ``g125_top_release_2``
+     - ``cda_top`` (grade)
+     - 5ff9dd8 (release 1.3 build)
+     - as above
+     - as above
+     - 0
+     - FAIL with ``--release``: 31 checks pass (record, levels); parasitics (``tool:``) fails as an open row
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
@@ -404,4 +453,5 @@ Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``partition_grid.rst``, ``root_clock_gates.rst``, ``closure_margin.rst``,
 ``release_1_0.rst``, ``own_checks_eco.rst``, ``handoff_sdc.rst``,
 ``stamp_eco_bench.rst``, ``parked_top_order.rst``, ``release_1_1.rst``,
-``g125_closure.rst``, ``release_1_2.rst``.
+``g125_closure.rst``, ``release_1_2.rst``, ``bench_1_3.rst``,
+``release_1_3.rst``.

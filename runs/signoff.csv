@@ -1,9 +1,9 @@
 name,figure,value
 cda_channel,bench_dump_interval_cycles,115000
-cda_channel,bench_idle_end_ns,338906
-cda_channel,bench_idle_start_ns,22226
-cda_channel,bench_workload_end_ns,2.76911e+06
-cda_channel,bench_workload_start_ns,612187
+cda_channel,bench_idle_end_ns,339116
+cda_channel,bench_idle_start_ns,22237
+cda_channel,bench_workload_end_ns,2.76581e+06
+cda_channel,bench_workload_start_ns,608891
 cda_channel,cell_area_um2,612180
 cda_channel,core_area_um2,1.72785e+06
 cda_channel,die_area_um2,1.74381e+06
@@ -12,16 +12,16 @@ cda_channel,exceptions,6
 cda_channel,hold_slack_ns,0.146961
 cda_channel,max_delays_ns,4.3475
 cda_channel,period_ns,8.695
-cda_channel,power_mw,35.9077
+cda_channel,power_mw,35.8229
 cda_channel,setup_slack_ns,1.30028
 cda_channel,synth_cells,26576
 cda_channel,timed_endpoints,46493
 cda_channel,wire_length_um,2.00648e+06
-cda_channel_g125,bench_dump_interval_cycles,115000
-cda_channel_g125,bench_idle_end_ns,315986
-cda_channel_g125,bench_idle_start_ns,22226
-cda_channel_g125,bench_workload_end_ns,2.57048e+06
-cda_channel_g125,bench_workload_start_ns,579029
+cda_channel_g125,bench_dump_interval_cycles,125000
+cda_channel_g125,bench_idle_end_ns,316104
+cda_channel_g125,bench_idle_start_ns,22197
+cda_channel_g125,bench_workload_end_ns,2.73308e+06
+cda_channel_g125,bench_workload_start_ns,579317
 cda_channel_g125,cell_area_um2,615319
 cda_channel_g125,core_area_um2,1.73223e+06
 cda_channel_g125,die_area_um2,1.74821e+06
@@ -30,16 +30,16 @@ cda_channel_g125,exceptions,6
 cda_channel_g125,hold_slack_ns,0.143542
 cda_channel_g125,max_delays_ns,4
 cda_channel_g125,period_ns,8
-cda_channel_g125,power_mw,39.1407
+cda_channel_g125,power_mw,39.0375
 cda_channel_g125,setup_slack_ns,0.682221
 cda_channel_g125,synth_cells,26803
 cda_channel_g125,timed_endpoints,46493
 cda_channel_g125,wire_length_um,2.04726e+06
 cda_top,bench_dump_interval_cycles,115000
-cda_top,bench_idle_end_ns,338906
-cda_top,bench_idle_start_ns,22226
-cda_top,bench_workload_end_ns,2.76911e+06
-cda_top,bench_workload_start_ns,612187
+cda_top,bench_idle_end_ns,339116
+cda_top,bench_idle_start_ns,22237
+cda_top,bench_workload_end_ns,2.76581e+06
+cda_top,bench_workload_start_ns,608891
 cda_top,cell_area_um2,411217
 cda_top,core_area_um2,8.90742e+06
 cda_top,die_area_um2,8.95254e+06
@@ -48,16 +48,16 @@ cda_top,exceptions,15
 cda_top,hold_slack_ns,0.108139
 cda_top,max_delays_ns,13.0425
 cda_top,period_ns,8.695
-cda_top,power_mw,203.183
+cda_top,power_mw,203.192
 cda_top,setup_slack_ns,0.464301
 cda_top,synth_cells,15545
 cda_top,timed_endpoints,22247
 cda_top,wire_length_um,2.97911e+06
 cda_top_eco,bench_dump_interval_cycles,115000
-cda_top_eco,bench_idle_end_ns,338906
-cda_top_eco,bench_idle_start_ns,22226
-cda_top_eco,bench_workload_end_ns,2.76911e+06
-cda_top_eco,bench_workload_start_ns,612187
+cda_top_eco,bench_idle_end_ns,339116
+cda_top_eco,bench_idle_start_ns,22237
+cda_top_eco,bench_workload_end_ns,2.76581e+06
+cda_top_eco,bench_workload_start_ns,608891
 cda_top_eco,cell_area_um2,411217
 cda_top_eco,core_area_um2,8.90742e+06
 cda_top_eco,die_area_um2,8.95254e+06
@@ -66,16 +66,16 @@ cda_top_eco,exceptions,15
 cda_top_eco,hold_slack_ns,0.108139
 cda_top_eco,max_delays_ns,13.0425
 cda_top_eco,period_ns,8.695
-cda_top_eco,power_mw,203.184
+cda_top_eco,power_mw,203.194
 cda_top_eco,setup_slack_ns,0.461808
 cda_top_eco,synth_cells,15522
 cda_top_eco,timed_endpoints,22247
 cda_top_eco,wire_length_um,2.98075e+06
-cda_top_g125,bench_dump_interval_cycles,115000
-cda_top_g125,bench_idle_end_ns,315986
-cda_top_g125,bench_idle_start_ns,22226
-cda_top_g125,bench_workload_end_ns,2.57048e+06
-cda_top_g125,bench_workload_start_ns,579029
+cda_top_g125,bench_dump_interval_cycles,125000
+cda_top_g125,bench_idle_end_ns,316104
+cda_top_g125,bench_idle_start_ns,22197
+cda_top_g125,bench_workload_end_ns,2.73308e+06
+cda_top_g125,bench_workload_start_ns,579317
 cda_top_g125,cell_area_um2,436100
 cda_top_g125,core_area_um2,8.90742e+06
 cda_top_g125,die_area_um2,8.95254e+06
@@ -84,7 +84,7 @@ cda_top_g125,exceptions,16
 cda_top_g125,hold_slack_ns,0.110848
 cda_top_g125,max_delays_ns,12
 cda_top_g125,period_ns,8
-cda_top_g125,power_mw,223.509
+cda_top_g125,power_mw,223.519
 cda_top_g125,setup_slack_ns,0.445726
 cda_top_g125,synth_cells,15607
 cda_top_g125,timed_endpoints,22247
