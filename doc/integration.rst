@@ -308,11 +308,11 @@ Clocks
        engine and the four partitions
    * - ``reg_clk``
      - port ``reg_clk``
-     - 25 MHz, asynchronous to ``clk``
+     - any frequency up to 25 MHz, asynchronous to ``clk``
      - the register port's own side and scan chain 8
    * - ``tck``
      - port ``tck``
-     - 20 MHz, asynchronous to both
+     - any frequency up to 20 MHz, asynchronous to both
      - the TAP, which is not scanned
 
 Each crossing between the clocks is a two-flop synchronizer or data held
@@ -413,7 +413,7 @@ Resets
    * - ``rst_n``
      - every ``clk`` register, the partitions through their own
        synchronizers; the register port's own side and the TAP keep running
-     - 8 ``clk`` cycles
+     - 8 ``clk`` cycles and 3 ``reg_clk`` cycles
    * - ``reg_rst_n``
      - the register port's own side; the channels keep tracking
      - 4 ``reg_clk`` cycles
@@ -507,7 +507,10 @@ channel parked. The TAP's 4-bit instruction register holds ``IDCODE``
 
 #. Reset the TAP (``trst_n`` or five ``tck`` cycles with ``tms`` high).
 #. Load ``MBIST_CTRL`` into the instruction register and shift a 1 through
-   its one-bit data register. Update-DR starts every engine.
+   its one-bit data register. The rising edge of ``tck`` that leaves
+   Update-DR starts every engine. Keep ``trst_n`` high until the second
+   rising edge of ``clk`` after it, since an earlier ``trst_n`` can cancel the
+   start.
 #. Wait at least 15,371 ``clk`` cycles (134 us at 115 MHz), the longest
    engine's run. The top's own engine takes 10,251 cycles.
 #. Load ``MBIST_STATUS`` and shift out its 10 bits: bits 4 to 0 are done and

@@ -22,10 +22,10 @@ Clocks and resets
      - front end, channels, dump store, analysis, clock-side register logic,
        memory BIST engines
    * - ``reg_clk``
-     - 25 MHz, asynchronous to ``clk``
+     - any frequency up to 25 MHz, asynchronous to ``clk``
      - register port, its decoder and its own status
    * - ``tck``
-     - 20 MHz, asynchronous to both
+     - any frequency up to 20 MHz, asynchronous to both
      - TAP and its data registers
 
 Each reset is asserted asynchronously and released through a two-flop
@@ -43,7 +43,7 @@ and the raw reset drives the registers.
        own synchronizers), dump store control, analysis, clock side of the
        register crossing, BIST engines. The ``reg_clk`` side and the TAP keep
        running.
-     - 8 ``clk`` cycles
+     - 8 ``clk`` cycles and 3 ``reg_clk`` cycles
    * - ``reg_rst_n``
      - the ``reg_clk`` side of the register port. Channels keep tracking,
        because their enables and configuration are held in ``clk``.
@@ -55,9 +55,10 @@ and the raw reset drives the registers.
        acts asynchronously on both edges and needs no clock)
 
 The minimum lengths cover the release synchronizer (2 cycles), the channel's
-second synchronizer behind the top's (2 more ``clk`` cycles) and the clearing
-of a register crossing that was in flight, whose other side sees the reset
-only through its own synchronizer.
+second synchronizer behind the top's (2 more ``clk`` cycles), the ``reg_clk``
+side's synchronizer on ``rst_n`` (so that side always sees the reset before
+the clock side leaves it) and the clearing of a register crossing that was in
+flight, whose other side sees the reset only through its own synchronizer.
 
 While the ``clk`` logic is in reset, a register access to a ``clk`` resource
 is refused by the ``reg_clk`` side: ``reg_ack`` rises as for any access,
@@ -373,14 +374,18 @@ the old value.
 At the partition, a rise of ``ch_en`` in pin cycle x starts the channel in
 cycle x + 5. ``ch_parked`` falls at the pin in that cycle, and the first valid
 sample on the ``bc_*`` pins in cycle x + 9 or later is the generator's first.
-A ``ch_en`` pulse that falls again before cycle x + 4 starts nothing.
+A strobe at the pin from cycle x + 5 on is a dump. One that comes before the
+first sample opens the integration at that sample, and a second one there
+closes an integration of 0 samples. A ``ch_en`` pulse that falls again before
+cycle x + 4 starts nothing.
 
 When ``ch_en`` falls, the channel parks. It stops taking samples, lets the
 samples already taken run through the alignment delay, the correlators and
 the waveform accumulator, closes its gates and raises ``ch_parked``. A parked channel keeps its
 configuration registers, code and waveform memories and memory BIST working.
 Its correlator sums and partial integration are lost, and an engine run that
-has not finished is abandoned.
+has not finished is abandoned. A park drops the integrator and rate updates
+still due, so ``CARR_INT`` and ``CODE_INT`` may then come from different runs.
 
 With ``ch_en`` falling at the pin in cycle x, the cycles at the partition pins
 are these:
@@ -390,6 +395,9 @@ are these:
   later. Without a record being sent, s is x + 9. With one, s is the cycle in
   which its ``dmp_last`` is on the pin, or x + 9 if that is later. A record
   that has not started is never waited for.
+* A strobe at the pin in cycle s + 5 or later meets no sample taken and is no
+  dump: it makes no record and no lost dump, and ``DUMP_COUNT`` does not count
+  it.
 * ``ch_parked`` rises in cycle s + 11, or 16 cycles after the last binned
   sample was on the ``bc_*`` pins if that is later, which is at most s + 15.
   Without a record it rises in cycle x + 20 to x + 24. A host access to the
@@ -406,10 +414,10 @@ clock together with the ``dmp_ready``, ``dmp_valid``, ``dmp_last`` and
 ``dmp_data`` pin registers. It is sent when the collector grants it, also while
 the channel is parked, because the collector keeps the channel's request across
 the park. ``ep_out`` and ``ph_out_valid`` are low while the channel is parked,
-and a phase word from the cycle in which ``ch_parked`` rises is dropped. A rise
-of ``ch_en`` during parking takes effect when parking ends. ``ch_parked`` is
-then high for 4 cycles, and the channel starts as from a rise of ``ch_en`` at
-the pin in the cycle before the first of them.
+except that a phase word due in the cycle in which ``ch_parked`` rises is still
+sent. A rise of ``ch_en`` during parking takes effect when parking ends.
+``ch_parked`` is then high for 4 cycles, and the channel starts as from a rise
+of ``ch_en`` at the pin in the cycle before the first of them.
 
 Partition ports
 ---------------
@@ -539,8 +547,8 @@ The choice is made in cycle ``t + 1`` with ``PILOT_SEL`` as it is then and
 ``ch_parked`` of p as the top's pin register holds it (the pin's value in
 cycle ``t``). A data channel whose pilot is parked gets its own strobe, and
 its ``ph_in`` still follows the pilot's ``ph_out``, which a parked channel
-never marks valid. A channel that names itself as its pilot gets its own
-strobe and its own phase word.
+marks valid only in the cycle in which its ``ch_parked`` rises. A channel that
+names itself as its pilot gets its own strobe and its own phase word.
 
 Channel
 -------
@@ -554,7 +562,8 @@ Configuration registers
 
 Addresses are on the configuration bus. Registers marked *at dump* are copied
 into the working state at the channel's next dump, so the host can change
-them while the channel runs. Bits that a register does not hold read as 0.
+them while the channel runs. The other registers are written only while the
+channel is parked. Bits that a register does not hold read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +598,8 @@ them while the channel runs. Bits that a register does not hold read as 0.
    * - ``0x005``
      - ``CODE_START``
      - RW
-     - [13:0] chip, [16:14] eighth of a chip at which the generator starts
+     - [13:0] chip, at most ``CODE_LEN``, [16:14] eighth of a chip at which the
+       generator starts
    * - ``0x006``
      - ``G1_TAPS``
      - RW
@@ -631,8 +641,9 @@ them while the channel runs. Bits that a register does not hold read as 0.
    * - ``0x00F``
      - ``CH_STATUS``
      - W1C
-     - sticky: [0] pilot word missed, [1] integration over 262,143 samples,
-       [2] record lost, [3] skipped waveform sample, [4] engine overrun
+     - sticky, set by each event: [0] pilot word missed (each data run that
+       gets no pilot word), [1] integration over 262,143 samples, [2] record
+       lost, [3] skipped waveform sample, [4] engine overrun
    * - ``0x010``
      - ``CH_IRQ_MASK``
      - RW
@@ -858,8 +869,9 @@ values until the next run, with or without ``loop_en``.
 With ``loop_en`` a pilot run takes 84 cycles and sends its phase word 20
 cycles after it starts. A data run takes 92 cycles when its pilot word has
 come, and at most 270 when it waits for it. Without ``loop_en`` every run is 6
-cycles shorter. The window opens in the cycle after the engine starts on the
-dump and lasts 256 cycles. The first word with
+cycles shorter. A run whose early or late magnitude is 0 (always with side-tap
+bank 0 off) skips the division and is 16 cycles shorter. The window opens in
+the cycle after the run's own dump and lasts 256 cycles. The first word with
 ``ph_in_valid`` high in it is used, and a word in the start cycle itself is
 not.
 
@@ -876,9 +888,10 @@ length ``L`` (above) is busy in cycles ``S + 1`` to ``S + L``. A data run that
 gets no pilot word ends in cycle ``S + 267`` (``S + 261`` without ``loop_en``).
 The run commits in cycle ``C``, which is ``S + L - 6`` with ``loop_en`` and its
 last cycle ``S + L`` without. In the cycles after ``C`` it only updates the
-integrators and rates. A new dump in engine cycle ``T`` is handled as shown
-below, and every dump of the second and third rows sets ``CH_STATUS`` bit 4 and
-flag 51 of its record.
+integrators and rates. At the pins, ``ph_out`` carries a pilot run's word in
+cycle ``S + 21`` and a data run's in cycle ``C``. A new dump in engine cycle
+``T`` is handled as shown below, and every dump of the second and third rows
+sets ``CH_STATUS`` bit 4 and flag 51 of its record.
 
 .. list-table::
    :header-rows: 1
@@ -895,6 +908,10 @@ flag 51 of its record.
    * - ``C`` to ``S + L``
      - finishes
      - ``S + L``
+
+A run that starts late still opens its pilot word window in the cycle after
+its own dump ``T``, so without a word it ends in ``T + 267`` (``T + 261``
+without ``loop_en``).
 
 The engine values of a run (``ec``, ``ed``, ``r`` and the pilot-missed flag) change
 at the end of cycle ``C``, so a record whose dump cycle is ``C`` carries the
@@ -1097,16 +1114,20 @@ through a synchronizer and drives ``mbist_start``, and the status crosses
 back through synchronizers. Each engine runs a March C- test over every word
 and every port of its SRAMs through their BIST ports, at the ``clk`` rate, and
 holds the memory enables low in the cycle before and after it changes
-``BIST_EN``. A second start after ``done`` runs the test again.
+``BIST_EN``.
 
 Capture-IR loads ``0001``, and ``tdo`` is driven low outside Shift-IR and
 Shift-DR. Capture-DR of ``MBIST_CTRL`` loads the start bit into the register
-and clears it, and Update-DR then sets it to the shifted value, so every scan
-of a 1 makes a new rising edge. Test-Logic-Reset clears the bit, which does
-not stop a running test. The engines start on a rising edge of the
+and clears it, and Update-DR then sets it to the shifted value at the rising
+edge of ``tck`` that leaves Update-DR, so every scan of a 1 makes a new rising
+edge. Test-Logic-Reset clears the bit, which does not stop a running test. A
+``trst_n`` that clears it before the ``clk`` synchronizer has taken it cancels
+the start. From the second rising edge of ``clk`` after that ``tck`` edge on,
+``trst_n`` no longer stops the test. The engines start on a rising edge of the
 synchronized bit. The synchronizer and the pin registers on its way reset to
-1, so a bit left at 1 across ``rst_n`` does not start the test again. A start
-edge while a test runs is ignored.
+1, so a bit left at 1 across ``rst_n`` does not start the test again. Each
+engine takes a start edge alone, so one that is done runs the test again and
+one that is still running ignores the edge.
 
 An engine tests its SRAM ports one after another, port A before port B of a
 two-port SRAM. Each port gets March C- with solid backgrounds, 10 operations a

@@ -168,8 +168,9 @@ Release 1.2's failures
        passes
    * - ``collisions``
      - channel 1's dump 6 never reached the store
-     - 2 to 5 records are dropped in every run while the host pauses, each as
-       the bank rule predicts, and checked so
+     - every record reaches the store, none is dropped while the reader
+       pauses, with four together or at the result write, and the bank rule
+       is asserted to need no drop (review row B13-1)
    * - ``pilot_data``
      - 0.0319 turn against the 1/32 turn of finding 2
      - passes with the same tolerance, now that the NCO words are those of
