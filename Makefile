@@ -6,13 +6,17 @@ FLOW_DIR := flow
 SDC_cda_channel ?= sdc/cda_channel.sdc
 SDC_cda_top ?= sdc/cda_top.sdc
 
+# The top keeps the layout of its release. make lays it out against the
+# partition's views of that release, and sign-off and the own checks time it
+# with the partition built here.
+export CHANNEL_VIEWS ?= views/top_layout
+
 include tools/tools.mk
 
 PNR_RUN = $(PNR) -no_splash -threads $(THREADS) -exit
 OPENROAD ?= openroad -no_splash -threads $(THREADS) -exit
 
 export FLOW_DIR THREADS
-export CHANNEL_VIEWS ?= $(BUILD)/cda_channel/views
 
 LAYOUT_DEF_cda_channel ?= $(BUILD)/cda_channel/6_final.def
 LAYOUT_DEF_cda_top ?= $(BUILD)/cda_top/6_final.def
@@ -682,7 +686,7 @@ cda_channel-views: $(BUILD)/cda_channel/views/cda_channel.lef $(BUILD)/cda_chann
 .PHONY: cda_channel-views
 
 $(BUILD)/cda_top/1_synth.v $(BUILD)/cda_top/2_1_floorplan.odb: \
-    $(BUILD)/cda_channel/views/cda_channel.lef $(BUILD)/cda_channel/views/cda_channel_slow_1p08V_125C.lib
+    $(CHANNEL_VIEWS)/cda_channel.lef $(CHANNEL_VIEWS)/cda_channel_slow_1p08V_125C.lib
 
 # The repairs from the clock tree on read the fast view as well.
-$(BUILD)/cda_top/4_1_cts.odb: $(BUILD)/cda_channel/views/cda_channel_fast_1p32V_m40C.lib
+$(BUILD)/cda_top/4_1_cts.odb: $(CHANNEL_VIEWS)/cda_channel_fast_1p32V_m40C.lib

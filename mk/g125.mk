@@ -36,7 +36,7 @@ g125-src: $(G125)/design.json $(G125)/cda_channel.json
 G125_MAKE = GRADE=g125 $(MAKE) --no-print-directory BUILD=$(G125) CLK_PERIOD_NS=$(G125_PERIOD) \
   SDC_cda_channel=sdc/g125/cda_channel.sdc SDC_cda_top=sdc/g125/cda_top.sdc \
   DESIGN_JSON_cda_channel=$(G125)/cda_channel.json DESIGN_JSON_cda_top=$(G125)/design.json \
-  CHANNEL_VIEWS=$(G125)/cda_channel/views HANDOFF_FROM_cda_top=$(G125)/cda_top \
+  CHANNEL_VIEWS=views/g125/top_layout HANDOFF_FROM_cda_top=$(G125)/cda_top \
   SIGNOFF_RUN_cda_channel=$(BUILD)/signoff/cda_channel_g125 SIGNOFF_RUN_cda_top=$(BUILD)/signoff/cda_top_g125 \
   HANDOFF_CLK_PERIOD=8.0000 HANDOFF_BAD_PERIOD=9.0000
 
@@ -94,7 +94,7 @@ signoff-g125: g125-signoff-cda_top
 # databases as intermediate files.
 define g125_picture
 runs/g125_$(1)_final.png: $(G125)/$(1)/6_final.odb $(FLOW_DIR)/image.tcl
-	GRADE=g125 CHANNEL_VIEWS=$(G125)/cda_channel/views FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) DEF=$(G125)/$(1)/6_final.def \
+	GRADE=g125 CHANNEL_VIEWS=views/g125/top_layout FLOW_DIR=$(FLOW_DIR) DESIGN=$(1) DEF=$(G125)/$(1)/6_final.def \
 	  IMAGE=$$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/image.tcl
 endef
 $(eval $(call g125_picture,cda_channel))

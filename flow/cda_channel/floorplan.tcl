@@ -43,6 +43,16 @@ set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set sites [expr {int(floor(($die_width - 2 * $margin_x) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+
+# A partition that keeps the outline of its release takes its rows from the
+# settings, so that the top's layout still fits it. The netlist must still
+# fit them at the target utilization.
+if {[info exists core_rows]} {
+  if {$rows > $core_rows} {
+    error "the netlist needs $rows rows at the target utilization, the kept outline has $core_rows"
+  }
+  set rows $core_rows
+}
 set core_height [expr {$rows * $row_height}]
 set core_ux [expr {$margin_x + $core_width}]
 set core_uy [expr {$margin_y + $core_height}]

@@ -5,3 +5,8 @@
 # channel gate, to balance its 31 registers against the rest.
 set root_gate_delay {u_wave.u_in_gate* 2}
 set root_gate_delay_cell sg13g2_buf_8
+
+# FLOORPLAN
+# One row taller than release 1.1 for the grade's repair cells, the outline
+# of release 1.2, which the grade top's layout keeps.
+set core_rows 395
