@@ -134,35 +134,67 @@ set pin_end [expr {[$die xMax] / 1000.0 - $pin_corner_keepout}]
 set die_width_um [expr {[$die xMax] / 1000.0}]
 set die_height_um [expr {[$die yMax] / 1000.0}]
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -exclude top:* -exclude left:* -exclude right:* \
-  -exclude bottom:0-$pin_start -exclude bottom:$pin_end-$die_width_um
-
-# The clock pin goes to the middle of the other pins, on the first free
-# track of its layer there, so that the tree starts where the pins' logic is.
-set clock_layer [lindex $pin_layers_vertical 0]
-set taken {}
-set span_min ""
-set span_max ""
-foreach bterm [$block getBTerms] {
-  if {[$bterm getName] eq $clock_port || [$bterm getSigType] ne "SIGNAL"} {
-    continue
+# A partition that keeps the abstract of its release puts every signal pin
+# where that abstract has it, so that the top's wires still end on it.
+if {[info exists kept_abstract]} {
+  set lef [open $kept_abstract]
+  set pin ""
+  set kept 0
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+      if {abs($width - $die_width_um) > 0.001 || abs($height - $die_height_um) > 0.001} {
+        error "outline $die_width_um x $die_height_um differs from the kept abstract's $width x $height"
+      }
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set bterm [$block findBTerm $name]
+      set pin [expr {$bterm ne "NULL" && [$bterm getSigType] ni {POWER GROUND} ? $name : ""}]
+      set layer ""
+    } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$pin ne "" && $layer ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+      incr kept
+      set pin ""
+    }
   }
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-      set span_min [expr {$span_min eq "" ? $x : min($span_min, $x)}]
-      set span_max [expr {$span_max eq "" ? $x : max($span_max, $x)}]
-      if {[[$box getTechLayer] getName] eq $clock_layer} {
-        lappend taken $x
+  close $lef
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "pin [$bterm getName] is not in the kept abstract"
+    }
+  }
+  puts "kept $kept pins of $kept_abstract"
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -exclude top:* -exclude left:* -exclude right:* \
+    -exclude bottom:0-$pin_start -exclude bottom:$pin_end-$die_width_um
+
+  # The clock pin goes to the middle of the other pins, on the first free
+  # track of its layer there, so that the tree starts where the pins' logic is.
+  set clock_layer [lindex $pin_layers_vertical 0]
+  set taken {}
+  set span_min ""
+  set span_max ""
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] eq $clock_port || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set span_min [expr {$span_min eq "" ? $x : min($span_min, $x)}]
+        set span_max [expr {$span_max eq "" ? $x : max($span_max, $x)}]
+        if {[[$box getTechLayer] getName] eq $clock_layer} {
+          lappend taken $x
+        }
       }
     }
   }
+  set clock_x [expr {round(($span_min + $span_max) / 2.0 / 0.48) * 0.48}]
+  while {[lsearch -exact [lmap x $taken {expr {abs($x - $clock_x) < 0.9}}] 1] >= 0} {
+    set clock_x [expr {$clock_x + 0.48}]
+  }
+  place_pin -pin_name $clock_port -layer $clock_layer -location [list $clock_x 0] -force_to_die_boundary
 }
-set clock_x [expr {round(($span_min + $span_max) / 2.0 / 0.48) * 0.48}]
-while {[lsearch -exact [lmap x $taken {expr {abs($x - $clock_x) < 0.9}}] 1] >= 0} {
-  set clock_x [expr {$clock_x + 0.48}]
-}
-place_pin -pin_name $clock_port -layer $clock_layer -location [list $clock_x 0] -force_to_die_boundary
 
 write_checkpoint 2_1_floorplan

@@ -7,6 +7,7 @@ set root_gate_delay {u_wave.u_in_gate* 2}
 set root_gate_delay_cell sg13g2_buf_8
 
 # FLOORPLAN
-# One row taller than release 1.1 for the grade's repair cells, the outline
-# of release 1.2, which the grade top's layout keeps.
+# The abstract of release 1.2, one row taller than release 1.1's for the
+# grade's repair cells.
+set kept_abstract views/g125/top_layout/cda_channel.lef
 set core_rows 395

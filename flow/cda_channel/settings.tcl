@@ -9,7 +9,11 @@ set partition_libs {}
 set target_utilization 0.52
 set cell_growth 0.20                  ;# clock tree, repair, SRAM hold cells, spares
 set die_width 1165.0                   ;# leaves 40 um between the two north SRAMs
-set core_rows 394                     ;# release 1.1 outline, which the top's layout keeps
+
+# The top keeps its layout, so the partition keeps the outline and pins of
+# the abstract that the top was laid out against.
+set kept_abstract views/top_layout/cda_channel.lef
+set core_rows 394
 set core_margin 2.0
 set row_site CoreSite
 
