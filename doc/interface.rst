@@ -869,8 +869,10 @@ values until the next run, with or without ``loop_en``.
 With ``loop_en`` a pilot run takes 84 cycles and sends its phase word 20
 cycles after it starts. A data run takes 92 cycles when its pilot word has
 come, and at most 270 when it waits for it. Without ``loop_en`` every run is 6
-cycles shorter. A run whose early or late magnitude is 0 (always with side-tap
-bank 0 off) skips the division and is 16 cycles shorter. The window opens in
+cycles shorter. A pilot run whose early or late magnitude is 0 (always with
+side-tap bank 0 off) skips the division and is 16 cycles shorter. A data run
+keeps its length, since its division ends while it waits for its average and
+pilot word. The window opens in
 the cycle after the run's own dump and lasts 256 cycles. The first word with
 ``ph_in_valid`` high in it is used, and a word in the start cycle itself is
 not.
