@@ -11,3 +11,9 @@ set root_gate_delay_cell sg13g2_buf_8
 # grade's repair cells.
 set kept_abstract views/g125/top_layout/cda_channel.lef
 set core_rows 395
+
+# PORT BUFFERS
+# Timing repair took the rst_n port buffer out of the repaired partition,
+# which sign-off fails, so every signal port keeps the net that its buffer
+# drives.
+set keep_port_nets 1
