@@ -111,10 +111,14 @@ gatesim-bad-scan-cda_channel: $(GATESIM_DIR)/cda_channel.chains $(GATESIM_BAD)/c
 	-$(call gatesim_run,bad-scan-cda_channel,channel_tb,$(subst $(GATESIM_CHANNEL_NETLIST),$(GATESIM_BAD)/cda_channel_scan.v,$(GATESIM_CHANNEL_SOURCES)),-f $< +check=scan)
 	$(call gatesim_expect_fail,bad-scan-cda_channel,'chain 2 does not pass' 'chain 5 does not pass')
 
-# Flops 51 to 150 of the top's part of chain 3 are cut out into a loop.
+# Flops 51 to 150 of the top's part of chain 3 are cut out into a loop, so the
+# chain comes out 100 flops short of its list, whatever the partitions add.
 gatesim-bad-scan-cda_top: $(GATESIM_DIR)/cda_top.chains $(GATESIM_BAD)/cda_top_scan.v
 	-$(call gatesim_run,bad-scan-cda_top,top_tb,$(subst $(GATESIM_TOP_NETLIST),$(GATESIM_BAD)/cda_top_scan.v,$(GATESIM_TOP_SOURCES)),-f $< +check=scan)
-	$(call gatesim_expect_fail,bad-scan-cda_top,'chain 3 has 2738 flops')
+	$(call gatesim_expect_fail,bad-scan-cda_top,'chain 3 has [0-9]+ flops$(comma) the chain lists give [0-9]+')
+	@set -- $$(grep -oE 'chain 3 has [0-9]+ flops, the chain lists give [0-9]+' $(GATESIM_DIR)/bad-scan-cda_top.log \
+	  | grep -oE '[0-9]+'); test "$$#" -eq 3 && test $$(($$3 - $$2)) -eq 100 \
+	  || { echo "bad-scan-cda_top: chain 3 is not exactly 100 flops short"; exit 1; }
 
 gatesim-bad-reset-cda_channel: $(GATESIM_BAD)/cda_channel_reset.v
 	-$(call gatesim_run,bad-reset-cda_channel,channel_tb,$(subst $(GATESIM_CHANNEL_NETLIST),$<,$(GATESIM_CHANNEL_SOURCES)),+check=reset)
