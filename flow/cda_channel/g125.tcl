@@ -1,9 +1,11 @@
 # 125 MHz grade: settings that differ from release 1.1
 
 # CLOCK TREE
-# The tree builder clocked the waveform input gate at 0.83 ns, behind the
-# channel gate, to balance its 31 registers against the rest.
-set root_gate_delay {u_wave.u_in_gate* 2}
+# The tree builder clocks a gate with a small branch late, from deep in the
+# tree, to balance it against the rest: the waveform input gate (31
+# registers, behind the channel gate) at up to 0.90 ns and the phase pins'
+# gate (32) at 1.23 ns, over the plan's 0.80 and 1.20 ns.
+set root_gate_delay {u_wave.u_in_gate* 3 u_gate_phase_pins* 1}
 set root_gate_delay_cell sg13g2_buf_8
 
 # FLOORPLAN
