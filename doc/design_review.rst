@@ -16,7 +16,10 @@ section, its constraints and the release 1.1 layouts timed at 8.000 ns,
 before the grade's first layout, which gave G-1 to G-6. For release 1.3 the
 testbench was revised to hold at any clock period, and a reviewer who had the
 interface specification and the 1.1 and revised benches, but no RTL or model,
-looked for weakened checks, which gave B13-1 to B13-5. The
+looked for weakened checks, which gave B13-1 to B13-5. For release 1.4 a
+reviewer who had no part in the partition's repair worked cases through the
+changed RTL at the partition's pins, with the interface specification, which
+gave P14-1 to P14-3. The
 table keeps each finding, the fix and the test or run that covers it. Runs are
 the testbench's ``+test=`` names.
 
@@ -435,3 +438,35 @@ the testbench's ``+test=`` names.
      - low
      - ``runs/bench_1_3.rst``.
      - Not a run.
+   * - P14-1
+     - Memory BIST on a parked channel finished the engine run that the park
+       had abandoned: a data channel without pilot words parked before its
+       run's commit, its CH_STATUS cleared while parked, read 0x1 with
+       ``ch_irq`` high after a BIST start, and with ``loop_en`` ``CARR_INT``
+       and ``CODE_INT`` changed while parked. BIST opens the channel clock,
+       and the engine's gate let the frozen run go on.
+     - medium
+     - The engine's clock gate also needs ``ch_run``, except in the start
+       cycle, so a parked channel's engine stays frozen until the next start
+       clears it (commit 7d409c1).
+     - ``mbist`` or ``park``, see ``runs/release_1_4.rst``.
+   * - P14-2
+     - A host access to the waveform memory that displaces one of the last
+       two binned samples of an integration sets flag 52 in the next record,
+       not in the record of that integration: ``wave_skip`` reaches the
+       record's copy two cycles after the record takes it.
+     - low
+     - None in release 1.4, which repairs the four faults of its work order
+       and P14-1 alone. Listed as a known weakness. The flag still reports
+       the skip, one record late, and ``CH_STATUS`` bit 3 is set at once.
+     - Not covered: the bench cannot pin which access took a binned sample's
+       place from the ports (``runs/bench_1_3.rst``, weaknesses).
+   * - P14-3
+     - The repair came without a testbench check or a model change, and the
+       ten runs passed on the released RTL and on the repaired one alike.
+     - medium
+     - Four checks that fail on the released RTL (``park``, ``pilot_data``,
+       ``regs``) and the reference model brought into line with the
+       specification, each written from the specification and not from the
+       repaired RTL.
+     - ``park``, ``pilot_data``, ``regs`` at 8.695 and 8.000 ns.

@@ -14,6 +14,36 @@ Figures below come from the files that ``make handoff`` writes into
 commit cbdd17e (sign-off runs ``channel_signoff_9`` and ``top_signoff_11``),
 unless another source is named. Its final DEFs equal those of commit 3671673.
 
+Release 1.4
+-----------
+
+Release 1.4 repairs the channel partition (the release notes list the
+faults). At both grades the block's abstract, pins, supplies, timing views and
+constraints are those of releases 1.1 and 1.2: the top's layouts are kept byte
+for byte, and the repaired partition keeps the outline and every pin shape of
+its predecessor. Only the partition's own views inside the block are new, and
+the sign-off runs time the top with them (at 115 MHz setup +0.298 ns and hold +0.108 ns, against
+release 1.1's +0.462 and +0.108 ns; at the grade setup +0.409 ns and hold +0.111 ns from
+the unfinished whole run's timing reports, against release 1.3's +0.446 and
++0.111 ns).
+
+What changes at the registers is what the interface specification now
+states:
+
+* A strobe that reaches a parking channel after its last sample makes no
+  record, lost dump or count.
+* A record's theta and carrier rate are those of its own dump, also when a
+  lost dump follows within 3 cycles.
+* ``CH_STATUS`` bit 0 is set by every data run without a pilot word, and every
+  bit is set once per event, so a clear while the channel is parked holds.
+  Bit 4 and the interrupt that it raises come one cycle later than in release
+  1.1 after the overrunning dump.
+* A memory BIST run on parked channels no longer lets an abandoned engine run
+  finish.
+* ``rst_n`` must be held for 8 ``clk`` cycles and 3 ``reg_clk`` cycles (the
+  table below), and ``trst_n`` must stay high until the second rising edge of
+  ``clk`` after the ``tck`` edge that leaves Update-DR of a BIST start.
+
 Release 1.1
 -----------
 

@@ -1,6 +1,81 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 repairs the channel partition at both grades. Four faults broke
+rules of the interface specification, and the review of the repair found a
+fifth (``runs/release_1_4.rst``):
+
+* A strobe that reached a parking channel after its last sample made a record
+  or a lost dump. A strobe is now a dump only while the sample that it meets
+  was taken.
+* A second strobe 1 to 3 cycles after a dump overwrote the record's theta
+  and carrier rate, and the phase word built from them. The record now takes
+  both at its own dump.
+* ``CH_STATUS[0]`` was not set again while runs kept missing their pilot
+  word. Every data run without a word now sets it.
+* A status event in the channel's last clocked cycle could not be cleared
+  while the channel stayed parked. Every event that the channel clock hands
+  to the register block now sets its bit once.
+* Memory BIST on a parked channel let its engine finish a run that the park
+  had abandoned. The engine's clock now stops with the channel.
+
+The testbench has a check for each, which fails on the released RTL, and the
+reference model follows the corrected specification. The interface
+specification was corrected in three statements and gained ten rules, among
+them the minimum length of ``rst_n`` (8 ``clk`` and 3 ``reg_clk`` cycles)
+and the ``tck`` edge from which ``trst_n`` no longer cancels a BIST start.
+
+The partition is laid out again from the repaired RTL at both grades, within
+the outline and pins of its previous abstract. The tops keep the layouts of
+releases 1.1 and 1.2 byte for byte, the 1.1 stamp ECO included, and are signed
+off again with the new partition. For integration the block's abstract, pins,
+timing views and constraints are unchanged.
+
+Commit f33e26f was built from fresh clones with empty build folders
+(``runs/release_1_4.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cda_channel``, 115 MHz
+     - ``cda_top_eco``
+     - ``cda_channel_g125``
+     - ``cda_top_g125``
+   * - whole run
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 32 checks (the 1.0 top: PASS, 31)
+     - SIGNOFF PASS, 30 checks
+     - not finished in this session (28 items pass, parasitics open)
+   * - setup and hold slack, worst mode and corner
+     - +1.299 ns, +0.151 ns
+     - +0.298 ns, +0.108 ns
+     - +0.739 ns, +0.147 ns
+     - +0.409 ns, +0.111 ns
+   * - power at the peak workload
+     - 35.36 mW
+     - 203.19 mW
+     - 38.85 mW
+     - not reported
+   * - IR drop in the run, VDD and VSS
+     - 0.090%, 0.039%
+     - 0.64%, 0.53%
+     - 0.103%, 0.048%
+     - 0.69%, 0.60%
+   * - coverage, lines and branches
+     - 99.2%, 98.9%
+     - 99.1%, 98.6%
+     - 99.2%, 98.9%
+     - 99.1%, 98.6%
+   * - mutants, all and control
+     - 28 of 30, 17 of 20
+     - 27 of 30, 18 of 20
+     - 28 of 30, 17 of 20
+     - not reported
+
 Release 1.3
 -----------
 
@@ -10,7 +85,8 @@ flow, and the final databases and GDS equal release 1.2's (the record in
 ``runs/release_1_3.rst``). What changed is the testbench and the grade's
 sign-off configurations.
 
-* The testbench holds at any clock period. The sample rate is one sample per
+* The testbench derives its timing from the clock period (release 1.4 lists
+  periods at which it fails). The sample rate is one sample per
   ``clk`` cycle, and every NCO word, chip rate and cycle count that stands for
   a time follows from the run's period. ``reg_clk`` and ``tck`` come from
   oscillators of their own whose edges walk across ``clk``'s, and each

@@ -446,6 +446,62 @@ count.
      - as above
      - 0
      - FAIL with ``--release``: 31 checks pass (record, levels); parasitics (``tool:``) fails as an open row
+   * - ``channel_signoff_12``
+     - ``cda_channel``
+     - 746a349 (release 1.4 trial)
+     - +1.30 / +0.43
+     - 24 tracks, no edge short
+     - 0
+     - FAIL on record alone: 30 checks pass (setup +1.299 ns, hold +0.151 ns, 35.36 mW); the layout's figures differ from release 1.3's recorded ones (excepted endpoints 9,952 against 9,998, wire length), as a new layout's do, since the run had no ``--record``
+   * - ``g125_channel_signoff_3``
+     - ``cda_channel`` (grade)
+     - 746a349 (release 1.4 trial)
+     - +0.46 / +0.44
+     - 4 tracks, no edge short
+     - 0
+     - FAIL: 28 checks pass; parasitics (sign-off's extraction splits the spare tie net ``spare_g133_lo``), electrical (``port_buffers``: timing repair took the ``rst_n`` port buffer out) and record fail. The grade's partition then kept its port nets and got the root gate delays (8da143e, ba241d4)
+   * - ``g125_top_signoff_3``
+     - ``cda_top`` (grade)
+     - 746a349 (release 1.4 trial)
+     - +0.45 / +0.33
+     - none left
+     - 0
+     - FAIL on levels alone (the partition's trial FAIL): 30 checks pass (setup +0.446 ns, hold +0.111 ns, 223.52 mW); open: parasitics (``tool:``)
+   * - ``channel_signoff_13``
+     - ``cda_channel``
+     - f33e26f (release 1.4, 115 MHz)
+     - +1.30 / +0.43
+     - 24 tracks, no edge short
+     - 0
+     - PASS: 30 checks, whole run of the release build with ``--record`` (setup +1.299 ns, hold +0.151 ns, power 35.36 mW, drop 0.090% VDD and 0.039% VSS; coverage 99.2% and 98.9%, mutants 28/30 and 17/20)
+   * - ``eco_signoff_3``
+     - ``cda_top_eco``
+     - f33e26f (release 1.4, 115 MHz)
+     - as ``eco_signoff_1``
+     - incremental
+     - 0
+     - PASS: 32 checks, whole run with the repaired partition and ``--record`` (setup +0.298 ns, hold +0.108 ns, power 203.19 mW, drop 0.64% VDD and 0.53% VSS; coverage 99.1% and 98.6%, mutants 27/30 and 18/20); frozen and goals pass on the kept layout
+   * - ``top_signoff_13``
+     - ``cda_top``
+     - f33e26f (release 1.4, 115 MHz)
+     - +0.50 / +0.32
+     - 2,204 tracks, no edge short
+     - 0
+     - PASS: 31 checks, whole run of the 1.0 top with the repaired partition and ``--record`` (setup +0.299 ns, hold +0.108 ns, power 203.19 mW)
+   * - ``g125_channel_signoff_4``
+     - ``cda_channel`` (grade)
+     - f33e26f (release 1.4 build)
+     - +0.72 / +0.44
+     - 4 tracks, no edge short
+     - 0
+     - PASS: 30 checks, whole run of ``make signoff-g125`` on a clean checkout with ``--record`` (setup +0.739 ns, hold +0.147 ns, 38.85 mW, drop 0.103% VDD and 0.048% VSS; coverage 99.2% and 98.9%, mutants 28/30 and 17/20)
+   * - ``g125_top_signoff_4``
+     - ``cda_top`` (grade)
+     - f33e26f (release 1.4 build)
+     - +0.45 / +0.33
+     - none left
+     - 0
+     - not finished in the session: 28 checks pass (setup +0.409 ns, hold +0.111 ns in the timing reports); open: parasitics (``tool:``); mutants, goals, levels and record not reported
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
@@ -454,4 +510,4 @@ Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``release_1_0.rst``, ``own_checks_eco.rst``, ``handoff_sdc.rst``,
 ``stamp_eco_bench.rst``, ``parked_top_order.rst``, ``release_1_1.rst``,
 ``g125_closure.rst``, ``release_1_2.rst``, ``bench_1_3.rst``,
-``release_1_3.rst``.
+``release_1_3.rst``, ``release_1_4.rst``.

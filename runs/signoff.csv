@@ -4,19 +4,19 @@ cda_channel,bench_idle_end_ns,339116
 cda_channel,bench_idle_start_ns,22237
 cda_channel,bench_workload_end_ns,2.76581e+06
 cda_channel,bench_workload_start_ns,608891
-cda_channel,cell_area_um2,612180
+cda_channel,cell_area_um2,605979
 cda_channel,core_area_um2,1.72785e+06
 cda_channel,die_area_um2,1.74381e+06
-cda_channel,excepted_endpoints,9998
+cda_channel,excepted_endpoints,9952
 cda_channel,exceptions,6
-cda_channel,hold_slack_ns,0.146961
+cda_channel,hold_slack_ns,0.151388
 cda_channel,max_delays_ns,4.3475
 cda_channel,period_ns,8.695
-cda_channel,power_mw,35.8229
-cda_channel,setup_slack_ns,1.30028
-cda_channel,synth_cells,26576
-cda_channel,timed_endpoints,46493
-cda_channel,wire_length_um,2.00648e+06
+cda_channel,power_mw,35.3588
+cda_channel,setup_slack_ns,1.29917
+cda_channel,synth_cells,26514
+cda_channel,timed_endpoints,46286
+cda_channel,wire_length_um,2.05664e+06
 cda_channel_g125,bench_dump_interval_cycles,125000
 cda_channel_g125,bench_idle_end_ns,316104
 cda_channel_g125,bench_idle_start_ns,22197
@@ -48,8 +48,8 @@ cda_top,exceptions,15
 cda_top,hold_slack_ns,0.108139
 cda_top,max_delays_ns,13.0425
 cda_top,period_ns,8.695
-cda_top,power_mw,203.192
-cda_top,setup_slack_ns,0.464301
+cda_top,power_mw,203.191
+cda_top,setup_slack_ns,0.298854
 cda_top,synth_cells,15545
 cda_top,timed_endpoints,22247
 cda_top,wire_length_um,2.97911e+06
@@ -66,8 +66,8 @@ cda_top_eco,exceptions,15
 cda_top_eco,hold_slack_ns,0.108139
 cda_top_eco,max_delays_ns,13.0425
 cda_top_eco,period_ns,8.695
-cda_top_eco,power_mw,203.194
-cda_top_eco,setup_slack_ns,0.461808
+cda_top_eco,power_mw,203.192
+cda_top_eco,setup_slack_ns,0.297765
 cda_top_eco,synth_cells,15522
 cda_top_eco,timed_endpoints,22247
 cda_top_eco,wire_length_um,2.98075e+06
