@@ -22,19 +22,19 @@ cda_channel_g125,bench_idle_end_ns,316104
 cda_channel_g125,bench_idle_start_ns,22197
 cda_channel_g125,bench_workload_end_ns,2.73308e+06
 cda_channel_g125,bench_workload_start_ns,579317
-cda_channel_g125,cell_area_um2,615319
+cda_channel_g125,cell_area_um2,614713
 cda_channel_g125,core_area_um2,1.73223e+06
 cda_channel_g125,die_area_um2,1.74821e+06
-cda_channel_g125,excepted_endpoints,9998
+cda_channel_g125,excepted_endpoints,9952
 cda_channel_g125,exceptions,6
-cda_channel_g125,hold_slack_ns,0.143542
+cda_channel_g125,hold_slack_ns,0.146694
 cda_channel_g125,max_delays_ns,4
 cda_channel_g125,period_ns,8
-cda_channel_g125,power_mw,39.0375
-cda_channel_g125,setup_slack_ns,0.682221
-cda_channel_g125,synth_cells,26803
-cda_channel_g125,timed_endpoints,46493
-cda_channel_g125,wire_length_um,2.04726e+06
+cda_channel_g125,power_mw,38.8464
+cda_channel_g125,setup_slack_ns,0.738644
+cda_channel_g125,synth_cells,26627
+cda_channel_g125,timed_endpoints,46286
+cda_channel_g125,wire_length_um,2.04773e+06
 cda_top,bench_dump_interval_cycles,115000
 cda_top,bench_idle_end_ns,339116
 cda_top,bench_idle_start_ns,22237
