@@ -22,7 +22,8 @@ fifth (``runs/release_1_4.rst``):
 * Memory BIST on a parked channel let its engine finish a run that the park
   had abandoned. The engine's clock now stops with the channel.
 
-The testbench has a check for each, which fails on the released RTL, and the
+The testbench has a check for each, which fails on the released RTL, and a
+case for the engine's commit-case mutant that the repair left alive. The
 reference model follows the corrected specification. The interface
 specification was corrected in three statements and gained ten rules, among
 them the minimum length of ``rst_n`` (8 ``clk`` and 3 ``reg_clk`` cycles)
@@ -34,8 +35,10 @@ releases 1.1 and 1.2 byte for byte, the 1.1 stamp ECO included, and are signed
 off again with the new partition. For integration the block's abstract, pins,
 timing views and constraints are unchanged.
 
-Commit f33e26f was built from fresh clones with empty build folders
-(``runs/release_1_4.rst``).
+Commit e48f4d4 was built from fresh clones with empty build folders
+(``runs/release_1_4.rst``). The project's strict antenna check fails on both
+tops at three gates of the new partition's inputs (ratios 211 to 227 against
+200), while sign-off's antenna check passes. It is open in this release.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +52,7 @@ Commit f33e26f was built from fresh clones with empty build folders
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 32 checks (the 1.0 top: PASS, 31)
      - SIGNOFF PASS, 30 checks
-     - not finished in this session (28 items pass, parasitics open)
+     - SIGNOFF OPEN on the ``tool:`` row alone, 30 checks
    * - setup and hold slack, worst mode and corner
      - +1.299 ns, +0.151 ns
      - +0.298 ns, +0.108 ns
@@ -59,7 +62,7 @@ Commit f33e26f was built from fresh clones with empty build folders
      - 35.36 mW
      - 203.19 mW
      - 38.85 mW
-     - not reported
+     - 223.52 mW
    * - IR drop in the run, VDD and VSS
      - 0.090%, 0.039%
      - 0.64%, 0.53%
@@ -72,9 +75,9 @@ Commit f33e26f was built from fresh clones with empty build folders
      - 99.1%, 98.6%
    * - mutants, all and control
      - 28 of 30, 17 of 20
-     - 27 of 30, 18 of 20
+     - 27 of 30, 19 of 20
      - 28 of 30, 17 of 20
-     - not reported
+     - 27 of 30, 19 of 20
 
 Release 1.3
 -----------

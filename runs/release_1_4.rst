@@ -167,8 +167,50 @@ registers that it loads there are loaded again by the first real dump before
 any use. We argue it unobservable at the ports, by reasoning and not by
 proof, like 9, 19, 92 and 99.
 
+The engine's commit-case mutant
+-------------------------------
+
+The whole runs of the first build (commit f33e26f, below) left a new control
+survivor at both tops: the case match of the engine's ``COMMIT`` state stuck
+at 1 in the logic of ``eng_missed`` (number 106 in the ECO top's draw and
+the grade top's, 105 in the 1.0 top's). With it, ``eng_missed`` follows the
+live ``missed_work`` in every cycle of a run instead of the value that the
+last commit left, and a start no longer clears it for good. Since the repair,
+``CH_STATUS`` bit 0 comes from the missed run's event, so only record flag 48
+still reads ``eng_missed``, and no run compared such a record.
+
+The interface specification says that flag 48 is that of the previous dump's
+engine run, 0 in the first record, and that it changes at the end of the
+commit cycle. ``pilot_data`` now ends with a case for it (e48f4d4): data
+channel 1 names the parked channel 0 as its pilot, so none of its runs gets a
+word. It runs 512-sample integrations that commit with the flag set, parks,
+and is enabled again on 192-sample integrations, so that each run is
+abandoned by the next dump before its commit. Every record after the new
+start must carry flag 48 clear and, from the second on, the overrun flag 51,
+and all records are compared with the reference model. The case adds about
+8,400 cycles to ``pilot_data``.
+
+The first record after the start does not show the mutant, since the
+engine's clock stays off from the start to the first dump. The records after
+an abandoned run do: on a copy of the RTL with the assignment taken out of
+the case, ``pilot_data`` fails at 8.695 and 8.000 ns with
+
+::
+
+   MISMATCH channel 1 dump 2 (bank 0 slot 5, stamp 5505) word 21: store 0x000d000000000000, model 0x000c000000000000
+
+and, with the error limit raised, the case's own message for dumps 2 to 6
+("... follows a run abandoned before its commit, so it must carry flag 48 of
+the last committed run, and none has committed since the start"). Sign-off's
+mutation run on the ECO top killed mutant 106 with the same mismatch line.
+The bench passes at both periods, the ``eco/`` patches still apply, and the
+release build below is of this commit.
+
 Sign-off
 --------
+
+First build
+~~~~~~~~~~~
 
 Commit f33e26f was cloned twice afresh next to the project's other
 checkouts, so that the sign-off command compares the locked limits, each with
@@ -215,15 +257,18 @@ mistake at 16:00, so its clone got an empty build folder again at 16:11.
        38.85 mW, drop 0.103% VDD and 0.048% VSS, coverage 99.2% and 98.9%,
        mutants 28/30 and 17/20
    * - ``cda_top_g125`` (``g125_top_signoff_4``)
-     - 17:40 to past 18:35
-     - still running at the end of this session: 28 items passed, parasitics open on the ``tool:`` row as before; mutants, goals, levels and record not yet reported; setup +0.409 ns and hold +0.111 ns in its timing reports, drop 0.69% VDD and 0.60% VSS
+     - 17:40, cut off by the end of the session; again from 19:57 to 21:04
+       on the next day, in the same build (``signoff run ... -j 8 --record``)
+     - SIGNOFF OPEN on parasitics alone (the ``tool:`` row), 30 checks
+       pass; setup +0.409 ns, hold +0.111 ns, 223.52 mW, drop 0.69% VDD and
+       0.60% VSS, coverage 99.1% and 98.6%, mutants 27/30 and 18/20
    * - own checks on the grade's layouts (``g125-signoff-own``)
-     - not reached in the release build before this record was written
-     - the same 17 checks on layouts equal to the release build's (equal
-       final DEFs of both levels), built by the same flow in a second folder
-       with the flow's extraction: all pass; flat timing setup +0.447 ns and
-       hold +0.112 ns, idle power 8.91%, clock-path slew 0.244 ns at most,
-       root gates 31.0 um and 0.98 ns at most
+     - not run in this build
+     - the same 17 checks on layouts equal to this build's (equal final DEFs
+       of both levels), built by the same flow in a second folder with the
+       flow's extraction: all pass; flat timing setup +0.447 ns and hold
+       +0.112 ns, idle power 8.91%, clock-path slew 0.244 ns at most, root
+       gates 31.0 um and 0.98 ns at most
 
 The 115 MHz tops' worst setup path is now the scan path from the lockup
 latch after ``u_chan0`` into ``u_chan1``'s ``scan_in[5]``, +0.298 ns against
@@ -234,15 +279,129 @@ partition's power at the peak workload fell from 35.91 to 35.36 mW at
 115 MHz and from 39.04 to 38.85 mW at the grade, so the tops' allowance of
 45 and 49 mW a partition still covers 1.25 times its peak.
 
-At the top, the control mutant of the engine's commit case (stuck at 1 in
-the logic of ``eng_missed``, number 106 in the ECO top's draw and 105 in the
-1.0 top's) is a new survivor: ``CH_STATUS`` bit 0 now comes from the missed
-run's event, and only record flag 48 still reads ``eng_missed``. A record
-whose dump abandons a data run after its window closed without a word, while
-the run before had its word, would show it; the bench has no such case yet,
-and it is listed as a weakness. The divider's SETUP mutant survives as
-before.
+In this build the control mutant of the engine's commit case survived at
+every top, which led to the bench case of e48f4d4 (above). The divider's
+SETUP mutant survives as before.
 
-Not done in this release: ``signoff run --release`` on the new layouts, and
-``make antenna-strict`` (the partition's edge nets changed; the tops'
-diodes beside each partition input are those of releases 1.1 and 1.2).
+Release build
+~~~~~~~~~~~~~
+
+Commit e48f4d4, the first build's commit with the bench case for that mutant,
+was cloned twice afresh in the same way, with empty build folders, and built
+and signed off by the same commands: ``make signoff-cda_channel
+SIGNOFF_FLAGS=--record``, then the ECO top's and the 1.0 top's whole runs
+side by side (``-j 5 --record``) and ``make signoff-own-eco`` in the first
+clone, and ``make signoff-g125 G125_SIGNOFF_FLAGS=--record`` in the second,
+all started at 20:40 on 26 December. The final DEFs of all five layouts
+equal the first build's (``sha256``), and every figure that the runs
+recorded equals the first build's. In ``runs/signoff.csv`` only the grade
+top's rows changed, to its setup slack of +0.409 ns and power of 223.52 mW
+with the repaired partition (release 1.3: +0.446 ns, 223.519 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time (UTC)
+     - Result
+   * - 115 MHz layouts, views and ``cda_channel`` (``channel_signoff_14``)
+     - 20:40 to 21:46
+     - SIGNOFF PASS, 30 checks pass; setup +1.299 ns, hold +0.151 ns,
+       35.36 mW, drop 0.090% VDD and 0.039% VSS, coverage 99.2% and 98.9%,
+       mutants 28/30 and 17/20
+   * - ``cda_top_eco`` (``eco_signoff_4``)
+     - 21:46 to 23:08
+     - SIGNOFF PASS, 32 checks pass; setup +0.298 ns, hold +0.108 ns,
+       203.19 mW, drop 0.64% VDD and 0.53% VSS, coverage 99.1% and 98.6%,
+       mutants 27/30 and 19/20; frozen and the ECO's goals pass on the kept
+       layout
+   * - ``cda_top``, the 1.0 top (``top_signoff_14``)
+     - 21:46 to 22:48
+     - SIGNOFF PASS, 31 checks pass; setup +0.299 ns, hold +0.108 ns,
+       203.19 mW, drop 0.64% VDD and 0.53% VSS, mutants 27/30 and 19/20
+   * - own checks on the ECO layout (``signoff-own-eco``)
+     - 23:08 to 23:21
+     - all eleven pass (``runs/signoff/own_checks_eco.txt``), with the
+       first build's figures
+   * - grade layouts, views and ``cda_channel_g125``
+       (``g125_channel_signoff_5``)
+     - 20:40 to 22:13
+     - SIGNOFF PASS, 30 checks pass; setup +0.739 ns, hold +0.147 ns,
+       38.85 mW, drop 0.103% VDD and 0.048% VSS, coverage 99.2% and 98.9%,
+       mutants 28/30 and 17/20
+   * - ``cda_top_g125`` (``g125_top_signoff_5``)
+     - 22:13 to 23:19
+     - SIGNOFF OPEN on parasitics alone (the ``tool:`` row), 30 checks
+       pass; setup +0.409 ns, hold +0.111 ns, 223.52 mW, drop 0.69% VDD and
+       0.60% VSS, coverage 99.1% and 98.6%, mutants 27/30 and 19/20
+   * - own checks on the grade's layouts (``g125-signoff-own``)
+     - 23:19 to 23:38
+     - all 17 pass (``runs/signoff/own_checks_g125.txt``): flat timing setup
+       +0.446 ns and hold +0.111 ns (across the partitions' pins +0.490 and
+       +0.229 ns), idle power 8.91%, clock-path slew 0.232 ns at the top and
+       0.182 ns in the partition at most, root gates 31.0 um and 0.98 ns at
+       most
+
+The mutant of the engine's commit case is caught at every top (106 in the
+ECO top's and the grade top's draw, 105 in the 1.0 top's), so the tops'
+control mutants are 19 of 20 again, as in releases 1.1 and 1.3; the
+divider's SETUP mutant survives as before. All bench runs together took
+34.8 s at 8.695 ns and 34.6 s at 8.000 ns in the partitions' runs.
+
+Strict antenna deck
+-------------------
+
+``make antenna-strict`` (the kit's antenna deck with a diode counted only
+where it joins the net, ``runs/release_1_0.rst``) ran on the GDS of the first
+build, whose final DEFs equal the release build's, at both grades (4
+threads, 55 minutes at 115 MHz and 45 at the grade for both levels). The
+partitions are clean alone, but each merged top has gates over the ratio of
+200 at a partition input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Gate
+     - Cumulative ratio
+   * - ``cda_channel``, both grades
+     - none
+     - 
+   * - ``cda_top``, 115 MHz
+     - ``u_chan2`` ``bc_i[5]``, the input of ``input5448``
+       (``sg13g2_dlygate4sd3_1``), mainly from the top's Metal4
+     - 227.2
+   * - 
+     - ``u_chan1`` ``ph_in[15]``, the input of ``input5520``
+       (``sg13g2_dlygate4sd3_1``), mainly from the top's Metal3
+     - 211.1
+   * - ``cda_top``, 125 MHz grade
+     - ``u_chan2`` ``bc_q[8]``, the input of ``input6011``
+       (``sg13g2_dlygate4sd3_1``)
+     - 214.9
+
+::
+
+   cda_top: 31 rules of the strict antenna deck, 18 violations (build/cda_top/6_final.gds)
+     Ant.b_Metal3: 2
+     Ant.b_Metal4: 4
+     Ant.b_Metal5: 4
+     Ant.b_TopMetal1: 4
+     Ant.b_TopMetal2: 4
+   FAIL  cda_top: antenna violations
+
+At 115 MHz the check passed in release 1.0 on the same top wires, when the
+partition's first gate behind ``bc_i[5]`` was an ``sg13g2_buf_1``. The grade's
+top had not been run through the strict deck before. The repaired
+partition's hold repair put these delay cells at the pins, and the
+partition's own flow sees no top metal. Each of these top nets has its
+antenna diode beside the pin (``antenna_p_548`` and ``antenna_p_464`` at
+115 MHz), but the strict deck finds none joined at the failing layers.
+Sign-off's antenna check, with the kit's deck, passes at every level. The
+repair is a diode beside each such input inside the partition, which changes
+the partition's layout and needs every whole run again. It is not in this
+release: the check fails and is listed as open. The ECO top's GDS was not
+run through the strict deck. Both nets are wired there exactly as in the
+1.0 top's DEF, so the same two gates stand over the ratio.
+
+Not done in this release: ``signoff run --release`` on the new layouts.

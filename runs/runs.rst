@@ -469,39 +469,74 @@ count.
      - FAIL on levels alone (the partition's trial FAIL): 30 checks pass (setup +0.446 ns, hold +0.111 ns, 223.52 mW); open: parasitics (``tool:``)
    * - ``channel_signoff_13``
      - ``cda_channel``
-     - f33e26f (release 1.4, 115 MHz)
+     - f33e26f (release 1.4 first build)
      - +1.30 / +0.43
      - 24 tracks, no edge short
      - 0
      - PASS: 30 checks, whole run of the release build with ``--record`` (setup +1.299 ns, hold +0.151 ns, power 35.36 mW, drop 0.090% VDD and 0.039% VSS; coverage 99.2% and 98.9%, mutants 28/30 and 17/20)
    * - ``eco_signoff_3``
      - ``cda_top_eco``
-     - f33e26f (release 1.4, 115 MHz)
+     - f33e26f (release 1.4 first build)
      - as ``eco_signoff_1``
      - incremental
      - 0
      - PASS: 32 checks, whole run with the repaired partition and ``--record`` (setup +0.298 ns, hold +0.108 ns, power 203.19 mW, drop 0.64% VDD and 0.53% VSS; coverage 99.1% and 98.6%, mutants 27/30 and 18/20); frozen and goals pass on the kept layout
    * - ``top_signoff_13``
      - ``cda_top``
-     - f33e26f (release 1.4, 115 MHz)
+     - f33e26f (release 1.4 first build)
      - +0.50 / +0.32
      - 2,204 tracks, no edge short
      - 0
      - PASS: 31 checks, whole run of the 1.0 top with the repaired partition and ``--record`` (setup +0.299 ns, hold +0.108 ns, power 203.19 mW)
    * - ``g125_channel_signoff_4``
      - ``cda_channel`` (grade)
-     - f33e26f (release 1.4 build)
+     - f33e26f (release 1.4 first build)
      - +0.72 / +0.44
      - 4 tracks, no edge short
      - 0
      - PASS: 30 checks, whole run of ``make signoff-g125`` on a clean checkout with ``--record`` (setup +0.739 ns, hold +0.147 ns, 38.85 mW, drop 0.103% VDD and 0.048% VSS; coverage 99.2% and 98.9%, mutants 28/30 and 17/20)
    * - ``g125_top_signoff_4``
      - ``cda_top`` (grade)
-     - f33e26f (release 1.4 build)
+     - f33e26f (release 1.4 first build)
      - +0.45 / +0.33
      - none left
      - 0
-     - not finished in the session: 28 checks pass (setup +0.409 ns, hold +0.111 ns in the timing reports); open: parasitics (``tool:``); mutants, goals, levels and record not reported
+     - SIGNOFF OPEN on parasitics alone (``tool:``), 30 checks pass (setup +0.409 ns, hold +0.111 ns, 223.52 mW, drop 0.69% VDD and 0.60% VSS; coverage 99.1% and 98.6%, mutants 27/30 and 18/20 with the engine's commit-case mutant surviving; levels on the partition's PASS). The first start was cut off by the session's end; a second ``signoff run`` with ``--record`` in the same build ran to its end in 67 minutes
+   * - ``channel_signoff_14``
+     - ``cda_channel``
+     - e48f4d4 (release 1.4)
+     - +1.30 / +0.43
+     - 24 tracks, no edge short
+     - 0
+     - PASS: 30 checks, whole run of the release build with ``--record``, same figures as ``channel_signoff_13`` (final DEFs equal)
+   * - ``eco_signoff_4``
+     - ``cda_top_eco``
+     - e48f4d4 (release 1.4)
+     - as ``eco_signoff_1``
+     - incremental
+     - 0
+     - PASS: 32 checks, whole run with ``--record`` (setup +0.298 ns, hold +0.108 ns, power 203.19 mW, drop 0.64% VDD and 0.53% VSS; coverage 99.1% and 98.6%, mutants 27/30 and 19/20, the engine's commit-case mutant now caught)
+   * - ``top_signoff_14``
+     - ``cda_top``
+     - e48f4d4 (release 1.4)
+     - +0.50 / +0.32
+     - 2,204 tracks, no edge short
+     - 0
+     - PASS: 31 checks, whole run of the 1.0 top with ``--record`` (setup +0.299 ns, hold +0.108 ns, power 203.19 mW; mutants 27/30 and 19/20)
+   * - ``g125_channel_signoff_5``
+     - ``cda_channel`` (grade)
+     - e48f4d4 (release 1.4)
+     - +0.72 / +0.44
+     - 4 tracks, no edge short
+     - 0
+     - PASS: 30 checks, whole run of ``make signoff-g125`` on a clean checkout with ``--record``, same figures as ``g125_channel_signoff_4`` (final DEFs equal)
+   * - ``g125_top_signoff_5``
+     - ``cda_top`` (grade)
+     - e48f4d4 (release 1.4)
+     - +0.45 / +0.33
+     - none left
+     - 0
+     - SIGNOFF OPEN on parasitics alone (``tool:``), 30 checks pass (setup +0.409 ns, hold +0.111 ns, 223.52 mW, drop 0.69% VDD and 0.60% VSS; coverage 99.1% and 98.6%, mutants 27/30 and 19/20; levels on the partition's PASS)
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,

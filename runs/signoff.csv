@@ -84,8 +84,8 @@ cda_top_g125,exceptions,16
 cda_top_g125,hold_slack_ns,0.110848
 cda_top_g125,max_delays_ns,12
 cda_top_g125,period_ns,8
-cda_top_g125,power_mw,223.519
-cda_top_g125,setup_slack_ns,0.445726
+cda_top_g125,power_mw,223.52
+cda_top_g125,setup_slack_ns,0.409105
 cda_top_g125,synth_cells,15607
 cda_top_g125,timed_endpoints,22247
 cda_top_g125,wire_length_um,3.24359e+06
