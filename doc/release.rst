@@ -36,7 +36,8 @@ off again with the new partition. For integration the block's abstract, pins,
 timing views and constraints are unchanged.
 
 Commit e48f4d4 was built from fresh clones with empty build folders
-(``runs/release_1_4.rst``). The project's strict antenna check fails on both
+(``runs/release_1_4.rst``), and both partitions also pass ``signoff run
+--release``. The project's strict antenna check fails on both
 tops at three gates of the new partition's inputs (ratios 211 to 227 against
 200), while sign-off's antenna check passes. It is open in this release.
 

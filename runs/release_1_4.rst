@@ -404,4 +404,14 @@ release: the check fails and is listed as open. The ECO top's GDS was not
 run through the strict deck. Both nets are wired there exactly as in the
 1.0 top's DEF, so the same two gates stand over the ratio.
 
-Not done in this release: ``signoff run --release`` on the new layouts.
+Release runs
+------------
+
+After the whole runs, ``signoff run --release`` (``-j 6``, each in a folder
+of its own) ran on both partitions of the release build, side by side from
+23:24: ``cda_channel`` ended SIGNOFF PASS with 31 checks at 00:27 and
+``cda_channel_g125`` SIGNOFF PASS with 31 checks at 00:46, record 20 of 20
+in each (``runs/signoff/cda_channel_release.txt``,
+``runs/signoff/cda_channel_g125_release.txt``). The tops' release runs were
+not run for release 1.4; the grade top's would fail on its ``tool:`` row, as
+in release 1.3.

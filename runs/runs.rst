@@ -537,6 +537,20 @@ count.
      - none left
      - 0
      - SIGNOFF OPEN on parasitics alone (``tool:``), 30 checks pass (setup +0.409 ns, hold +0.111 ns, 223.52 mW, drop 0.69% VDD and 0.60% VSS; coverage 99.1% and 98.6%, mutants 27/30 and 19/20; levels on the partition's PASS)
+   * - ``channel_release_3``
+     - ``cda_channel``
+     - e48f4d4 (release 1.4 build)
+     - as ``channel_signoff_14``
+     - as ``channel_signoff_14``
+     - 0
+     - PASS with ``--release``: 31 checks (record 20/20)
+   * - ``g125_channel_release_3``
+     - ``cda_channel`` (grade)
+     - e48f4d4 (release 1.4 build)
+     - as ``g125_channel_signoff_5``
+     - as ``g125_channel_signoff_5``
+     - 0
+     - PASS with ``--release``: 31 checks (record 20/20)
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
