@@ -201,8 +201,9 @@ the case, ``pilot_data`` fails at 8.695 and 8.000 ns with
 
 and, with the error limit raised, the case's own message for dumps 2 to 6
 ("... follows a run abandoned before its commit, so it must carry flag 48 of
-the last committed run, and none has committed since the start"). Sign-off's
-mutation run on the ECO top killed mutant 106 with the same mismatch line.
+the last committed run, and none has committed since the start"). In the
+release build below, sign-off's mutation runs caught the mutant at every top
+in ``pilot_data``, on the ECO top with the same mismatch line.
 The bench passes at both periods, the ``eco/`` patches still apply, and the
 release build below is of this commit.
 
