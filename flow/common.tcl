@@ -177,3 +177,63 @@ proc clock_root {iterm} {
   }
   return ""
 }
+
+# A level that sets input_gate_diodes puts a diode beside every gate on the net
+# of an input port, after each repair that can add or move such a gate. The
+# level's own routes see none of the wire that will reach the pin from
+# outside, and on a merged top that wire charges the gate before the outer
+# diode joins the net on every layer.
+proc protect_input_gates {} {
+  if {![info exists ::input_gate_diodes] || !$::input_gate_diodes} {
+    return
+  }
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster $::antenna_cell]
+  set reach [um $::input_gate_diode_reach]
+  set index 0
+  set added 0
+  set gates 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set guards {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getMaster] eq $diode} {
+        lappend guards [$inst getLocation]
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $inst
+      }
+    }
+    foreach inst $sinks {
+      incr gates
+      lassign [$inst getLocation] x y
+      set guarded 0
+      foreach place $guards {
+        lassign $place gx gy
+        if {abs($gx - $x) + abs($gy - $y) <= $reach} {
+          set guarded 1
+        }
+      }
+      if {$guarded} {
+        continue
+      }
+      while {[$block findInst input_diode_$index] ne "NULL"} {
+        incr index
+      }
+      set cell [odb::dbInst_create $block $diode input_diode_$index]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$cell findITerm A] connect $net
+      $net setDoNotTouch $kept
+      lappend guards [list $x $y]
+      incr added
+    }
+  }
+  puts "input gate diodes: $added added, $gates gates on input nets"
+}

@@ -64,6 +64,7 @@ repair_timing -hold -hold_margin $hold_margin
 if {[info exists repair_design_after_hold] && $repair_design_after_hold} {
   repair_design -slew_margin $repair_limit_margin -cap_margin $repair_limit_margin
 }
+protect_input_gates
 detailed_placement
 filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -90,6 +91,7 @@ if {[info exists routed_repair_rounds]} {
     remove_fillers
     global_route -start_incremental
     repair_design -slew_margin $repair_limit_margin -cap_margin $repair_limit_margin
+    protect_input_gates
     detailed_placement
     filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect

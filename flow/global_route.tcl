@@ -20,6 +20,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 widen_input_hold
 repair_timing -hold -hold_margin $hold_margin
+protect_input_gates
 detailed_placement
 global_connect
 check_placement -verbose

@@ -117,6 +117,12 @@ set kit_cut_resistance 1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 
+# The top's wires reach the input pins on Metal3 and above, where its own
+# diode beside the pin may not yet join the net. A diode beside each gate
+# behind an input joins it through the partition's lower metals.
+set input_gate_diodes 1
+set input_gate_diode_reach 10.0       ;# um, a diode this close to a gate already guards it
+
 # GRADE
 # A faster grade of the design overrides only the settings in its own file.
 if {[info exists ::env(GRADE)]} {
