@@ -456,11 +456,13 @@ the testbench's ``+test=`` names.
        not in the record of that integration: ``wave_skip`` reaches the
        record's copy two cycles after the record takes it.
      - low
-     - None in release 1.4, which repairs the four faults of its work order
-       and P14-1 alone. Listed as a known weakness. The flag still reports
-       the skip, one record late, and ``CH_STATUS`` bit 3 is set at once.
-     - Not covered: the bench cannot pin which access took a binned sample's
-       place from the ports (``runs/bench_1_3.rst``, weaknesses).
+     - Repaired in release 1.5 (87b477b): the record takes the skips of the
+       last two samples before its dump, one of them a cycle after its other
+       fields, and the next integration's flag starts two cycles after the
+       dump.
+     - ``collisions``: reads of a waveform bin that holds only the last three
+       samples before each dump, whose value shows which sample each read
+       displaced; fails on release 1.4 (``runs/release_1_5.rst``).
    * - P14-3
      - The repair came without a testbench check or a model change, and the
        ten runs passed on the released RTL and on the repaired one alike.

@@ -14,20 +14,20 @@ Figures below come from the files that ``make handoff`` writes into
 commit cbdd17e (sign-off runs ``channel_signoff_9`` and ``top_signoff_11``),
 unless another source is named. Its final DEFs equal those of commit 3671673.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 repairs the channel partition (the release notes list the
-faults). At both grades the block's abstract, pins, supplies, timing views and
+Release 1.5 mends two faults of the channel partition (the release notes list
+them). At both grades the block's abstract, pins, supplies, timing views and
 constraints are those of releases 1.1 and 1.2: the top's layouts are kept byte
-for byte, and the repaired partition keeps the outline and every pin shape of
-its predecessor. Only the partition's own views inside the block are new, and
-the sign-off runs time the top with them (at 115 MHz setup +0.298 ns and hold +0.108 ns, against
-release 1.1's +0.462 and +0.108 ns; at the grade setup +0.409 ns and hold +0.111 ns,
-against release 1.3's +0.446 and +0.111 ns).
+for byte, and the partition keeps the outline and every pin shape of its
+predecessor. Only the partition's own views inside the block are new, and the
+sign-off runs time the top with them (at 115 MHz setup +0.479 ns and hold +0.108 ns, against
+release 1.4's +0.298 and +0.108 ns; at the grade setup +0.446 ns and hold
++0.111 ns, against release 1.4's +0.409 and +0.111 ns).
 
-What changes at the registers is what the interface specification now
-states:
+Against releases 1.1 and 1.3, what changes at the registers is what the
+interface specification states:
 
 * A strobe that reaches a parking channel after its last sample makes no
   record, lost dump or count.
@@ -39,15 +39,18 @@ states:
   1.1 after the overrunning dump.
 * A memory BIST run on parked channels no longer lets an abandoned engine run
   finish.
+* A record carries flag 52 when a host access to the waveform memory took the
+  place of a sample of its own integration, also of one of the last two
+  before its dump, and the next record does not (new in release 1.5).
 * ``rst_n`` must be held for 8 ``clk`` cycles and 3 ``reg_clk`` cycles (the
   table below), and ``trst_n`` must stay high until the second rising edge of
   ``clk`` after the ``tck`` edge that leaves Update-DR of a BIST start.
 
-The block's GDS passes the kit's antenna deck at both grades. With the
+The block's GDS passes the kit's antenna deck at both grades, and the
 project's stricter reading, in which a diode counts only where it joins the
-net, the top's wires into three of the new partition's inputs give ratios of
-211 to 227 against 200 (``runs/release_1_4.rst``). This is open in release
-1.4.
+net, finds no gate over the ratio at either level of either grade
+(``make antenna-strict``). Each gate behind a partition input has a diode
+beside it inside the partition.
 
 Release 1.1
 -----------

@@ -1,6 +1,84 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 mends two faults of release 1.4's channel partition at both
+grades (``runs/release_1_5.rst``):
+
+* A host access to the waveform memory that took the place of one of the
+  last two binned samples before a dump set flag 52 in the next record, not
+  in the record of that dump (review row P14-2). The record now takes the
+  skips of those two samples, and the next integration's flag starts after
+  them.
+* On the merged tops, three partition inputs broke the strict antenna rule:
+  release 1.4's hold repair had put delay cells at the pins, and the top's
+  wire into each pin charged the gate on layers where the top's diode did not
+  yet join the net. The partition's flow now puts a diode beside every gate
+  behind an input after each repair, and ``make antenna-strict`` passes on
+  both levels at both grades.
+
+The testbench run ``collisions`` has a case for the first fault, which fails
+on release 1.4's RTL. The reference model reports flag 52 as 0 and is
+unchanged; the runs that access the waveform memory during an integration
+mask the flag in the comparison, and the new case checks it itself.
+
+The partition is laid out again at both grades, within the outline and pins
+of its previous abstract. The tops keep the layouts of releases 1.1 and 1.2
+byte for byte, the 1.1 stamp ECO included, and are signed off again with the
+new partition. For integration the block's abstract, pins, timing views and
+constraints are unchanged.
+
+Commit bbcf024 was built from fresh clones with empty build folders
+(``runs/release_1_5.rst``). The project's strict antenna check passes on both
+levels at both grades, the ECO top included. ``signoff run --release`` was
+not run to its end on this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cda_channel``, 115 MHz
+     - ``cda_top_eco``
+     - ``cda_channel_g125``
+     - ``cda_top_g125``
+   * - whole run
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 32 checks (the 1.0 top: PASS, 31)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF OPEN on the ``tool:`` row alone, 30 checks
+   * - setup and hold slack, worst mode and corner
+     - +1.277 ns, +0.138 ns
+     - +0.479 ns, +0.108 ns
+     - +0.759 ns, +0.139 ns
+     - +0.446 ns, +0.111 ns
+   * - power at the peak workload
+     - 35.64 mW
+     - 203.20 mW
+     - 38.83 mW
+     - 223.53 mW
+   * - IR drop in the run, VDD and VSS
+     - 0.069%, 0.045%
+     - 0.64%, 0.53%
+     - 0.095%, 0.042%
+     - 0.69%, 0.60%
+   * - coverage, lines and branches
+     - 99.2%, 98.9%
+     - 99.1%, 98.6%
+     - 99.2%, 98.9%
+     - 99.1%, 98.6%
+   * - mutants, all and control
+     - 28 of 30, 17 of 20
+     - 27 of 30, 19 of 20
+     - 28 of 30, 17 of 20
+     - 27 of 30, 19 of 20
+   * - strict antenna deck
+     - no violation
+     - no violation (the 1.0 top too)
+     - no violation
+     - no violation
+
 Release 1.4
 -----------
 
@@ -37,9 +115,9 @@ timing views and constraints are unchanged.
 
 Commit e48f4d4 was built from fresh clones with empty build folders
 (``runs/release_1_4.rst``), and both partitions also pass ``signoff run
---release``. The project's strict antenna check fails on both
+--release``. The project's strict antenna check failed on both
 tops at three gates of the new partition's inputs (ratios 211 to 227 against
-200), while sign-off's antenna check passes. It is open in this release.
+200), while sign-off's antenna check passed; release 1.5 mends it.
 
 .. list-table::
    :header-rows: 1

@@ -551,6 +551,48 @@ count.
      - as ``g125_channel_signoff_5``
      - 0
      - PASS with ``--release``: 31 checks (record 20/20)
+   * - ``channel_signoff_15_pre``
+     - ``cda_channel``
+     - 87b477b RTL with the flow of 20eaae4, main's working build
+     - +1.41 / +0.16
+     - 8 tracks, no edge short
+     - 0
+     - FAIL on record alone (excepted endpoints 9,962 against the recorded 9,952), 30 checks pass; a first look at the new layout, without ``--record``
+   * - ``channel_signoff_15``
+     - ``cda_channel``
+     - bbcf024 (release 1.5)
+     - +1.41 / +0.16
+     - 8 tracks, no edge short
+     - 0
+     - PASS: 30 checks, whole run of the release build with ``--record`` (setup +1.277 ns, hold +0.138 ns, 35.64 mW, drop 0.069% VDD and 0.045% VSS; coverage 99.2% and 98.9%, mutants 28/30 and 17/20)
+   * - ``eco_signoff_5``
+     - ``cda_top_eco``
+     - bbcf024 (release 1.5)
+     - as ``eco_signoff_1``
+     - incremental
+     - 0
+     - PASS: 32 checks, whole run with ``--record`` (setup +0.479 ns, hold +0.108 ns, power 203.20 mW, drop 0.64% VDD and 0.53% VSS; coverage 99.1% and 98.6%, mutants 27/30 and 19/20)
+   * - ``top_signoff_15``
+     - ``cda_top``
+     - bbcf024 (release 1.5)
+     - +0.50 / +0.32
+     - 2,204 tracks, no edge short
+     - 0
+     - PASS: 31 checks, whole run of the 1.0 top with ``--record`` (setup +0.479 ns, hold +0.108 ns, power 203.20 mW; mutants 27/30 and 19/20)
+   * - ``g125_channel_signoff_6``
+     - ``cda_channel`` (grade)
+     - bbcf024 (release 1.5)
+     - +0.76 / +0.16
+     - 7 tracks, no edge short
+     - 0
+     - PASS: 30 checks, whole run of ``make signoff-g125`` on a clean checkout with ``--record`` (setup +0.759 ns, hold +0.139 ns, 38.83 mW, drop 0.095% VDD and 0.042% VSS; coverage 99.2% and 98.9%, mutants 28/30 and 17/20)
+   * - ``g125_top_signoff_6``
+     - ``cda_top`` (grade)
+     - bbcf024 (release 1.5)
+     - +0.45 / +0.33
+     - none left
+     - 0
+     - SIGNOFF OPEN on parasitics alone (``tool:``), 30 checks pass (setup +0.446 ns, hold +0.111 ns, 223.53 mW, drop 0.69% VDD and 0.60% VSS; coverage 99.1% and 98.6%, mutants 27/30 and 19/20; levels on the partition's PASS)
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
@@ -559,4 +601,4 @@ Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``release_1_0.rst``, ``own_checks_eco.rst``, ``handoff_sdc.rst``,
 ``stamp_eco_bench.rst``, ``parked_top_order.rst``, ``release_1_1.rst``,
 ``g125_closure.rst``, ``release_1_2.rst``, ``bench_1_3.rst``,
-``release_1_3.rst``, ``release_1_4.rst``.
+``release_1_3.rst``, ``release_1_4.rst``, ``release_1_5.rst``.
