@@ -23,6 +23,7 @@ LAYOUT_DEF_cda_top ?= $(BUILD)/cda_top/6_final.def
 LAYOUT_BAD_DEF ?= $(BUILD)/cda_top/3_3_place.def
 include mk/layout_checks.mk
 include tools/gatesim.mk
+include tools/bench.mk
 include mk/flat_timing.mk
 include tools/power.mk
 include mk/eco.mk
@@ -214,7 +215,7 @@ ci-early-cda_channel: $(BUILD)/cda_channel/3_3_place.odb
 ci-early-cda_top: $(BUILD)/cda_top/1_synth.v cda_channel-views
 	signoff run signoff/cda_top.toml --early $(BUILD)/cda_top/1_synth.v
 
-ci: tools-check ci-function ci-function-eco ci-function-channel ci-function-g125 ci-flow check-floorplan-bad check-layout-bad gatesim gatesim-bad \
+ci: tools-check ci-function ci-function-eco ci-function-channel ci-function-g125 bench-partition ci-flow check-floorplan-bad check-layout-bad gatesim gatesim-bad \
   cda_channel-equiv_flow ci-early-cda_channel ci-early-cda_top
 .PHONY: ci ci-function ci-function-eco ci-function-channel ci-function-g125 ci-early-cda_channel ci-early-cda_top
 
