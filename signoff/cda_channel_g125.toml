@@ -49,6 +49,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Strobes and waveform reads placed to the cycle at the partition's pins, which the top's ports cannot drive so
+[[extra_bench]]
+top = "cda_channel_tb"
+files = ["tests/partition/cda_channel_tb.sv"]
+plusargs = ["+test=skip_flag"]
+
 # Power and drop are read over the workload run's tracking window, from the
 # timed start of all four channels to their third dump, which is the peak
 # workload of the specification. The configuration and readback before and
