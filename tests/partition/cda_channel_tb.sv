@@ -405,7 +405,7 @@ module cda_channel_tb;
     return $sformatf("%s %s %0d", base, item.displaced < 0 ? "-" : "+", item.displaced < 0 ? -item.displaced : item.displaced);
   endfunction
 
-  task automatic check_record(skip_case item, dump_record record, bit skipped, string name);
+  task automatic check_record(skip_case item, dump_record record, bit read_made, bit skipped, string name);
     if (record == null)
       return;
     check_eq(dump_number(record), item.number, {name, ": dump number"});
@@ -413,11 +413,15 @@ module cda_channel_tb;
     if (skipped && !skip_flag(record))
       fail($sformatf("%s: flag 52 clear in record %0d, although its own integration skipped sample %s",
                      name, dump_number(record), sample_name(item)));
-    if (!skipped && skip_flag(record))
-      fail($sformatf("%s: flag 52 set in record %0d, whose own integration (%0d sample%s) skipped no sample%s",
-                     name, dump_number(record), sample_count(record), sample_count(record) == 1 ? "" : "s",
-                     item.displaced < 0 ? $sformatf(" (the read took the place of sample %s, before the dump that opened it)",
-                                                   sample_name(item)) : ""));
+    if (!skipped && skip_flag(record)) begin
+      string where;
+      where = ".";
+      if (read_made && item.displaced < 0)
+        where = $sformatf(", and the read took the place of sample %s before the dump that opened it", sample_name(item));
+      fail($sformatf("%s: flag 52 set in record %0d, whose own integration of %0d %s skipped no sample%s",
+                     name, dump_number(record), sample_count(record),
+                     sample_count(record) == 1 ? "sample" : "samples", where));
+    end
   endtask
 
   task automatic run_case(skip_case item);
@@ -432,7 +436,7 @@ module cda_channel_tb;
     // Reference run: which bin the marked sample goes to.
     name = $sformatf("%s, lead %0d", item.kind, item.lead);
     run(item, 1'b0, record, status, dumps, value);
-    check_record(item, record, 1'b0, {name, ", without a read"});
+    check_record(item, record, 1'b0, 1'b0, {name, ", without a read"});
     check(status[3] == 1'b0, {name, ", without a read: CH_STATUS bit 3 clear"});
     found = 0;
     for (int b = 0; b < WAVE_BINS; b++) begin
@@ -466,7 +470,7 @@ module cda_channel_tb;
     end
     else
       check_eq(dumps, item.number, {name, ": DUMP_COUNT"});
-    check_record(item, record, item.flag, name);
+    check_record(item, record, 1'b1, item.flag, name);
     if (!kind_counts.exists(item.kind)) begin
       kinds.push_back(item.kind);
       kind_counts[item.kind] = 0;
