@@ -456,13 +456,18 @@ the testbench's ``+test=`` names.
        not in the record of that integration: ``wave_skip`` reaches the
        record's copy two cycles after the record takes it.
      - low
-     - Repaired in release 1.5 (87b477b): the record takes the skips of the
-       last two samples before its dump, one of them a cycle after its other
-       fields, and the next integration's flag starts two cycles after the
-       dump.
+     - The record takes the skips of the last two samples before its dump,
+       one of them a cycle after its other fields, and the next
+       integration's flag starts two cycles after the dump (87b477b, release
+       1.5). A record taken one cycle after the previous dump leaves out the
+       skip of the sample before that dump, which release 1.5 still took into
+       a one-sample integration's record (dd994fa, release 1.6).
      - ``collisions``: reads of a waveform bin that holds only the last three
        samples before each dump, whose value shows which sample each read
-       displaced; fails on release 1.4 (``runs/release_1_5.rst``).
+       displaced; fails on release 1.4 (``runs/release_1_5.rst``). The
+       partition bench's ``skip_flag``: one-sample integrations after the
+       opening dump and after a lost dump; fails on release 1.5
+       (``runs/release_1_6.rst``).
    * - P14-3
      - The repair came without a testbench check or a model change, and the
        ten runs passed on the released RTL and on the repaired one alike.

@@ -14,17 +14,17 @@ Figures below come from the files that ``make handoff`` writes into
 commit cbdd17e (sign-off runs ``channel_signoff_9`` and ``top_signoff_11``),
 unless another source is named. Its final DEFs equal those of commit 3671673.
 
-Release 1.5
+Release 1.6
 -----------
 
-Release 1.5 mends two faults of the channel partition (the release notes list
-them). At both grades the block's abstract, pins, supplies, timing views and
-constraints are those of releases 1.1 and 1.2: the top's layouts are kept byte
-for byte, and the partition keeps the outline and every pin shape of its
+Releases 1.5 and 1.6 mend faults of the channel partition (the release notes
+list them). At both grades the block's abstract, pins, supplies, timing views
+and constraints are those of releases 1.1 and 1.2: the top's layouts are kept
+byte for byte, and the partition keeps the outline and every pin shape of its
 predecessor. Only the partition's own views inside the block are new, and the
-sign-off runs time the top with them (at 115 MHz setup +0.479 ns and hold +0.108 ns, against
-release 1.4's +0.298 and +0.108 ns; at the grade setup +0.446 ns and hold
-+0.111 ns, against release 1.4's +0.409 and +0.111 ns).
+sign-off runs time the top with them (at 115 MHz setup +0.323 ns and hold
++0.108 ns, against release 1.5's +0.479 and +0.108 ns; at the grade setup
++0.389 ns and hold +0.111 ns, against release 1.5's +0.446 and +0.111 ns).
 
 Against releases 1.1 and 1.3, what changes at the registers is what the
 interface specification states:
@@ -39,9 +39,12 @@ interface specification states:
   1.1 after the overrunning dump.
 * A memory BIST run on parked channels no longer lets an abandoned engine run
   finish.
-* A record carries flag 52 when a host access to the waveform memory took the
-  place of a sample of its own integration, also of one of the last two
-  before its dump, and the next record does not (new in release 1.5).
+* A record carries flag 52 exactly when a host access to the waveform
+  memory took the place of a waveform sample of its own integration, also
+  of one of the last two before its dump or of the single sample of a
+  one-sample integration, and never for a sample before the dump that
+  opened its integration (release 1.5 for the last two samples, release 1.6
+  for one-sample integrations).
 * ``rst_n`` must be held for 8 ``clk`` cycles and 3 ``reg_clk`` cycles (the
   table below), and ``trst_n`` must stay high until the second rising edge of
   ``clk`` after the ``tck`` edge that leaves Update-DR of a BIST start.

@@ -1,6 +1,61 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 mends the case of review row P14-2 that release 1.5 left in the
+channel partition, at both grades (``runs/release_1_6.rst``). A record whose
+integration was a single sample took flag 52 from a host access to the
+waveform memory that displaced the sample before the dump that opened the
+integration, when that dump opened the first integration after a start or
+was lost. Such a record now takes only the skips of its own sample, so flag
+52 counts the samples of the record's own integration at every spacing of
+the dumps. No other record field changes.
+
+The top's register port cannot place a strobe and a waveform read close
+enough to make this input, so the case is in a bench of the partition at its
+own pins (``tests/partition/cda_channel_tb.sv``, run ``skip_flag``), which
+fails on release 1.5's RTL. ``make bench-partition`` and ``make ci`` run it at
+8.695 and 8.000 ns, and sign-off runs it as an extra bench of both partition
+configurations in its coverage and mutant checks. The reference model is
+unchanged.
+
+The partition is laid out again at both grades, within the outline and pins
+of its previous abstract. The tops keep the layouts of releases 1.1 and 1.2
+byte for byte, the 1.1 stamp ECO included, and are signed off again with the
+new partition. For integration the block's abstract, pins, timing views and
+constraints are unchanged.
+
+Commit e3910c7 was built from fresh clones with empty build folders
+(``runs/release_1_6.rst``). Both partitions also pass ``signoff run
+--release``, and the project's strict antenna check passes on both levels at
+both grades, the ECO top included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cda_channel``, 115 MHz
+     - ``cda_top_eco``
+     - ``cda_channel_g125``
+     - ``cda_top_g125``
+   * - whole run
+     - SIGNOFF PASS, 30 checks (``--release``: PASS, 31)
+     - SIGNOFF PASS, 32 checks (the 1.0 top: PASS, 31)
+     - SIGNOFF PASS, 30 checks (``--release``: PASS, 31)
+     - SIGNOFF OPEN on the ``tool:`` row alone, 30 checks
+   * - setup and hold slack, worst mode and corner
+     - +1.438 ns, +0.141 ns
+     - +0.323 ns, +0.108 ns
+     - +0.719 ns, +0.130 ns
+     - +0.389 ns, +0.111 ns
+   * - power at the peak workload
+     - 35.56 mW
+     - 203.20 mW
+     - 38.61 mW
+     - 223.53 mW
+
 Release 1.5
 -----------
 
@@ -9,9 +64,10 @@ grades (``runs/release_1_5.rst``):
 
 * A host access to the waveform memory that took the place of one of the
   last two binned samples before a dump set flag 52 in the next record, not
-  in the record of that dump (review row P14-2). The record now takes the
-  skips of those two samples, and the next integration's flag starts after
-  them.
+  in the record of that dump (review row P14-2). The record takes the skips
+  of those two samples, and the next integration's flag starts after them.
+  Release 1.5 still let a one-sample integration's record take the skip of
+  the sample before its opening dump; release 1.6 mends that case.
 * On the merged tops, three partition inputs broke the strict antenna rule:
   release 1.4's hold repair had put delay cells at the pins, and the top's
   wire into each pin charged the gate on layers where the top's diode did not

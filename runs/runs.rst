@@ -593,6 +593,55 @@ count.
      - none left
      - 0
      - SIGNOFF OPEN on parasitics alone (``tool:``), 30 checks pass (setup +0.446 ns, hold +0.111 ns, 223.53 mW, drop 0.69% VDD and 0.60% VSS; coverage 99.1% and 98.6%, mutants 27/30 and 19/20; levels on the partition's PASS)
+   * - ``channel_signoff_16``
+     - ``cda_channel``
+     - e3910c7 (release 1.6)
+     - +1.47 / +0.16
+     - 2 tracks, no edge short
+     - 0
+     - PASS: 30 checks, whole run of the release build with ``--record`` (setup +1.438 ns, hold +0.141 ns, 35.56 mW, drop 0.090% VDD and 0.039% VSS; coverage 99.2% and 98.9%, mutants 28/30 and 17/20, the partition bench as an extra bench)
+   * - ``g125_channel_signoff_7``
+     - ``cda_channel`` (grade)
+     - e3910c7 (release 1.6)
+     - +0.73 / +0.15
+     - 5 tracks, no edge short
+     - 0
+     - PASS: 30 checks, whole run of ``make signoff-g125`` on a clean checkout with ``--record`` (setup +0.719 ns, hold +0.130 ns, 38.61 mW, drop 0.084% VDD and 0.052% VSS; coverage 99.2% and 98.9%, mutants 28/30 and 17/20)
+   * - ``channel_release_4``
+     - ``cda_channel``
+     - e3910c7 (release 1.6 build)
+     - as ``channel_signoff_16``
+     - as ``channel_signoff_16``
+     - 0
+     - PASS with ``--release``: 31 checks (record 20/20)
+   * - ``eco_signoff_6``
+     - ``cda_top_eco``
+     - e3910c7 (release 1.6)
+     - as ``eco_signoff_1``
+     - incremental
+     - 0
+     - PASS: 32 checks, whole run with ``--record`` (setup +0.323 ns, hold +0.108 ns, power 203.20 mW, drop 0.64% VDD and 0.53% VSS; coverage 99.1% and 98.6%, mutants 27/30 and 19/20)
+   * - ``top_signoff_16``
+     - ``cda_top``
+     - e3910c7 (release 1.6)
+     - +0.50 / +0.32
+     - 2,204 tracks, no edge short
+     - 0
+     - PASS: 31 checks, whole run of the 1.0 top with ``--record`` (setup +0.324 ns, hold +0.108 ns, power 203.20 mW; mutants 27/30 and 19/20)
+   * - ``g125_channel_release_4``
+     - ``cda_channel`` (grade)
+     - e3910c7 (release 1.6 build)
+     - as ``g125_channel_signoff_7``
+     - as ``g125_channel_signoff_7``
+     - 0
+     - PASS with ``--release``: 31 checks (record 20/20)
+   * - ``g125_top_signoff_7``
+     - ``cda_top`` (grade)
+     - e3910c7 (release 1.6)
+     - +0.45 / +0.33
+     - none left
+     - 0
+     - SIGNOFF OPEN on parasitics alone (``tool:``), 30 checks pass (setup +0.389 ns, hold +0.111 ns, 223.53 mW, drop 0.69% VDD and 0.60% VSS; coverage 99.1% and 98.6%, mutants 27/30 and 19/20; levels on the partition's PASS)
 
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
@@ -601,4 +650,5 @@ Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``release_1_0.rst``, ``own_checks_eco.rst``, ``handoff_sdc.rst``,
 ``stamp_eco_bench.rst``, ``parked_top_order.rst``, ``release_1_1.rst``,
 ``g125_closure.rst``, ``release_1_2.rst``, ``bench_1_3.rst``,
-``release_1_3.rst``, ``release_1_4.rst``, ``release_1_5.rst``.
+``release_1_3.rst``, ``release_1_4.rst``, ``release_1_5.rst``,
+``release_1_6.rst``.
