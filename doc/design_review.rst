@@ -78,7 +78,8 @@ the testbench's ``+test=`` names.
      - Secondary code of up to 1,024 chips in the code SRAM, stepped at code
        epochs, XORed ahead of the delay line.
      - ``integration``: 20-chip secondary code. ``pilot_data``: 100-chip
-       secondary code.
+       secondary code, and one in four code memory words run past each word
+       step and the wrap, every record against the model.
    * - 7
      - A channel started mid-run, or a tap bank enabled mid-dump, broke the
        dump schedule.

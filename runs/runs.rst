@@ -643,6 +643,44 @@ count.
      - 0
      - SIGNOFF OPEN on parasitics alone (``tool:``), 30 checks pass (setup +0.389 ns, hold +0.111 ns, 223.53 mW, drop 0.69% VDD and 0.60% VSS; coverage 99.1% and 98.6%, mutants 27/30 and 19/20; levels on the partition's PASS)
 
+Function runs
+-------------
+
+Runs of the sign-off checks that read the testbench alone (``signoff run
+CONFIG --only lock,design,bench,coverage,mutants`` and ``--only
+lock,design,gatesim``, each with its own ``--out``), for a change of the
+bench that leaves the RTL and layouts as they were. The layouts were built
+again from the same commit on fresh clones and their final DEFs equal the
+release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Commit
+     - Result
+   * - ``fn_channel_1``
+     - ``cda_channel``
+     - 0984967
+     - bench, coverage, mutants and gatesim PASS: 10 runs and ``skip_flag``, 99.2% and 98.9%, 28/30 and 17/20, bench on both netlists
+   * - ``fn_eco_1``
+     - ``cda_top_eco``
+     - 0984967
+     - bench, coverage, mutants and gatesim PASS: 11 runs, 99.1% and 98.6%, 27/30 and 19/20, bench on both netlists
+   * - ``fn_top_1``
+     - ``cda_top``
+     - 0984967
+     - bench, coverage, mutants and gatesim PASS: 10 runs, 99.1% and 98.6%, 27/30 and 19/20, bench on both netlists
+   * - ``fn_g125_channel_1``
+     - ``cda_channel_g125``
+     - 0984967
+     - bench, coverage, mutants and gatesim PASS at 8.000 ns: 99.2% and 98.9%, 28/30 and 17/20
+   * - ``fn_g125_top_1``
+     - ``cda_top_g125``
+     - 0984967
+     - bench, coverage, mutants and gatesim PASS at 8.000 ns: 11 runs, 99.1% and 98.6%, 27/30 and 19/20
+
 Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``placement_16taps.rst``, ``first_full_pass.rst``, ``flat_timing.rst``,
 ``gatesim.rst``, ``layout_checks.rst``, ``power_idle.rst``, ``coverage.rst``,
@@ -651,4 +689,4 @@ Records: ``cda_channel_placement.rst``, ``trial_synthesis.rst``,
 ``stamp_eco_bench.rst``, ``parked_top_order.rst``, ``release_1_1.rst``,
 ``g125_closure.rst``, ``release_1_2.rst``, ``bench_1_3.rst``,
 ``release_1_3.rst``, ``release_1_4.rst``, ``release_1_5.rst``,
-``release_1_6.rst``.
+``release_1_6.rst``, ``secondary_words.rst``.
